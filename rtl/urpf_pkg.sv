@@ -1,6 +1,9 @@
 // Shared constants of the uRPF block
 package urpf_pkg;
 
+  // Each module uses only some of these
+  /* verilator lint_off UNUSEDPARAM */
+
   // Response latency, acceptance cycle to response cycle
   localparam int LATENCY = 24;
 
@@ -61,5 +64,7 @@ package urpf_pkg;
   localparam int BITMAP_INDEX_WIDTH = 7;
   localparam int STRIDE = 5;
   localparam int L4_STRIDE = 6;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
