@@ -1,0 +1,62 @@
+# Cetus-URPF build
+
+DESIGN := cetus_urpf
+BUILD := build/$(DESIGN)
+CONFIG := signoff/$(DESIGN).toml
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The RTL's own default unless given on the command line
+WINDOW_DEPTH ?= default
+
+ifndef FLOW_HOME
+$(error FLOW_HOME must name the OpenROAD flow scripts, whose asap7 platform holds the kit's views)
+endif
+
+.DELETE_ON_ERROR:
+.PHONY: all synth eqcheck early bench clean
+
+all: synth
+
+# Content stamps
+# $(call content_stamp,STAMP,FILES,TEXT) rewrites STAMP only when the sha256 of FILES or the TEXT changes, so a
+# stage that depends on STAMP is redone for new content and never for a new date alone.
+content_stamp = $(shell mkdir -p $(dir $1) && { sha256sum $2 2>&1; echo '$3'; } > $1.new && if cmp -s $1.new $1; then rm -f $1.new; else mv -f $1.new $1; fi)
+
+include tools/tools.mk
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
+$(call content_stamp,$(SYNTH_STAMP),design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) WINDOW_DEPTH=$(WINDOW_DEPTH))
+
+synth: $(SYNTH_NETLIST)
+	@cat $(SYNTH_DIR)/cells.txt
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
+	rm -rf $(SYNTH_DIR)/stages $@
+	$(SYNTH) $(SYNTH_DIR) $(THREADS) $(WINDOW_DEPTH) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# Layout stages through global placement, which set PLACED_DEF
+-include flow/layout.mk
+PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
+
+# Equivalence of the placed netlist with the RTL, scan held off
+EQUIV_DIR := $(BUILD)/equiv
+
+eqcheck: $(PLACED_DEF) $(SYNTH_NETLIST)
+	$(EQUIV) $(EQUIV_DIR) $(PLACED_DEF) $(SYNTH_DIR)/stages $(WINDOW_DEPTH) $(RTL_FILES)
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early
+
+# Design checks and the testbench on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/bench
+
+clean:
+	rm -rf $(BUILD)
