@@ -1,0 +1,139 @@
+========================
+Cetus-URPF design review
+========================
+
+The architecture plan was reviewed before any design work by reviewers who had no part in writing it and who had
+only the statement of work and the plan. They worked concrete cases through it by hand and ran nothing. Each
+finding was checked against the plan and the kit's views, and the plan was changed as shown. Findings R1 to R11
+come from that review, and S1 and S2 from a second review of the specification.
+
+The last column says only what has been done. A row stays pending until its run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 26 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - high
+     - The output register was loaded one edge too late. Counting both port registers, a request accepted in
+       cycle *c* was answered in cycle *c* + 25, one cycle over the limit.
+     - The output register loads at edge 23. Latency is counted from the acceptance cycle to the response cycle.
+       The queue wait is proven to be at most 4, so the window is written by edge 21.
+     - ``latency_cycles`` measured at the ports by every bench run, and the ``urpf_window`` assertion that each
+       verdict has arrived before it is emitted.
+     - pending run
+   * - R2
+     - high
+     - As first split, one node step ran from the data register through the 64-bit count, the 11-bit add, the
+       select, the wire and the hold buffers. At the slow corner that came to about 790 ps against about 717 ps
+       available.
+     - The mask and count move into the read cycle, since the slot is known from the address, and end in a
+       register. The add, select and next address take the second cycle.
+     - The placed timing run at the slow corner with scan, clock gates, OCV and uncertainty, with the worst
+       node path in its run record.
+     - pending run
+   * - R3
+     - high
+     - The command payload had to stay still while the request was high, and nothing held it. A staging write
+       during a pending command or a fill wrote a wrong word into both table copies.
+     - The core copies the whole payload when it sees the synchronized request. Staging writes while busy get
+       ``apb_pslverr``.
+     - ``+test=staging_busy``: staging writes during a pending write and during a fill, checking the error
+       response and the table.
+     - pending run
+   * - R4
+     - high
+     - A reset of one domain put the four-phase handshake out of step. After an APB reset in the middle of a
+       fill, the fill's acknowledge was taken for the next command's. After a short core reset, the core ran a
+       command a second time.
+     - After its reset the APB side stays busy until the core's acknowledge and busy are low. The core takes no
+       request that was high at its reset until it has dropped. A core-reset event reaches the APB side, sets a
+       sticky flag (reset value 1) and ends a command in progress as aborted.
+     - ``+test=apb_reset_fill`` (APB reset during a fill, then a read) and ``+test=core_reset_command`` (4 ns
+       core reset during a command). Both check status, the table and the first access after the reset.
+     - pending run
+   * - R5
+     - medium
+     - With the 16-entry window that the statement of work allows, a pipe sending in every cycle had 24
+       lookups in flight, reused a live entry and returned a wrong tag. Gating ready on window credits instead cut
+       two bursting pipes to 1.33 lookups per cycle.
+     - An entry lives from acceptance to emission, and ``WINDOW_DEPTH`` is at least 24, so the window never holds
+       a pipe back.
+     - ``+test=burst``: one and then two pipes hold valid high, checking every tag and the rate.
+     - pending run
+   * - R6
+     - medium
+     - A workload at 595 Mpps per pipe gives a throughput figure of 1.904, which cannot show that the lanes take
+       two lookups in every free cycle.
+     - The workload holds valid high on all four pipes. ``lookups_per_cycle`` counts lane entries per
+       non-reserved cycle and reads 2.000 when the crossbar is work-conserving.
+     - ``+test=workload`` and the sign-off goal on ``bench_lookups_per_cycle``.
+     - pending run
+   * - R7
+     - medium
+     - The rule that a lookup sees the table as of its root read fails for in-place writes. A bitmap write whose
+       token entered the lane one cycle before a lookup is seen by that lookup, although it read the old root.
+     - A lookup sees the writes whose token entered its lane before it. At the ports the order between a
+       command's write and its done status is left free, and the interface states it.
+     - ``+test=updates``: in-place bitmap and result writes and copy-on-write publishes in mid-traffic, with the
+       scoreboard ordered by lane entry. The rule is in the Cetus-URPF interface, Where requests meet.
+     - pending run
+   * - R8
+     - medium
+     - The outline was sized from twice the cell area that the units give. In the smaller core that follows, an
+       inner column holding L2, L3, L4 and the result memory did not fit with its halos.
+     - The result and bitmap memories leave the columns for the south end of each lane. Every position is
+       derived from the outline by script.
+     - The floorplan check in CI (macros inside the core, halos, orientation, pin sides) and the first placement
+       run.
+     - pending run
+   * - R9
+     - medium
+     - Clock-gated staging registers never saw the synchronous reset. After an APB reset the command decode and
+       ``apb_pslverr`` were unknown in four-state simulation.
+     - The synchronized reset is part of the enable of every gate in front of registers with a reset, and the
+       fields behind the decode are reset.
+     - The four-state simulation check that no control output is unknown after reset, and
+       ``+test=apb_reset_first_command``.
+     - pending run
+   * - R10
+     - low
+     - A write in every reserved cycle cannot come from APB transfers, since one transfer takes 20 ns and a
+       reserved cycle comes every 25.6 ns.
+     - The peak workload writes with a fill over unused indices and reports the write rate it reached.
+     - ``+test=workload`` prints the writes per reserved cycle.
+     - pending run
+   * - R11
+     - low
+     - ``req<p>_ready`` was still high at the edge where the synchronized core reset took effect, so a request
+       was accepted into logic in reset.
+     - Ready is low in every cycle in which the core logic is in reset.
+     - ``+test=core_reset_ready``, with the bench's check on the request ports around each core reset.
+     - pending run
+   * - S1
+     - high
+     - A short core reset during a table command, which no ``apb_clk`` edge sampled, never reached the APB side.
+       The request stayed up and the APB side stayed busy for good.
+     - The core raises an event level on reset and holds it until the APB side has acknowledged it, so a core
+       reset of any length ends the command as aborted and busy returns to 0.
+     - ``+test=core_reset_command`` with a 4 ns core reset.
+     - pending run
+   * - S2
+     - medium
+     - The rule that the core takes no request that was already high at its reset, read as applying to the pipe
+       ports, would stall for good a pipe that holds valid through a core reset.
+     - The specification settles that the rule applies only to the command handshake. A request held valid
+       through a core reset is accepted in the first cycle after it.
+     - ``+test=core_reset_ready``.
+     - pending run
+
+Smaller points were taken into the plan without a row. The four macro types have no write-mask pins, so no mask
+is tied off and the macro models have none. Chain 15, on ``apb_clk``, is shorter than the core chains. No scan
+chain ends on the first flop of a synchronizer. The port budgets were recomputed with clock to output, port skew
+and derate taken off, which leaves less inside each pipe port than the first estimate did.

@@ -1,0 +1,628 @@
+=========================
+Cetus-URPF specification
+=========================
+
+Cetus-URPF checks the IPv4 source address of every packet from the four pipes of the router against one shared
+prefix table. For each request it returns a strict or loose unicast reverse-path-forwarding verdict, 24 cycles
+after the request was accepted. The block is flat, built in ASAP7 and clocked at 1.25 GHz.
+
+The table is a multibit trie. A root table indexed by the top 11 address bits is followed by four node levels of
+5, 5, 5 and 6 bits, each node a pair of bitmaps with base pointers, so a child or leaf is found by counting the ones
+below the slot. The leaf gives an 8-bit result, and the result points into a table of 64-port ingress bitmaps. Two
+identical walk lanes each hold a full copy of the table in seven SRAM macros, so the block does two lookups per
+cycle. One cycle in 32 carries no lookups. That cycle is kept for the update engine, which takes table commands
+from an APB4 port and writes both copies at once.
+
+Every lookup takes the same path through a lane, whatever the depth of its prefix, and the lane reads one macro
+every two cycles. The walk therefore has a fixed length, and a small window per pipe puts the verdicts back in
+acceptance order and releases each one at the fixed latency. This document is the specification of record. The
+ports and registers are specified in the Cetus-URPF interface, macro and pin positions and the power grid in the
+Cetus-URPF floorplan, and the findings of the design review in the Cetus-URPF design review.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - unit
+     - instances
+     - job
+   * - ingress (``urpf_ingress``)
+     - 4
+     - Two-entry queue whose entries are the input registers at the pins. Gives the registered ``req<p>_ready``
+       and passes the window index of each accepted request along with it.
+   * - request crossbar (``urpf_req_xbar``)
+     - 1
+     - Round robin over the four queue heads. Grants up to two heads per cycle, the first to lane 0 and the
+       second to lane 1, and none in the reserved cycle.
+   * - lane (``urpf_lane``)
+     - 2
+     - Root stage, four node stages (``urpf_node_stage``), result stage, bitmap stage and verdict register, with
+       seven macros behind their wrappers.
+   * - response crossbar (``urpf_rsp_xbar``)
+     - 1
+     - Routes each lane's verdict to the window of its pipe, on a separate write port for each lane.
+   * - window (``urpf_window``)
+     - 4
+     - ``WINDOW_DEPTH`` entries of tag and verdict, and the output register at the pins.
+   * - update engine, APB side (``urpf_update_apb``)
+     - 1
+     - APB4 slave, staging registers, status, command handshake (``apb_clk``).
+   * - update engine, core side (``urpf_update_core``)
+     - 1
+     - Slot counter, command register, tokens, write-data bus, readback (``core_clk``).
+   * - resets and crossings
+     - 
+     - ``urpf_reset_sync`` for each domain, ``urpf_sync`` on every single-bit crossing, ``urpf_clock_gate`` for
+       every clock gate.
+
+Pipeline
+========
+
+A request is accepted in cycle *c* and written into its queue entry at edge 0, the clock edge that ends cycle *c*.
+Edge *k* is the edge that ends cycle *c + k*. The request waits *w* cycles in the queue and enters a lane at edge
+1 + *w*. From there every stage is one edge, with no stall, until the verdict is written into the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - work
+   * - 0
+     - Request captured in its queue entry.
+   * - 1 + *w*
+     - Lane entry register.
+   * - 2 + *w*
+     - Root macro samples its address (``a[31:21]``).
+   * - 3 + *w*
+     - Root data register (L1 pointer, default leaf, child valid).
+   * - 4 + *w*
+     - L1 macro samples its address (the root pointer).
+   * - 5 + *w*
+     - L1 count register: child bit, leaf bit, ones in the masked child and leaf bitmaps, both bases.
+   * - 6 + *w*
+     - L2 macro samples child base plus child count. The best leaf is updated in the same cycle.
+   * - 7 + *w*, 8 + *w*
+     - L2 count register, L3 address.
+   * - 9 + *w*, 10 + *w*
+     - L3 count register, L4 address.
+   * - 11 + *w*
+     - L4 count register.
+   * - 12 + *w*
+     - Result macro samples ``best[10:3]``.
+   * - 13 + *w*
+     - Result byte selected and registered.
+   * - 14 + *w*
+     - Bitmap macro samples the bitmap index (result bits 6:0).
+   * - 15 + *w*
+     - Ingress port's bit selected and registered.
+   * - 16 + *w*
+     - Verdict register at the lane output.
+   * - 17 + *w*
+     - Response crossbar, window entry written and marked arrived.
+   * - 23
+     - Output register loaded from the window.
+
+The response is at the pins in cycle *c* + 24. We count the latency from the acceptance cycle to the response
+cycle, so both port registers are inside the 24 cycles (edges 0 to 23). Note that the output register does not
+depend on *w*. It is loaded by an emit counter that runs 23 entries behind the accept counter, and the window
+absorbs the queue wait.
+
+The slot bits of every level are known at lane entry, so the mask of each level is decoded a stage ahead. The
+first cycle of a node stage reads the macro, masks both bitmaps below the slot and counts their ones. The second
+cycle adds the base, picks child or leaf and drives the next macro's address.
+
+Queue wait
+----------
+
+The crossbar keeps a pointer *p*. In each cycle it scans the heads in the order *p*, *p* + 1, *p* + 2, *p* + 3
+(mod 4), grants the first requesting head to lane 0 and the second to lane 1, and moves *p* to one past the last
+head it granted. In the reserved cycle it grants nothing and *p* holds. We show that *w* is at most 4.
+
+First, a head that requests in a non-reserved cycle and is not granted is granted in the next non-reserved cycle.
+It was passed over because two other heads were granted ahead of it in the scan. The pointer then moves to one
+past the second of those, so in the next scan the only queue that can come before it is one that lay between the
+second grant and it. With four queues there is at most one such queue, so the head is first or second and is
+granted. A reserved cycle in between changes neither the pointer nor the heads.
+
+Second, the request has at most one entry ahead of it. Ready in cycle *c* means the queue held at most one entry,
+because the ready register is high only when the count after the cycle's accept and grant is below 2.
+
+Third, the slot counter marks one cycle in 32 as reserved, so any five consecutive cycles contain at most one
+reserved cycle.
+
+The entry ahead, if any, is a head from cycle *c* + 1 on and is granted within two non-reserved cycles. The
+request then becomes head and is granted within two more. That is at most four non-reserved cycles, which fit in
+cycles *c* + 1 to *c* + 5 together with at most one reserved cycle. The grant is therefore in cycle *c* + 5 at
+the latest, the lane entry is at edge 5, and *w* <= 4.
+
+The window entry is written at edge 17 + *w* <= 21. The output register reads it at edge 23, so an entry written
+at edge 22 would still be in time. This leaves one spare stage. Any stage added to the lane for timing uses it up,
+and 17 + *w* must stay at or below 22. An assertion in ``urpf_window`` checks at every emission that the entry's
+verdict has arrived.
+
+Window depth
+------------
+
+An entry's index is the pipe's accept counter in the acceptance cycle. The counter advances every cycle, not on
+acceptance, so the index of a request accepted in cycle *c* is *c* mod ``WINDOW_DEPTH``. The entry is taken at
+edge 0 and released when the output register loads it at edge 23, so it lives 24 cycles. The same index comes up
+again ``WINDOW_DEPTH`` cycles after acceptance. A depth of 24 or more therefore never meets a live entry, even
+for a pipe that sends in every cycle, and the window never holds ready low. Throughput does not depend on the
+depth. The statement of work accepts 16 to 48 entries, and we keep the range 24 to 48 because a depth below 24
+would reuse a live entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - smallest depth that never stalls
+     - 24
+   * - legal range of ``WINDOW_DEPTH``
+     - 24 to 48
+   * - default in the RTL
+     - 32
+   * - chosen depth, and the instance count that fixed it
+     - Pending. Both figures will come from the first synthesis run.
+
+Throughput
+----------
+
+The lanes take two lookups in each of 31 cycles out of 32, which is 2 x 31/32 x 1.25 GHz = 2.42 G lookups/s. The
+four pipes at 595 Mpps each need 2.38 G lookups/s. The bench reports ``lookups_per_cycle`` as the lane entries
+per non-reserved cycle over its measured window, which is 2.000 when the crossbar is work-conserving and all four
+pipes hold valid high.
+
+Table format and walk
+=====================
+
+Each lane holds one copy of the table. The macros have no write mask, so every write replaces a whole word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 20 58
+
+   * - memory
+     - target
+     - macro
+     - word
+   * - root
+     - 0
+     - ``fakeram7_2048x39``
+     - [7:0] L1 node pointer, [18:8] default leaf index, [19] child valid, [38:20] reserved
+   * - L1, L2, L3
+     - 1, 2, 3
+     - ``fakeram_256x128``
+     - [31:0] child bitmap, [63:32] leaf bitmap, [71:64] child base, [82:72] leaf base, [127:83] reserved
+   * - L4
+     - 4
+     - ``fakeram_256x128``
+     - [63:0] leaf bitmap, [74:64] leaf base, [127:75] reserved (no children)
+   * - result
+     - 5
+     - ``fakeram_256x64``
+     - eight results of 8 bits, result *r* in bits 8\ *r* + 7 to 8\ *r*. Result bit 7 is valid, bits 6:0 the
+       bitmap index.
+   * - bitmap
+     - 6
+     - ``fakeram7_128x64``
+     - bit *q* is set when ingress port *q* is allowed
+
+The address splits into the root index ``a[31:21]`` and the slots L1 = ``a[20:16]``, L2 = ``a[15:11]``,
+L3 = ``a[10:6]`` (5 bits each) and L4 = ``a[5:0]`` (6 bits). In the walk below, ``bm[v-1:0]`` is the part of a
+bitmap below slot *v* (empty when *v* is 0, with a count of 0), and every add wraps to the width of its result.
+
+::
+
+   best   = root.leaf                      # 11 bits
+   active = root.child_valid
+   ptr    = root.pointer
+   for level in L1, L2, L3:                # node = level[ptr], read only while active
+       v = slot of this level
+       if active and node.leaf_bm[v]:
+           best = node.leaf_base + popcount(node.leaf_bm[v-1:0])     # mod 2048
+       if active and node.child_bm[v]:
+           ptr = node.child_base + popcount(node.child_bm[v-1:0])    # mod 256
+       else:
+           active = 0
+   # L4, 6-bit slot, leaves only
+   if active and node.leaf_bm[v]:
+       best = node.leaf_base + popcount(node.leaf_bm[v-1:0])
+   result = byte best[2:0] of RESULT[best[10:3]]
+   hit    = result[7]
+   bit    = bit port of BITMAP[result[6:0]]
+   pass   = 1 if mode == 0, hit if mode == 1, hit and bit if mode is 2 or 3
+
+The result and bitmap memories are read for every lookup. A node level is read only while the walk is still
+active, and a walk that stops early carries its leaf through the remaining stages.
+
+Example
+-------
+
+Take the source 10.1.2.3 (``0x0A010203``) from ingress port 12 in strict mode. Its root index is 80, its L1 slot
+is 1 and its L2 slot is 0. Suppose the table holds 10.0.0.0/8 as leaf 1, 10.1.0.0/16 as leaf 2 and 10.1.0.0/21 as
+leaf 6, with these words:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - read
+     - word
+     - effect
+   * - root[80]
+     - pointer 4, default leaf 1, child valid 1
+     - best = 1, ptr = 4, walk active
+   * - L1[4], slot 1
+     - child bitmap ``0x83`` (bits 0, 1, 7), child base 9, leaf bitmap ``0x0A`` (bits 1, 3), leaf base 2
+     - leaf bit 1 is set, best = 2 + 0 = 2. Child bit 1 is set, ptr = 9 + 1 = 10 (bit 0 lies below the slot).
+   * - L2[10], slot 0
+     - child bitmap 0, leaf bitmap ``0x1``, leaf base 6
+     - best = 6 + 0 = 6. No child, so the walk stops and L3 and L4 are not read.
+   * - RESULT[0], byte 6
+     - bits 55:48 hold ``0x85``
+     - hit = 1, bitmap index 5
+   * - BITMAP[5]
+     - bit 12 set
+     - pass = 1
+
+The response carries ``hit`` = 1 and ``pass`` = 1. The same request from port 13, with bit 13 of BITMAP[5]
+clear, would get ``pass`` = 0 in strict mode and ``pass`` = 1 in loose mode.
+
+Table updates
+=============
+
+Software stages a target, an index, a lane for reads and a word of up to 128 bits in APB registers and then
+writes a command: write, fill or read. The command crosses to ``core_clk`` through a four-phase request and
+acknowledge handshake. The core copies the whole payload into its command register in the cycle after it sees
+the synchronized request, and from then on nothing on the APB side has to hold still. Staging writes are refused
+while a command is busy, which keeps the payload stable until the core has copied it.
+
+Tokens
+------
+
+A 5-bit slot counter in the core, reset to 0 and advancing every cycle, marks the reserved cycle when it reads
+31. The crossbar grants no lookup then. If the command register holds a token that is ready, the token enters the
+entry registers of both lanes at the end of the reserved cycle, in place of a lookup, and walks each lane in step
+with the lookups. A write or read command sends one token. A fill sends one token for each index from INDEX to
+LAST, one per reserved cycle. A token is only sent from a command register that is at least two cycles old.
+
+Every macro is accessed at a fixed offset from lane entry: root at +1, L1 at +3, L2 at +5, L3 at +7, L4 at +9,
+result at +11 and bitmap at +13 edges. At its target's offset the token writes the macro (chip enable and write
+enable high, the token's index as address, the write-data bus as data) or reads it, in both lanes in the same
+cycle. A lookup never reaches the same macro at the same edge, because the token holds the lane entry that a
+lookup would have used. A read token's word is taken from the lane named in TARGET, zero-extended to 128 bits,
+into the readback register. The acknowledge rises 16 cycles after the last token has entered the lanes, and for a
+read only once the readback register holds the word. By then every write of the command has landed in both lanes.
+
+Visibility
+----------
+
+A lookup sees exactly the writes whose token entered its lane before it. A token and a lookup entering at edges
+*t* and *l* reach each macro at *t* + *k* and *l* + *k*, and *t* never equals *l*, so the order of lane entry
+decides every read against every write. Both lanes take the token at the same edge, which makes the rule the same
+for either lane.
+
+An in-place write therefore takes effect for lookups by lane entry, not by root read. A lookup that entered
+earlier reads the old word even when the new word lands in a level that it reaches later. A fill can be seen half
+done, since its indices are written 32 cycles apart.
+
+Copy-on-write is the normal way to change routes. Software writes the new nodes, results and bitmaps into slots
+that no root entry reaches, then publishes them with one root-entry write. A lookup that entered before the
+publishing token reads the old root entry and walks only old words. It reads its last macro 13 edges after entry,
+and the next token enters at least 32 cycles after the publishing one, so a later write into a freed slot cannot
+reach it. A lookup that entered after the publish reads the new root entry, and every word it can reach was
+written by an earlier token. Each lookup therefore sees the table wholly before or wholly after the publish. The
+order that this gives at the ports, where it is partly free, is stated in the Cetus-URPF interface, Where requests
+meet.
+
+Write-data bus
+--------------
+
+A 128-bit bus runs from the command register to the write-data pins of all 14 macros, each macro taking the low
+bits it needs (39 for the root, 128 for the nodes, 64 for result and bitmap). The command register is loaded only
+when a command is taken, and a token is sent only once it is two cycles old. The bus therefore holds its value from
+at least two cycles before the first write token enters a lane until the command ends, and the earliest write,
+at the root, follows lane entry by one more edge. We time the bus as a two-cycle path, with a setup multiplier of 2
+and the hold check kept at the launch edge. Assertions in ``urpf_update_core`` check the window in every cycle: no
+write token enters a lane within two cycles of a command load, and the command register is never loaded while a
+command is active.
+
+Clocks, resets and test
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - clock
+     - period
+     - logic
+   * - ``core_clk``
+     - 0.8 ns (1.25 GHz)
+     - ingress, crossbars, lanes, windows, core side of the update engine
+   * - ``apb_clk``
+     - 10 ns (100 MHz), asynchronous to ``core_clk``
+     - APB side of the update engine
+   * - scan shift
+     - 10 ns on both clocks
+     - every flop, with ``scan_en`` high
+
+Crossings
+---------
+
+Every single-bit crossing goes through ``urpf_sync``, two flops without reset. The multibit payloads cross as
+qualified data and are never sampled while they can change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - signal
+     - direction
+     - crossing
+   * - request
+     - APB to core
+     - ``urpf_sync``
+   * - event acknowledge
+     - APB to core
+     - ``urpf_sync``
+   * - acknowledge, event, core busy
+     - core to APB
+     - ``urpf_sync`` each
+   * - payload (op, target, lane, index, last, data: 156 bits)
+     - APB to core
+     - Copied by the core one cycle after it sees the synchronized request. Held still by the refusal of
+       staging writes while busy.
+   * - readback word (128 bits)
+     - core to APB
+     - Copied into READ0..READ3 when the APB side sees the synchronized acknowledge of a read. The core holds it
+       from before the acknowledge rises until the next read command.
+
+Each qualified crossing is bounded by a maximum delay of one core period with its hold check removed. The bound
+is safe because the data has been stable for at least the two synchronizer flops' worth of cycles when it is
+sampled.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are active low and may be asserted at any time. Each is synchronized in its own
+domain by ``urpf_reset_sync``, two synchronizer flops and one more register, and then applied synchronously,
+since the ASAP7 scan flops have no asynchronous reset. The synchronizer gives ``rst`` (the logic is in reset in
+this cycle) and ``rst_next`` (it will be in reset in the next). Registers that drive a ready, a valid or
+``apb_pready`` use ``rst_next``, so those outputs are low in every cycle in which their logic is in reset and
+high again in the first cycle after it.
+
+A core reset alone drops every lookup in flight, so none of them is answered, and holds every ``req<p>_ready``
+and ``rsp<p>_valid`` low. It clears the command state, the slot counter and the tokens, ends a command in
+progress as aborted, and sets the sticky core-reset flag. The tables keep their contents, except that a write
+interrupted by the reset may or may not have landed. The core takes no command request that was already high
+when its reset ended until that request has been low. This rule belongs to the command handshake only. The pipe
+ports have no such rule, and a request held valid through a core reset is accepted in the first cycle after it.
+
+An APB reset alone leaves lookups alone. It clears the staging registers, the request and the status, and holds
+``apb_pready`` low. A command already taken by the core finishes there. The APB side reads busy until the core's
+acknowledge and busy have both returned low, so the next command cannot meet the acknowledge of the last one.
+
+The port-level rules for each reset, and for the first cycle after each, are in the Cetus-URPF interface, Resets.
+
+Core-reset event
+----------------
+
+A core reset must reach the APB side even when it is too short for any ``apb_clk`` edge to sample it. The core
+keeps an event level for this, with its own four-phase handshake against an event acknowledge from the APB side.
+Its registers have no reset. A core reset marks an event pending. The event level rises while the event is pending
+and the synchronized acknowledge has been seen low, and it falls once the synchronized acknowledge is high after
+the reset has ended. The APB side raises its acknowledge when it sees the event high, and at that edge it sets the
+sticky flag and, if a command request is still up without an acknowledge, drops it and sets aborted. It lowers the
+acknowledge when it sees the event low. Busy includes both the event and the acknowledge, so a core reset of any
+length during a command ends the command as aborted and returns busy to 0.
+
+A core reset that arrives while the acknowledge of an earlier event is still high leaves the event pending. The
+level rises only after that acknowledge has fallen, so neither side waits on the other, and the APB side sees the
+new event. Resets that overlap the handling of an event that is still high are reported as that one event. While
+the event is pending the core takes no command.
+
+Scan and clock gates
+--------------------
+
+The design is full scan. Every flop is swapped for a scan flop after the floorplan and stitched by location after
+global placement into 16 chains. Chains 0 to 14 hold the ``core_clk`` flops in chains of about equal length, and
+chain 15 holds the ``apb_clk`` flops, so no chain crosses a domain and no lockup latch is needed. No chain ends on
+the first flop of a synchronizer. The scan ports are in the RTL with ``scan_out`` tied low.
+
+Clock gates are placed only through ``urpf_clock_gate``, which wraps ``ICGx1_ASAP7_75t_L`` with its test enable
+on ``scan_en``. We gate the window entry data, the lane data registers while their stage is idle and the staging
+registers. Where a gated register has a reset, the synchronized reset is part of the gate's enable, so that
+four-state simulation sees it reset.
+
+Timing budget
+=============
+
+The targets are the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 25 ps of setup uncertainty, and 8 ps of hold
+uncertainty at the fast corner. One ``core_clk`` cycle leaves 800 - 25 = 775 ps. Flop figures below are read from
+the kit's SS Liberty for ``SDFHx1_ASAP7_75t_L`` at a moderate load (about 65 ps clock to output, about 25 ps
+setup). The macro views are typical only, so we add 10% to their delays.
+
+Node step
+---------
+
+A node step is split over two cycles. The read cycle ends in the count register and the address cycle ends at
+the next macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item (ps)
+     - read cycle
+     - address cycle
+   * - launch: macro clock to output (218 + 10%)
+     - 240
+     - 
+   * - launch: count register clock to output
+     - 
+     - 65
+   * - mask and count (64-bit in L4)
+     - 450
+     - 
+   * - add, select, wire to the next macro, hold buffers
+     - 
+     - 380
+   * - capture: count register setup
+     - 25
+     - 
+   * - capture: macro setup
+     - 
+     - 50
+   * - sum
+     - 715
+     - 495
+   * - left of 775
+     - 60
+     - 280
+
+The read cycle is the tight one. Its 60 ps must cover the wire from the macro's outputs and the 5% OCV on the cell
+path (about 25 ps). The address cycle keeps a larger margin for the wire that leaves the lane channel for the next
+macro's pins.
+
+Port budgets
+------------
+
+Every pipe port has a register at the pin. The 420 ps of input delay and 380 ps of output delay are outside the
+block, and the registers on pipe ports must lie within 30 ps of their mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item (ps)
+     - input
+     - output
+   * - cycle less uncertainty
+     - 775
+     - 775
+   * - outside the block
+     - 420
+     - 380
+   * - port register skew
+     - 30
+     - 30
+   * - register setup or clock to output
+     - 25
+     - 65
+   * - 5% OCV on the path inside
+     - 15
+     - 15
+   * - left for the wire and buffers inside
+     - 285
+     - 285
+
+The APB ports have 4 ns outside the block each way, out of 10 ns.
+
+Hold
+----
+
+Hold is checked at the fast corner with 8 ps of uncertainty. The macros ask for 50 ps of hold on every input,
+so each macro address and control pin gets a few hold buffers. Their delay at the slow corner is part of the
+380 ps of the address cycle. LVT is the base flavor for logic and clock buffers, and SLVT is held to at most 28%
+of instances.
+
+Size estimate
+=============
+
+The count below is from the units at a window depth of 32, before synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - unit
+     - flops
+   * - ingress queues
+     - 4 x 109: two entries of 53 bits (address, port, mode, tag, window index) and three control bits
+   * - windows
+     - 4 x 405: 32 entries of 12 bits (accepted, arrived, tag, pass, hit), two 5-bit counters and the 11-bit
+       output register
+   * - lanes
+     - 2 x 1,070: about 780 bits of stage registers carrying the request and the walk state, 160 bits of slot
+       masks decoded a stage ahead, and the 128-bit readback capture
+   * - update engine
+     - 660: staging, status and READ registers on the APB side (about 330), command and readback registers and
+       control in the core (about 330)
+   * - crossbar pointer and slot counter
+     - 7
+   * - total
+     - about 4,900
+
+With about 10,000 combinational cells (popcounts, selects, the window read muxes, APB decode, and buffers on the
+write-data bus and macro pins) and about 170 clock gates, we expect about 15,000 standard cells and about
+3,000 um2 of cell area. The statement of work's figure of 50,000 instances is above this. The first synthesis
+run replaces these estimates, and the Cetus-URPF floorplan sizes the outline from its result.
+
+Verification
+============
+
+The specification and the reference model (``model/urpf_model.py``) come first, and the self-checking testbench
+is written from them by someone other than the RTL's author. The bench drives the four pipes and the APB port,
+predicts every response with the model, and checks tags, verdicts, latency and register results. Its scoreboard
+applies table writes in lane-entry order, which is the visibility rule above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - bench run
+     - what it does
+     - status
+   * - ``+test=workload``
+     - Peak workload: all four pipes hold valid high, addresses walk to L4 in every mode, and a fill writes in
+       every reserved cycle. Prints ``FIGURE lookups_per_cycle``, ``FIGURE latency_cycles`` and the writes per
+       reserved cycle, and gives the activity for power.
+     - pending
+   * - ``+test=burst``
+     - One and then two pipes hold valid high. Checks every tag and the rate.
+     - pending
+   * - ``+test=updates``
+     - In-place bitmap and result writes and copy-on-write publishes in mid-traffic.
+     - pending
+   * - ``+test=staging_busy``
+     - Staging writes during a pending write and during a fill. Checks ``apb_pslverr`` and the table.
+     - pending
+   * - ``+test=apb_reset_fill``
+     - APB reset during a fill, then a read. Checks busy, status and the table.
+     - pending
+   * - ``+test=core_reset_command``
+     - A 4 ns core reset during a command, seen by no ``apb_clk`` edge. Checks aborted, the sticky flag, the
+       return of busy to 0, the table and the first command after it.
+     - pending
+   * - ``+test=apb_reset_first_command``
+     - A command as the first access after an APB reset, with and without the core still busy.
+     - pending
+   * - ``+test=core_reset_ready``
+     - Ready and valid around a core reset. Ready low in every cycle of the reset, high in the first cycle after
+       it, and a valid held through the reset accepted then.
+     - pending
+   * - ``+test=reset_alone``
+     - Each reset alone in mid-traffic, with an access in the first cycle after it.
+     - pending
+
+The RTL carries assertions that the bench runs inherit. ``urpf_window`` checks at every emission that the verdict
+has arrived, and that the two lanes never write one window in the same cycle. ``urpf_update_core`` checks the
+write-data window and that tokens enter only in the reserved cycle. ``urpf_lane`` checks that a token and a
+lookup never enter together.
+
+The project's own checks cover what sign-off does not measure: a scan shift simulation through every chain, a
+short four-state simulation in which no control output is unknown after reset, the floorplan and scan targets
+(utilization, keep-outs, pin sides, macro orientation, chains, routing layers) in CI, the SLVT share, clock skew
+and insertion, and the figures of the grid note. None of these has run yet.
+
+The second review of this specification added two cases to the plan above. A core reset of 4 ns during a table
+command, which no ``apb_clk`` edge samples, is the case of ``+test=core_reset_command``. A request held valid
+through a core reset must be accepted in the first cycle after it, which ``+test=core_reset_ready`` checks. Both
+are pending.
