@@ -11,13 +11,13 @@ module fakeram7_128x64 (
   logic [63:0]   mem [0:127];
 
   // Unknown write controls spoil what the write could reach
-  task automatic spoil(input logic [6:0]    addr);
-    if ($isunknown(addr)) begin
+  task automatic spoil(input logic [6:0] where);
+    if ($isunknown(where)) begin
       for (int i = 0; i < 128; i++) begin
         mem[i] <= 'x;
       end
     end else begin
-      mem[addr] <= 'x;
+      mem[where] <= 'x;
     end
   endtask
 

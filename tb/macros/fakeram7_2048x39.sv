@@ -11,13 +11,13 @@ module fakeram7_2048x39 (
   logic [38:0]   mem [0:2047];
 
   // Unknown write controls spoil what the write could reach
-  task automatic spoil(input logic [10:0]   addr);
-    if ($isunknown(addr)) begin
+  task automatic spoil(input logic [10:0] where);
+    if ($isunknown(where)) begin
       for (int i = 0; i < 2048; i++) begin
         mem[i] <= 'x;
       end
     end else begin
-      mem[addr] <= 'x;
+      mem[where] <= 'x;
     end
   endtask
 

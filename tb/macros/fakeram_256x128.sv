@@ -11,13 +11,13 @@ module fakeram_256x128 (
   logic [127:0]  mem [0:255];
 
   // Unknown write controls spoil what the write could reach
-  task automatic spoil(input logic [7:0]    addr);
-    if ($isunknown(addr)) begin
+  task automatic spoil(input logic [7:0] where);
+    if ($isunknown(where)) begin
       for (int i = 0; i < 256; i++) begin
         mem[i] <= 'x;
       end
     end else begin
-      mem[addr] <= 'x;
+      mem[where] <= 'x;
     end
   endtask
 
