@@ -93,11 +93,6 @@ module urpf_update_apb
   assign read   = access && !apb_pwrite;
   assign word   = apb_paddr[11:2];
 
-  // Byte offset bits are ignored
-  logic unused_paddr;
-
-  assign unused_paddr = ^apb_paddr[1:0];
-
   assign sel_status  = (word == 10'h000);
   assign sel_command = (word == 10'h001);
   assign sel_target  = (word == 10'h002);
@@ -107,6 +102,11 @@ module urpf_update_apb
   assign sel_read    = (word[9:2] == 8'h03);
   assign sel_stage   = sel_target || sel_index || sel_last || sel_data;
   assign mapped      = sel_status || sel_command || sel_stage || sel_read;
+
+  // Byte offset bits are ignored
+  logic unused_paddr;
+
+  assign unused_paddr = ^apb_paddr[1:0];
 
   // Handshake state
   logic req_q;

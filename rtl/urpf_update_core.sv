@@ -278,24 +278,16 @@ module urpf_update_core
   assign core_event = event_q;
 
   // Write-data window checks
-  // synthesis reads these as assertions only
-  logic load_d1_q;
-  logic load_d2_q;
+  assert property (@(posedge clk) disable iff (rst)
+    (tok_valid_q && tok_write) |-> !take && !$past(take) && !$past(take, 2))
+    else $error("write token enters within two cycles of a command load");
 
-  always_ff @(posedge clk) begin
-    load_d1_q <= take;
-    load_d2_q <= load_d1_q;
-  end
+  assert property (@(posedge clk) disable iff (rst)
+    take |-> !active_q)
+    else $error("command register loads while a command is active");
 
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(tok_valid_q && tok_write && (take || load_d1_q || load_d2_q)))
-        else $error("write token enters within two cycles of a command load");
-      assert (!(take && active_q))
-        else $error("command register loads while a command is active");
-      assert (!tok_valid_q || reserved_q)
-        else $error("token outside the reserved cycle");
-    end
-  end
+  assert property (@(posedge clk) disable iff (rst)
+    tok_valid_q |-> reserved_q)
+    else $error("token outside the reserved cycle");
 
 endmodule
