@@ -25,8 +25,9 @@ The last column says only what has been done. A row stays pending until its run 
        cycle *c* was answered in cycle *c* + 25, one cycle over the limit.
      - The output register loads at edge 23. Latency is counted from the acceptance cycle to the response cycle.
        The queue wait is proven to be at most 4, so the window is written by edge 21.
-     - ``latency_cycles`` measured at the ports by every bench run, and the ``urpf_window`` assertion that each
-       verdict has arrived before it is emitted.
+     - The response cycle of every lookup, checked at the ports in every bench run and reported as
+       ``latency_cycles`` by ``+test=workload``, and the ``urpf_window`` assertion that each verdict has arrived
+       before it is emitted.
      - pending run
    * - R2
      - high
@@ -44,7 +45,7 @@ The last column says only what has been done. A row stays pending until its run 
        during a pending command or a fill wrote a wrong word into both table copies.
      - The core copies the whole payload when it sees the synchronized request. Staging writes while busy get
        ``apb_pslverr``.
-     - ``+test=staging_busy``: staging writes during a pending write and during a fill, checking the error
+     - ``+test=staging``: staging writes during a pending write and during a fill, checking the error
        response and the table.
      - pending run
    * - R4
@@ -65,7 +66,7 @@ The last column says only what has been done. A row stays pending until its run 
        two bursting pipes to 1.33 lookups per cycle.
      - An entry lives from acceptance to emission, and ``WINDOW_DEPTH`` is at least 24, so the window never holds
        a pipe back.
-     - ``+test=burst``: one and then two pipes hold valid high, checking every tag and the rate.
+     - ``+test=rates``: one, two and three pipes hold valid high, checking every tag and the rate.
      - pending run
    * - R6
      - medium
@@ -81,8 +82,9 @@ The last column says only what has been done. A row stays pending until its run 
        token entered the lane one cycle before a lookup is seen by that lookup, although it read the old root.
      - A lookup sees the writes whose token entered its lane before it. At the ports the order between a
        command's write and its done status is left free, and the interface states it.
-     - ``+test=updates``: in-place bitmap and result writes and copy-on-write publishes in mid-traffic, with the
-       scoreboard ordered by lane entry. The rule is in the Cetus-URPF interface, Where requests meet.
+     - ``+test=update``: in-place bitmap and result writes and a copy-on-write publish in mid-traffic, with the
+       scoreboard holding each lookup to the old or the new table by the rule at the ports. The rule is in the
+       Cetus-URPF interface, Where requests meet.
      - pending run
    * - R8
      - medium
@@ -100,7 +102,7 @@ The last column says only what has been done. A row stays pending until its run 
      - The synchronized reset is part of the enable of every gate in front of registers with a reset, and the
        fields behind the decode are reset.
      - The four-state simulation check that no control output is unknown after reset, and
-       ``+test=apb_reset_first_command``.
+       ``+test=first_access``.
      - pending run
    * - R10
      - low
@@ -114,7 +116,8 @@ The last column says only what has been done. A row stays pending until its run 
      - ``req<p>_ready`` was still high at the edge where the synchronized core reset took effect, so a request
        was accepted into logic in reset.
      - Ready is low in every cycle in which the core logic is in reset.
-     - ``+test=core_reset_ready``, with the bench's check on the request ports around each core reset.
+     - ``+test=ready_reset``, and the bench's check of the request ports around every core reset in every
+       run.
      - pending run
    * - S1
      - high
@@ -130,7 +133,7 @@ The last column says only what has been done. A row stays pending until its run 
        ports, would stall for good a pipe that holds valid through a core reset.
      - The specification settles that the rule applies only to the command handshake. A request held valid
        through a core reset is accepted in the first cycle after it.
-     - ``+test=core_reset_ready``.
+     - ``+test=ready_reset``.
      - pending run
 
 Smaller points were taken into the plan without a row. The four macro types have no write-mask pins, so no mask

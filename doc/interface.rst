@@ -403,8 +403,8 @@ Resets
 
 Each reset is synchronized inside its own domain, so the logic behind it is in reset from the third edge of its
 clock after the reset pin falls until the third edge after it rises, give or take one edge for the synchronizer.
-A reset pulse must cover at least two edges of its clock to be seen. The two resets may be asserted in either order
-and for any length.
+A reset pulse that covers two edges of its clock is always seen. A shorter pulse may or may not be seen, and when
+it is seen it acts as a longer one would. The two resets may be asserted in either order and for any length.
 
 Core reset
 ----------
@@ -413,8 +413,8 @@ While the core logic is in reset, every ``req<p>_ready`` and ``rsp<p>_valid`` is
 accepted before the reset is dropped and never answered, even one whose response would have fallen after the
 reset. The tables keep their contents.
 
-A command in progress ends as aborted, and core_reset is set. This holds for a core reset of any length, even one
-so short that no ``apb_clk`` edge falls inside it, because the core raises an event level that stays up until the
+A command in progress ends as aborted, and core_reset is set. This holds for a core reset of any length that the
+core sees, even one so short that no ``apb_clk`` edge falls inside it, because the core raises an event level that stays up until the
 APB side has acknowledged it. busy is 1 from the moment the APB side sees the event until that handshake has
 finished, so COMMAND writes are refused from then on, for as long as the core is in reset and until the handshake
 ends after it. A command accepted before the APB side has

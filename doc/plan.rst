@@ -82,9 +82,10 @@ Edge *k* is the edge that ends cycle *c + k*. The request waits *w* cycles in th
    * - 4 + *w*
      - L1 macro samples its address (the root pointer).
    * - 5 + *w*
-     - L1 count register: child bit, leaf bit, ones in the masked child and leaf bitmaps, both bases.
+     - L1 count register: child bit, leaf bit, the ones in each half of the masked child and leaf bitmaps,
+       both bases.
    * - 6 + *w*
-     - L2 macro samples child base plus child count. The best leaf is updated in the same cycle.
+     - L2 macro samples the child base plus both half counts. The best leaf is updated in the same cycle.
    * - 7 + *w*, 8 + *w*
      - L2 count register, L3 address.
    * - 9 + *w*, 10 + *w*
@@ -112,8 +113,10 @@ depend on *w*. It is loaded by an emit counter that runs 23 entries behind the a
 absorbs the queue wait.
 
 The slot bits of every level are known at lane entry, so the mask of each level is decoded a stage ahead. The
-first cycle of a node stage reads the macro, masks both bitmaps below the slot and counts their ones. The second
-cycle adds the base, picks child or leaf and drives the next macro's address.
+first cycle of a node stage reads the macro, masks both bitmaps below the slot and counts the ones in the low and
+the high half of each separately. The second cycle adds the base and both half counts, picks child or leaf and
+drives the next macro's address. Splitting the count this way moves its last adder into the second cycle, which
+has more room.
 
 Queue wait
 ----------
@@ -468,10 +471,10 @@ the next macro.
    * - launch: count register clock to output
      - 
      - 65
-   * - mask and count (64-bit in L4)
+   * - mask and half counts (64-bit bitmap in L4)
      - 450
      - 
-   * - add, select, wire to the next macro, hold buffers
+   * - three-input add, select, wire to the next macro, hold buffers
      - 
      - 380
    * - capture: count register setup
@@ -487,8 +490,8 @@ the next macro.
      - 60
      - 280
 
-The read cycle is the tight one. Its 60 ps must cover the wire from the macro's outputs and the 5% OCV on the cell
-path (about 25 ps). The address cycle keeps a larger margin for the wire that leaves the lane channel for the next
+The logic figures are allowances, not results. The read cycle is the tight one. Its 60 ps must cover the wire
+from the macro's outputs and the 5% OCV on the cell path (about 25 ps). The address cycle keeps a larger margin for the wire that leaves the lane channel for the next
 macro's pins.
 
 Port budgets
@@ -569,50 +572,64 @@ Verification
 ============
 
 The specification and the reference model (``model/urpf_model.py``) come first, and the self-checking testbench
-is written from them by someone other than the RTL's author. The bench drives the four pipes and the APB port,
-predicts every response with the model, and checks tags, verdicts, latency and register results. Its scoreboard
-applies table writes in lane-entry order, which is the visibility rule above.
+(``tb/cetus_urpf_tb.sv``) is written from them by someone other than the RTL's author. The bench drives the four
+pipes and the APB port and keeps a shadow of both table copies. In every run it checks each response against the
+walk of the shadow table, including its tag and its cycle (acceptance plus 24), checks ``req<p>_ready`` in every
+cycle of a core reset and in the first cycle after it, and checks ``apb_pready`` around every APB reset. For a
+lookup accepted while a command is pending, from its access edge to its done status, the bench accepts the verdict
+of the old or of the new table and nothing else. That is the rule at the ports in the Cetus-URPF interface, Where
+requests meet. The finer rule by lane entry is not checked by the bench. It rests on the fixed macro offsets and
+on the ``urpf_lane`` assertion that a token and a lookup never enter together.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 50 26
+   :widths: 26 54 20
 
    * - bench run
      - what it does
      - status
    * - ``+test=workload``
-     - Peak workload: all four pipes hold valid high, addresses walk to L4 in every mode, and a fill writes in
-       every reserved cycle. Prints ``FIGURE lookups_per_cycle``, ``FIGURE latency_cycles`` and the writes per
-       reserved cycle, and gives the activity for power.
+     - Peak workload: all four pipes hold valid high, addresses walk from the root to L4 in every mode, and a fill
+       over unused root entries writes in every reserved cycle. Prints ``FIGURE lookups_per_cycle``,
+       ``FIGURE latency_cycles`` and ``FIGURE writes_per_reserved_cycle``, and gives the activity for power.
      - pending
-   * - ``+test=burst``
-     - One and then two pipes hold valid high. Checks every tag and the rate.
+   * - ``+test=rates``
+     - Each pipe alone, three pairs of pipes and three pipes hold valid high. Checks the accepted rate of each and
+       every tag.
      - pending
-   * - ``+test=updates``
-     - In-place bitmap and result writes and copy-on-write publishes in mid-traffic.
+   * - ``+test=update``
+     - In-place result and bitmap writes and a copy-on-write publish under traffic aimed at the changed words.
      - pending
-   * - ``+test=staging_busy``
-     - Staging writes during a pending write and during a fill. Checks ``apb_pslverr`` and the table.
+   * - ``+test=staging``
+     - Staging writes during a pending write and during a fill. Checks ``apb_pslverr``, the staging registers and
+       the words beside the written ones.
      - pending
    * - ``+test=apb_reset_fill``
-     - APB reset during a fill, then a read. Checks busy, status and the table.
+     - APB reset during a fill. Checks that busy stays high until the fill ends in the core, that the filled
+       words form a prefix of the range, and a read afterwards.
      - pending
    * - ``+test=core_reset_command``
-     - A 4 ns core reset during a command, seen by no ``apb_clk`` edge. Checks aborted, the sticky flag, the
-       return of busy to 0, the table and the first command after it.
+     - A 4 ns core reset between two ``apb_clk`` edges during a write, then a core reset during a fill, then core
+       resets in mid-traffic. Checks aborted, the sticky flag, the return of busy to 0, the table and the next
+       command.
      - pending
-   * - ``+test=apb_reset_first_command``
-     - A command as the first access after an APB reset, with and without the core still busy.
+   * - ``+test=first_access``
+     - A command as the first access after an APB reset, with the core idle (accepted) and with a fill still
+       running in the core (refused).
      - pending
-   * - ``+test=core_reset_ready``
-     - Ready and valid around a core reset. Ready low in every cycle of the reset, high in the first cycle after
-       it, and a valid held through the reset accepted then.
+   * - ``+test=ready_reset``
+     - Core resets from 0.9 ns to 7.7 ns under full traffic. Ready is low in every cycle of each reset, high in the
+       first cycle after it, and a request held valid through the reset is accepted then.
      - pending
    * - ``+test=reset_alone``
-     - Each reset alone in mid-traffic, with an access in the first cycle after it.
+     - APB resets alone in mid-traffic, with STATUS as the first access after each, and a core reset alone of
+       more than 30 ns with commands refused during it.
+     - pending
+   * - ``+test=apb_map``
+     - Register map, byte strobes, unmapped offsets and every refused command.
      - pending
 
-The RTL carries assertions that the bench runs inherit. ``urpf_window`` checks at every emission that the verdict
+The RTL carries assertions that every bench run checks. ``urpf_window`` checks at every emission that the verdict
 has arrived, and that the two lanes never write one window in the same cycle. ``urpf_update_core`` checks the
 write-data window and that tokens enter only in the reserved cycle. ``urpf_lane`` checks that a token and a
 lookup never enter together.
@@ -622,7 +639,6 @@ short four-state simulation in which no control output is unknown after reset, t
 (utilization, keep-outs, pin sides, macro orientation, chains, routing layers) in CI, the SLVT share, clock skew
 and insertion, and the figures of the grid note. None of these has run yet.
 
-The second review of this specification added two cases to the plan above. A core reset of 4 ns during a table
-command, which no ``apb_clk`` edge samples, is the case of ``+test=core_reset_command``. A request held valid
-through a core reset must be accepted in the first cycle after it, which ``+test=core_reset_ready`` checks. Both
-are pending.
+The second review of this specification added two cases. A core reset of 4 ns during a table command, which no
+``apb_clk`` edge samples, is the first case of ``+test=core_reset_command``. A request held valid through a core
+reset must be accepted in the first cycle after it, which ``+test=ready_reset`` checks. Both are pending.
