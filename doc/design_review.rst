@@ -72,7 +72,7 @@ The last column says only what has been done. A row stays pending until its run 
      - medium
      - A workload at 595 Mpps per pipe gives a throughput figure of 1.904, which cannot show that the lanes take
        two lookups in every free cycle.
-     - The workload holds valid high on all four pipes. ``lookups_per_cycle`` counts lane entries per
+     - The workload holds valid high on all four pipes. ``lookups_per_cycle`` counts the lookups taken per
        non-reserved cycle and reads 2.000 when the crossbar is work-conserving.
      - ``+test=workload`` and the sign-off goal on ``bench_lookups_per_cycle``.
      - pending run

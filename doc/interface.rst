@@ -147,10 +147,10 @@ order of the table below), then the APB ports and the scan ports.
      - 
      - scan chain outputs, tied to 0 in the RTL
 
-Here *p* is 0 to 3. The pipe inputs feed registers at the pins with nothing but a load enable in front of them,
-and every pipe output comes straight from a register. The clock periods and port budgets are in the Cetus-URPF specification, Clocks, resets and test and
-Timing budget. After scan insertion there are 16 chains, chains 0 to 14 on ``core_clk`` and chain 15 on
-``apb_clk``, shifted with ``scan_en`` high.
+Here *p* is 0 to 3. The pipe inputs feed registers at the pins with nothing but a load enable in front of them, and
+every pipe output comes straight from a register. The clock periods and port budgets are in the Cetus-URPF
+specification, Clocks, resets and test and Timing budget. After scan insertion there are 16 chains, chains 0 to 14
+on ``core_clk`` and chain 15 on ``apb_clk``, shifted with ``scan_en`` high.
 
 Lookups
 =======
@@ -290,15 +290,16 @@ bits.
 Status
 ------
 
-busy is 1 from the access edge of an accepted COMMAND write until the command handshake has returned to idle. It is
-also 1 while a core reset is being reported to the APB side, and after an APB reset until the core's acknowledge
-and busy are both low. A STATUS read in the transfer right after an accepted COMMAND write already returns busy 1.
+The busy bit is 1 from the access edge of an accepted COMMAND write until the command handshake has returned to
+idle. It is also 1 while a core reset is being reported to the APB side, and after an APB reset until the core's
+acknowledge and busy are both low. A STATUS read in the transfer right after an accepted COMMAND write already
+returns busy 1.
 
-done is 1 when the last command completed normally, and aborted is 1 when it was ended by a core reset. Both clear
-when a command starts, and the end of the command sets one of them. When a STATUS read returns busy 0, done and
-aborted in the same read give the outcome of the last command. core_reset is sticky. It is set for each core reset
-that the APB side sees, is 1 after every APB reset, and is cleared only by writing 1 to bit 3. If the set and the
-clear meet at one edge, the set wins. STATUS writes are accepted at any time, busy or not, and writes to bits 0
+The done bit is 1 when the last command completed normally, and aborted is 1 when it was ended by a core reset. Both
+clear when a command starts, and the end of the command sets one of them. When a STATUS read returns busy 0, done
+and aborted in the same read give the outcome of the last command. core_reset is sticky. It is set for each core
+reset that the APB side sees, is 1 after every APB reset, and is cleared only by writing 1 to bit 3. If the set and
+the clear meet at one edge, the set wins. STATUS writes are accepted at any time, busy or not, and writes to bits 0
 to 2 are ignored.
 
 Commands
@@ -410,19 +411,19 @@ Core reset
 ----------
 
 While the core logic is in reset, every ``req<p>_ready`` and ``rsp<p>_valid`` is low in every cycle. Every lookup
-accepted before the reset is dropped and never answered, even one whose response would have fallen after the
-reset. The tables keep their contents.
+that is still unanswered when the core logic enters reset is dropped and never answered, even one whose response
+would have fallen after the reset. The tables keep their contents.
 
 A command in progress ends as aborted, and core_reset is set. This holds for a core reset of any length that the
-core sees, even one so short that no ``apb_clk`` edge falls inside it, because the core raises an event level that stays up until the
-APB side has acknowledged it. busy is 1 from the moment the APB side sees the event until that handshake has
-finished, so COMMAND writes are refused from then on, for as long as the core is in reset and until the handshake
-ends after it. A command accepted before the APB side has
-seen the event, whether it started before the reset or between the reset and the event's arrival, ends as aborted
-too. A write or fill ended this way may have landed in part, in full or not at all. A command that the core had
-completed before the reset, but whose acknowledge the APB side had not yet seen, also ends as aborted. If the
-acknowledge and the event are seen at the same edge, the command ends as done. A core reset that begins while the
-event of an earlier one is still high is reported together with it.
+core sees, even one so short that no ``apb_clk`` edge falls inside it, because the core raises an event level that
+stays up until the APB side has acknowledged it. The busy bit is 1 from the moment the APB side sees the event until
+that handshake has finished, so COMMAND writes are refused from then on, for as long as the core is in reset and
+until the handshake ends after it. A command accepted before the APB side has seen the event, whether it started
+before the reset or between the reset and the event's arrival, ends as aborted too. A write or fill ended this way
+may have landed in part, in full or not at all. A command that the core had completed before the reset, but whose
+acknowledge the APB side had not yet seen, also ends as aborted. If the acknowledge and the event are seen at the
+same edge, the command ends as done. A core reset that begins while the event of an earlier one is still high is
+reported together with it.
 
 After a core reset the core takes no command request that was already high when the reset ended until that request
 has been low. This rule protects the command handshake and applies to nothing else. In particular it does not apply
@@ -432,9 +433,9 @@ APB reset
 ---------
 
 An APB reset has no effect on lookups. It holds ``apb_pready`` low in every cycle in which the APB logic is in
-reset, and no transfer takes effect then. It returns every register to its reset value. A command that the core
-had already taken runs to its end there, but its outcome is not reported. done and aborted stay 0, and READ0 to
-READ3 stay 0. busy stays 1 after the APB reset until the core's acknowledge and busy are both low. A command
+reset, and no transfer takes effect then. It returns every register to its reset value. A command that the core had
+already taken runs to its end there, but its outcome is not reported. The done and aborted bits stay 0, and READ0 to
+READ3 stay 0. The busy bit stays 1 after the APB reset until the core's acknowledge and busy are both low. A command
 written just before the APB reset takes effect may or may not run, and software should stage it again.
 
 First cycle after each reset

@@ -177,9 +177,10 @@ Throughput
 ----------
 
 The lanes take two lookups in each of 31 cycles out of 32, which is 2 x 31/32 x 1.25 GHz = 2.42 G lookups/s. The
-four pipes at 595 Mpps each need 2.38 G lookups/s. The bench reports ``lookups_per_cycle`` as the lane entries
-per non-reserved cycle over its measured window, which is 2.000 when the crossbar is work-conserving and all four
-pipes hold valid high.
+four pipes at 595 Mpps each need 2.38 G lookups/s. The bench reports ``lookups_per_cycle`` as the requests
+accepted over its measured window divided by the non-reserved cycles in it. With all four pipes holding valid
+high, the queues stay full, every acceptance becomes a lane entry a few cycles later, and the figure is 2.000 when
+the crossbar is work-conserving.
 
 Table format and walk
 =====================
@@ -490,9 +491,9 @@ the next macro.
      - 60
      - 280
 
-The logic figures are allowances, not results. The read cycle is the tight one. Its 60 ps must cover the wire
-from the macro's outputs and the 5% OCV on the cell path (about 25 ps). The address cycle keeps a larger margin for the wire that leaves the lane channel for the next
-macro's pins.
+The logic figures are allowances, not results. The read cycle is the tight one. Its 60 ps must cover the wire from
+the macro's outputs and the 5% OCV on the cell path (about 25 ps). The address cycle keeps a larger margin for the
+wire that leaves the lane channel for the next macro's pins.
 
 Port budgets
 ------------
