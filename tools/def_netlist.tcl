@@ -1,5 +1,6 @@
 # Verilog netlist of a placed DEF, for equivalence
-lassign $argv def netlist
+set def $::env(EQUIV_DEF)
+set netlist $::env(EQUIV_NETLIST)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

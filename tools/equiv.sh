@@ -38,7 +38,7 @@ for macro in "${macros[@]}"; do
 done
 
 # Placed netlist, without the scan outputs that the RTL ties low
-laypnr -threads "$threads" -no_splash -exit "$tools/def_netlist.tcl" "$def" in/placed.v > netlist.log 2>&1 \
+EQUIV_DEF=$def EQUIV_NETLIST=in/placed.v laypnr -threads "$threads" -no_splash -exit "$tools/def_netlist.tcl" > netlist.log 2>&1 \
   || { tail -20 netlist.log; exit 1; }
 python3 "$tools/equiv_netlist.py" in/placed.v in/net.v cetus_urpf scan_out
 
