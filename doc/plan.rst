@@ -388,9 +388,8 @@ qualified data and are never sampled while they can change.
      - Copied into READ0..READ3 when the APB side sees the synchronized acknowledge of a read. The core holds it
        from before the acknowledge rises until the next read command.
 
-Each qualified crossing is bounded by a maximum delay of one core period with its hold check removed. The bound
-is safe because the data has been stable for at least the two synchronizer flops' worth of cycles when it is
-sampled.
+Each qualified crossing is bounded by a maximum delay of one core period with its hold check removed. This is
+safe because the data has been still for at least two cycles of the receiving clock when it is sampled.
 
 Resets
 ------
@@ -402,18 +401,18 @@ this cycle) and ``rst_next`` (it will be in reset in the next). Registers that d
 ``apb_pready`` use ``rst_next``, so those outputs are low in every cycle in which their logic is in reset and
 high again in the first cycle after it.
 
-A core reset alone drops every lookup in flight, so none of them is answered, and holds every ``req<p>_ready``
-and ``rsp<p>_valid`` low. It clears the command state, the slot counter and the tokens, ends a command in
-progress as aborted, and sets the sticky core-reset flag. The tables keep their contents, except that a write
-interrupted by the reset may or may not have landed. The core takes no command request that was already high
-when its reset ended until that request has been low. This rule belongs to the command handshake only. The pipe
-ports have no such rule, and a request held valid through a core reset is accepted in the first cycle after it.
+A core reset clears the queues, the lane valid bits, the accepted bits of the windows, the command state, the
+slot counter and the tokens, so every lookup in flight is dropped. It keeps the tables. The core's ``armed`` flag
+is reset to 0, is set in every cycle in which the synchronized request is low and is cleared when a command is
+taken. A command is only taken while it is set, so a request that was already high when the core reset ended is
+not taken until it has been low.
 
-An APB reset alone leaves lookups alone. It clears the staging registers, the request and the status, and holds
-``apb_pready`` low. A command already taken by the core finishes there. The APB side reads busy until the core's
-acknowledge and busy have both returned low, so the next command cannot meet the acknowledge of the last one.
+An APB reset clears the staging registers, the request, the status and READ0..READ3. It does not reach the core, so
+a command that the core has taken finishes there. The APB side reads busy until the core's acknowledge and busy
+have both returned low, and the next command cannot meet the acknowledge of the last one.
 
-The port-level rules for each reset, and for the first cycle after each, are in the Cetus-URPF interface, Resets.
+What each reset and the first cycle after it look like at the ports, and the rule that the ``armed`` flag applies
+to the command handshake only, are stated in the Cetus-URPF interface, Resets.
 
 Core-reset event
 ----------------
