@@ -1,0 +1,320 @@
+source [file dirname [info script]]/setup.tcl
+set out_dir [stage_dir floorplan]
+
+read_kit_lefs
+read_kit_libs
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+set_wire_models
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+proc snap {value grid} {
+  expr {round(double($value) / $grid) * $grid}
+}
+
+# Area after scan
+# Every DFFHQNx* becomes its SDFHx* twin after the floorplan, so the outline is sized with the twin's area.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> size suffix]} {
+    set master [$db findMaster SDFHx${size}_$suffix]
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+# A 1:2 die (width D, height 2D) with a core inset by the margin on every side holds the cells and macros at
+# 53%, so (D - 2m)(2D - 2m) = area / 0.53.
+set utilization 0.53
+set margin 1.08
+set site_width 0.054
+set row_height 0.27
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set die_width [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin * $margin - $core_target))) / 4}]
+set core_width [snap [expr {$die_width - 2 * $margin}] $site_width]
+set die_width [expr {$core_width + 2 * $margin}]
+set core_height [snap [expr {2 * $die_width - 2 * $margin}] $row_height]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macro lookup
+# Each lane wrapper holds one macro, so the master name and the lane and wrapper in the instance path find it.
+proc find_macro {lane wrapper master_name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    if {[regexp "(^|\[./\])u_lane${lane}\[./\]${wrapper}\[./\]" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master_name in u_lane$lane/$wrapper, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Orientation by pin edge
+# All fakeram pins sit on the left edge with the address group at its top. The orientation is chosen by
+# looking at the placed pins, so the rule holds for any symmetric view of the macro.
+proc pin_box {inst pattern} {
+  set box {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {![string match $pattern [$mterm getName]]} continue
+    set rect [$iterm getBBox]
+    set edges [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    if {$box eq {}} {
+      set box $edges
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+                    [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+    }
+  }
+  return $box
+}
+
+proc pin_side {inst} {
+  set pins [pin_box $inst *]
+  set body [$inst getBBox]
+  set sides {}
+  if {[lindex $pins 2] <= [$body xMin] + 100} { lappend sides W }
+  if {[lindex $pins 0] >= [$body xMax] - 100} { lappend sides E }
+  if {[lindex $pins 3] <= [$body yMin] + 100} { lappend sides S }
+  if {[lindex $pins 1] >= [$body yMax] - 100} { lappend sides N }
+  return $sides
+}
+
+proc address_end {inst} {
+  set address [pin_box $inst addr_in*]
+  set body [$inst getBBox]
+  set x [expr {([lindex $address 0] + [lindex $address 2]) / 2.0 - ([$body xMin] + [$body xMax]) / 2.0}]
+  set y [expr {([lindex $address 1] + [lindex $address 3]) / 2.0 - ([$body yMin] + [$body yMax]) / 2.0}]
+  if {abs($x) > abs($y)} {
+    return [expr {$x < 0 ? "W" : "E"}]
+  }
+  return [expr {$y < 0 ? "S" : "N"}]
+}
+
+# place_macro puts the pins on tracks, which can move a macro flush with an edge up to half a track beyond
+# the core, so such a macro is stepped back inside by whole M4 track pitches.
+proc place_facing {inst x y side end} {
+  global dbu core_x0 core_y0 core_x1 core_y1
+  foreach orient {R0 MX MY R180 R90 R270 MXR90 MYR90} {
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    if {[pin_side $inst] eq $side && [address_end $inst] eq $end} {
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+      set box [$inst getBBox]
+      set step 0.048
+      $inst setPlacementStatus PLACED
+      if {[um [$box yMax]] > $core_y1} {
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$y - $step}]] -orientation $orient
+      } elseif {[um [$box yMin]] < $core_y0} {
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$y + $step}]] -orientation $orient
+      }
+      set box [$inst getBBox]
+      if {[um [$box xMin]] < $core_x0 || [um [$box xMax]] > $core_x1 || [um [$box yMin]] < $core_y0 || [um [$box yMax]] > $core_y1} {
+        error "[$inst getName] does not fit inside the core"
+      }
+      $inst setPlacementStatus FIRM
+      return $orient
+    }
+  }
+  error "no orientation of [$inst getName] puts its pins on $side with the address to the $end"
+}
+
+# Macro columns
+# Lane 0 is drawn west of the center line and lane 1 is its mirror image. The outer column (root, then L1) and
+# the inner column (L4, L3, L2 from south to north) stand flush with the north edge, with the lane channel
+# between them. The result and bitmap memories lie turned in a row under both columns, pins facing the south
+# band that holds the ports, queues, crossbars and windows.
+set halo 2.0
+set channel_width 24.0
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+
+foreach lane {0 1} {
+  set root [find_macro $lane u_root_ram fakeram7_2048x39]
+  set l1 [find_macro $lane u_l1_ram fakeram_256x128]
+  set l2 [find_macro $lane u_l2_ram fakeram_256x128]
+  set l3 [find_macro $lane u_l3_ram fakeram_256x128]
+  set l4 [find_macro $lane u_l4_ram fakeram_256x128]
+  set result [find_macro $lane u_result_ram fakeram_256x64]
+  set bitmap [find_macro $lane u_bitmap_ram fakeram7_128x64]
+
+  set outer_width [um [[$root getMaster] getWidth]]
+  set l1_width [um [[$l1 getMaster] getWidth]]
+  set node_width [um [[$l1 getMaster] getWidth]]
+  set node_height [um [[$l1 getMaster] getHeight]]
+  set root_height [um [[$root getMaster] getHeight]]
+  set result_length [um [[$result getMaster] getHeight]]
+  set bitmap_length [um [[$bitmap getMaster] getHeight]]
+  set row_depth [expr {max([um [[$result getMaster] getWidth]], [um [[$bitmap getMaster] getWidth]])}]
+
+  # Offsets from the lane's outer edge, mirrored for lane 1
+  set inner_offset [expr {$outer_width + $channel_width}]
+  set bitmap_offset [expr {$result_length + $halo}]
+  if {$lane == 0} {
+    set outer_x $core_x0
+    set l1_x $core_x0
+    set inner_x [expr {$core_x0 + $inner_offset}]
+    set result_x $core_x0
+    set bitmap_x [expr {$core_x0 + $bitmap_offset}]
+    set outward W
+    set inward E
+  } else {
+    set outer_x [expr {$core_x1 - $outer_width}]
+    set l1_x [expr {$core_x1 - $l1_width}]
+    set inner_x [expr {$core_x1 - $inner_offset - $node_width}]
+    set result_x [expr {$core_x1 - $result_length}]
+    set bitmap_x [expr {$core_x1 - $bitmap_offset - $bitmap_length}]
+    set outward E
+    set inward W
+  }
+
+  # The walk climbs the outer column from its address pins at the south end and comes down the inner one
+  set l1_y [expr {$core_y1 - $node_height}]
+  set root_y [expr {$l1_y - $halo - $root_height}]
+  place_facing $root $outer_x $root_y $inward S
+  place_facing $l1 $l1_x $l1_y $inward S
+  set l2_y [expr {$core_y1 - $node_height}]
+  set l3_y [expr {$l2_y - $halo - $node_height}]
+  set l4_y [expr {$l3_y - $halo - $node_height}]
+  place_facing $l2 $inner_x $l2_y $outward N
+  place_facing $l3 $inner_x $l3_y $outward N
+  place_facing $l4 $inner_x $l4_y $outward N
+
+  # The verdict stage runs from the result's read port toward the bitmap's address and on to the center
+  set row_y [expr {min($root_y, $l4_y) - $halo - $row_depth}]
+  place_facing $result $result_x $row_y S $outward
+  place_facing $bitmap $bitmap_x $row_y S $outward
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts [format "macro %-32s %-6s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+
+# Pins
+# Pipe 0, pipe 1, core_clk, pipe 2 and pipe 3 run west to east on the south edge, each pipe request first and
+# every bus LSB first. APB, resets and scan go on the north edge with the APB group in the middle, next to the
+# update engine.
+proc bus_bits {name} {
+  set bits [get_ports -quiet $name]
+  if {[llength $bits] == 0} {
+    set bits [get_ports -quiet "$name\[*\]"]
+    set bits [lsort -command compare_bits $bits]
+  }
+  if {[llength $bits] == 0} {
+    error "no port $name"
+  }
+  return [lmap bit $bits { get_name $bit }]
+}
+
+proc compare_bits {a b} {
+  regexp {\[([0-9]+)\]$} [get_name $a] -> index_a
+  regexp {\[([0-9]+)\]$} [get_name $b] -> index_b
+  expr {$index_a - $index_b}
+}
+
+proc pipe_pins {pipe} {
+  set pins {}
+  foreach field {valid ready addr port mode tag} {
+    lappend pins {*}[bus_bits req${pipe}_$field]
+  }
+  foreach field {valid tag pass hit} {
+    lappend pins {*}[bus_bits rsp${pipe}_$field]
+  }
+  return $pins
+}
+
+set south_pins [concat [pipe_pins 0] [pipe_pins 1] core_clk [pipe_pins 2] [pipe_pins 3]]
+
+set scan_pairs {}
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  dict set scan_pairs $chain [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+set north_pins {}
+foreach chain {0 1 2 3 4 5 6} {
+  lappend north_pins {*}[dict get $scan_pairs $chain]
+}
+lappend north_pins core_rst_n scan_en apb_clk apb_rst_n
+foreach field {psel penable pwrite paddr pwdata pstrb prdata pready pslverr} {
+  lappend north_pins {*}[bus_bits apb_$field]
+}
+lappend north_pins {*}[dict get $scan_pairs 15]
+foreach chain {7 8 9 10 11 12 13 14} {
+  lappend north_pins {*}[dict get $scan_pairs $chain]
+}
+
+set placed [concat $south_pins $north_pins]
+foreach port [get_ports *] {
+  if {[get_name $port] ni $placed} {
+    error "port [get_name $port] has no edge"
+  }
+}
+if {[llength $placed] != [llength [lsort -unique $placed]]} {
+  error "a port is listed twice"
+}
+
+# Pins sit on M5 tracks spread evenly over the core's width
+set pin_layer M5
+set track_pitch 0.048
+set track_offset 0.012
+proc place_edge {pins edge} {
+  global core_x0 core_x1 die_height pin_layer track_pitch track_offset
+  set count [llength $pins]
+  set step [expr {($core_x1 - $core_x0 - 4.0) / $count}]
+  set y [expr {$edge eq "S" ? 0.0 : $die_height}]
+  set index 0
+  foreach pin $pins {
+    set x [expr {$core_x0 + 2.0 + ($index + 0.5) * $step}]
+    set x [expr {[snap [expr {$x - $track_offset}] $track_pitch] + $track_offset}]
+    place_pin -pin_name $pin -layer $pin_layer -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
+    incr index
+  }
+}
+place_edge $south_pins S
+place_edge $north_pins N
+
+# Rows and taps
+# Rows are cut a halo's width around every macro, so no cell lands within 2 um of one.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+report_design_area
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def

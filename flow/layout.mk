@@ -1,0 +1,52 @@
+# Layout stages through placement, included by the top Makefile
+
+LAYOUT_DIR := $(BUILD)
+LAYOUT_SCRIPTS := flow/setup.tcl
+OPENROAD ?= openroad
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export LAYOUT_DIR
+
+FLOORPLAN_DB := $(LAYOUT_DIR)/floorplan/$(DESIGN).odb
+SCAN_DB := $(LAYOUT_DIR)/scan/$(DESIGN).odb
+PDN_DB := $(LAYOUT_DIR)/pdn/$(DESIGN).odb
+PLACE_DB := $(LAYOUT_DIR)/place/$(DESIGN).odb
+PLACED_DEF := $(LAYOUT_DIR)/place/$(DESIGN).def
+PLACE_PICTURE := $(LAYOUT_DIR)/place/$(DESIGN).png
+
+.PHONY: floorplan scan pdn place layout-picture check-floorplan
+
+floorplan: $(FLOORPLAN_DB)
+scan: $(SCAN_DB)
+pdn: $(PDN_DB)
+place: $(PLACE_DB)
+layout-picture: $(PLACE_PICTURE)
+
+# $(call run_stage,SCRIPT,LOG) runs one stage script and shows the log's tail when it fails
+run_stage = $(PNR) $1 > $2 2>&1 || { tail -30 $2; exit 1; }
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(dir $@)
+	NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) $(call run_stage,flow/floorplan.tcl,$(dir $@)floorplan.log)
+
+$(SCAN_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(dir $@)
+	$(call run_stage,flow/scan_swap.tcl,$(dir $@)scan_swap.log)
+
+$(PDN_DB): $(SCAN_DB) flow/pdn.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(dir $@)
+	$(call run_stage,flow/pdn.tcl,$(dir $@)pdn.log)
+
+$(PLACE_DB) $(PLACED_DEF) &: $(PDN_DB) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(dir $@)
+	SDC=$(FUNC_SDC) $(call run_stage,flow/place.tcl,$(dir $@)place.log)
+
+# The router reads no picture, so openroad draws one from the DEF
+$(PLACE_PICTURE): $(PLACED_DEF) flow/picture.tcl
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(dir $@)picture.log 2>&1 || { tail -20 $(dir $@)picture.log; exit 1; }
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef-dir $(PLATFORM_DIR)/lef \
+	  --chains $(LAYOUT_DIR)/place/scan_chains.txt --flow flow
