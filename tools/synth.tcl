@@ -49,6 +49,9 @@ read_sdc -read_dir /opt/signoff $sdc
 # Instantiated clock gates stay, also where an enable is constant
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
+# A late derate 5% beyond the layout's leaves room for what placement and the clock tree lose
+set_layout_estimate -figures {derate 0.05}
+
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/cetus_urpf.v
@@ -85,5 +88,12 @@ puts $report "macros $macro_count"
 puts $report [format "area_um2 %.1f" $area]
 puts $report "slvt $slvt"
 puts $report [format "slvt_share %.3f" [expr {double($slvt) / $instances}]]
-puts $report [format "worst_slack_ps %.1f" [worst_slack -max]]
+puts $report [format "ideal_slack_ps %.1f" [worst_slack -max]]
+set estimate [open $out_dir/estimate.txt]
+if {![regexp {Path from (\S+) to (\S+): [^\n]*slack (-?[0-9.]+)} [read $estimate] -> from to slack]} {
+  error "no path in $out_dir/estimate.txt"
+}
+close $estimate
+puts $report [format "estimated_slack_ps %.1f" $slack]
+puts $report "estimated_worst_path $from -> $to"
 close $report
