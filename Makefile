@@ -15,7 +15,7 @@ $(error FLOW_HOME must name the OpenROAD flow scripts, whose asap7 platform hold
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck early bench clean
+.PHONY: all synth eqcheck early bench print-placed-def clean
 
 all: synth
 
@@ -43,6 +43,9 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 # Layout stages through global placement, which set PLACED_DEF
 -include flow/layout.mk
 PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
+
+print-placed-def:
+	@echo $(PLACED_DEF)
 
 # Equivalence of the placed netlist with the RTL, scan held off
 EQUIV_DIR := $(BUILD)/equiv
