@@ -30,6 +30,13 @@ sdc = ["constraints/cetus_urpf_func.sdc"]
 name = "shift"
 sdc = ["constraints/cetus_urpf_shift.sdc"]
 
+# Scan ports in functional mode, held to the pipe ports' budgets on their chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.38]
+
 # Scan, added by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
