@@ -120,32 +120,36 @@ proc address_end {inst} {
   return [expr {$y < 0 ? "S" : "N"}]
 }
 
-# place_macro puts the pins on tracks, which can move a macro flush with an edge up to half a track beyond
-# the core, so such a macro is stepped back inside by whole M4 track pitches.
-proc place_facing {inst x y side end} {
+# place_macro puts the pins on tracks, which moves a macro by part of a track. A macro that then crosses the
+# core edge or comes within a halo of the macro above it is stepped down by whole M4 track pitches.
+proc place_facing {inst x y side end {ceiling {}}} {
   global dbu core_x0 core_y0 core_x1 core_y1
+  if {$ceiling eq {}} {
+    set ceiling $core_y1
+  }
   foreach orient {R0 MX MY R180 R90 R270 MXR90 MYR90} {
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    if {[pin_side $inst] eq $side && [address_end $inst] eq $end} {
-      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-      set box [$inst getBBox]
-      set step 0.048
+    if {[pin_side $inst] ne $side || [address_end $inst] ne $end} continue
+    set step 0.048
+    for {set tries 0} {$tries < 4} {incr tries} {
       $inst setPlacementStatus PLACED
-      if {[um [$box yMax]] > $core_y1} {
-        place_macro -macro_name [$inst getName] -location [list $x [expr {$y - $step}]] -orientation $orient
-      } elseif {[um [$box yMin]] < $core_y0} {
-        place_macro -macro_name [$inst getName] -location [list $x [expr {$y + $step}]] -orientation $orient
-      }
-      set box [$inst getBBox]
-      if {[um [$box xMin]] < $core_x0 || [um [$box xMax]] > $core_x1 || [um [$box yMin]] < $core_y0 || [um [$box yMax]] > $core_y1} {
-        error "[$inst getName] does not fit inside the core"
-      }
-      $inst setPlacementStatus FIRM
-      return $orient
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+      if {[um [[$inst getBBox] yMax]] <= $ceiling + 1e-6} break
+      set y [expr {$y - $step}]
     }
+    set box [$inst getBBox]
+    if {[um [$box xMin]] < $core_x0 || [um [$box xMax]] > $core_x1 || [um [$box yMin]] < $core_y0 || [um [$box yMax]] > $ceiling + 1e-6} {
+      error "[$inst getName] does not fit below [format %.3f $ceiling] um inside the core"
+    }
+    $inst setPlacementStatus FIRM
+    return $orient
   }
   error "no orientation of [$inst getName] puts its pins on $side with the address to the $end"
+}
+
+proc bottom_of {inst} {
+  um [[$inst getBBox] yMin]
 }
 
 # Macro columns
@@ -155,6 +159,7 @@ proc place_facing {inst x y side end} {
 # band that holds the ports, queues, crossbars and windows.
 set halo 2.0
 set channel_width 24.0
+
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
@@ -170,7 +175,6 @@ foreach lane {0 1} {
   set bitmap [find_macro $lane u_bitmap_ram fakeram7_128x64]
 
   set outer_width [um [[$root getMaster] getWidth]]
-  set l1_width [um [[$l1 getMaster] getWidth]]
   set node_width [um [[$l1 getMaster] getWidth]]
   set node_height [um [[$l1 getMaster] getHeight]]
   set root_height [um [[$root getMaster] getHeight]]
@@ -191,7 +195,7 @@ foreach lane {0 1} {
     set inward E
   } else {
     set outer_x [expr {$core_x1 - $outer_width}]
-    set l1_x [expr {$core_x1 - $l1_width}]
+    set l1_x [expr {$core_x1 - $node_width}]
     set inner_x [expr {$core_x1 - $inner_offset - $node_width}]
     set result_x [expr {$core_x1 - $result_length}]
     set bitmap_x [expr {$core_x1 - $bitmap_offset - $bitmap_length}]
@@ -199,22 +203,21 @@ foreach lane {0 1} {
     set inward W
   }
 
-  # The walk climbs the outer column from its address pins at the south end and comes down the inner one
-  set l1_y [expr {$core_y1 - $node_height}]
-  set root_y [expr {$l1_y - $halo - $root_height}]
-  place_facing $root $outer_x $root_y $inward S
-  place_facing $l1 $l1_x $l1_y $inward S
-  set l2_y [expr {$core_y1 - $node_height}]
-  set l3_y [expr {$l2_y - $halo - $node_height}]
-  set l4_y [expr {$l3_y - $halo - $node_height}]
-  place_facing $l2 $inner_x $l2_y $outward N
-  place_facing $l3 $inner_x $l3_y $outward N
-  place_facing $l4 $inner_x $l4_y $outward N
+  # The walk climbs the outer column from its address pins at the south end and comes down the inner one.
+  # Each macro of a column hangs a halo below the one above it.
+  place_facing $l1 $l1_x [expr {$core_y1 - $node_height}] $inward S
+  set ceiling [expr {[bottom_of $l1] - $halo}]
+  place_facing $root $outer_x [expr {$ceiling - $root_height}] $inward S $ceiling
+  place_facing $l2 $inner_x [expr {$core_y1 - $node_height}] $outward N
+  foreach node [list $l3 $l4] above [list $l2 $l3] {
+    set ceiling [expr {[bottom_of $above] - $halo}]
+    place_facing $node $inner_x [expr {$ceiling - $node_height}] $outward N $ceiling
+  }
 
   # The verdict stage runs from the result's read port toward the bitmap's address and on to the center
-  set row_y [expr {min($root_y, $l4_y) - $halo - $row_depth}]
-  place_facing $result $result_x $row_y S $outward
-  place_facing $bitmap $bitmap_x $row_y S $outward
+  set ceiling [expr {min([bottom_of $root], [bottom_of $l4]) - $halo}]
+  place_facing $result $result_x [expr {$ceiling - $row_depth}] S $outward $ceiling
+  place_facing $bitmap $bitmap_x [expr {$ceiling - $row_depth}] S $outward $ceiling
 }
 
 foreach inst [$block getInsts] {
@@ -230,20 +233,21 @@ foreach inst [$block getInsts] {
 # every bus LSB first. APB, resets and scan go on the north edge with the APB group in the middle, next to the
 # update engine.
 proc bus_bits {name} {
-  set bits [get_ports -quiet $name]
+  set bits [get_ports -quiet "$name\[*\]"]
   if {[llength $bits] == 0} {
-    set bits [get_ports -quiet "$name\[*\]"]
-    set bits [lsort -command compare_bits $bits]
+    set bits [get_ports -quiet $name]
   }
   if {[llength $bits] == 0} {
     error "no port $name"
   }
-  return [lmap bit $bits { get_name $bit }]
+  return [lsort -command compare_bits [lmap bit $bits { get_name $bit }]]
 }
 
 proc compare_bits {a b} {
-  regexp {\[([0-9]+)\]$} [get_name $a] -> index_a
-  regexp {\[([0-9]+)\]$} [get_name $b] -> index_b
+  set index_a 0
+  set index_b 0
+  regexp {\[([0-9]+)\]$} $a -> index_a
+  regexp {\[([0-9]+)\]$} $b -> index_b
   expr {$index_a - $index_b}
 }
 

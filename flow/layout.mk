@@ -47,6 +47,9 @@ $(PLACE_PICTURE): $(PLACED_DEF) flow/picture.tcl
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(dir $@)picture.log 2>&1 || { tail -20 $(dir $@)picture.log; exit 1; }
 
 # Floorplan and scan targets on the placed design
+CHECK_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram7_2048x39.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_128x64.lef)
+
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef-dir $(PLATFORM_DIR)/lef \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
 	  --chains $(LAYOUT_DIR)/place/scan_chains.txt --flow flow

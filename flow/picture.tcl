@@ -9,4 +9,13 @@ foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeram7_128x64} 
 }
 read_def $::env(PICTURE_DEF)
 
+# Without a window the layer controls are fixed, so the supply straps are dropped from this session to let the
+# cells show through
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
 save_image -width 1000 $::env(PICTURE_PNG)

@@ -1,0 +1,51 @@
+source [file dirname [info script]]/setup.tcl
+set out_dir [stage_dir place]
+
+read_kit_libs
+read_db $layout_dir/pdn/$design.odb
+read_sdc $::env(SDC)
+set_wire_models
+
+# Signals stay on M1 to M7, so M8 and M9 carry power alone
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+
+# Global placement, clocks ideal
+# The cells fill about a seventh of the free core, so a target density well above that keeps each unit's logic
+# together near its pins and macros instead of spreading it over the channels.
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# Scan chains
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Repair and legal placement
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+
+# Timing repair sizes cells up after the slew repair, so the limits are checked once more
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+check_placement -verbose
+
+# Reports at the slow corner
+estimate_parasitics -placement
+report_design_area > $out_dir/area.txt
+report_worst_slack -max -digits 1 > $out_dir/timing.txt
+report_tns -digits 1 >> $out_dir/timing.txt
+report_checks -path_delay max -group_path_count 10 -format end >> $out_dir/timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {input_pin slew cap fanout} -digits 1 >> $out_dir/timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
+check_setup -verbose > $out_dir/check_setup.txt
+
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+write_verilog $out_dir/$design.v
+
+# Congestion estimate
+# A global route that tolerates overflow gives the usage per layer. Its guides stay out of the checkpoint.
+global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose

@@ -1,0 +1,169 @@
+# Scan chains by location, sourced by the placement stage once cells have global positions
+#
+# Chains 0 to 14 share the core_clk flops and chain 15 holds the apb_clk flops, so no chain crosses a clock
+# domain and no lockup latch is needed. The core flops are cut into 15 vertical slices of equal count, ordered
+# west to east like the scan pins on the north edge. Each chain runs south through the west half of its slice
+# and back north through the east half, so it starts and ends near its pins.
+
+set block [ord::get_db_block]
+set core_chains 15
+set apb_chain 15
+
+proc flop_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_flops {clock} {
+  global block
+  set flops {}
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Down the west half, up the east half
+proc serpentine {flops} {
+  set xs [lsort -integer [lmap flop $flops { lindex [flop_center $flop] 0 }]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set down {}
+  set up {}
+  foreach flop $flops {
+    lassign [flop_center $flop] x y
+    if {$x < $middle} {
+      lappend down [list $flop $y]
+    } else {
+      lappend up [list $flop $y]
+    }
+  }
+  set order [lmap pair [lsort -integer -decreasing -index 1 $down] { lindex $pair 0 }]
+  lappend order {*}[lmap pair [lsort -integer -increasing -index 1 $up] { lindex $pair 0 }]
+  return $order
+}
+
+# A synchronizer's first stage may be metastable, so it never drives a scan output. Such a flop is moved
+# ahead of the chain's last flop.
+proc keep_synchronizer_inside {order} {
+  set last [expr {[llength $order] - 1}]
+  set index $last
+  while {$index > 0 && [string match *sync_stage1_q* [[lindex $order $index] getName]]} {
+    incr index -1
+  }
+  if {$index == $last} {
+    return $order
+  }
+  set tail [lindex $order $index]
+  set order [lreplace $order $index $index]
+  lappend order $tail
+  return $order
+}
+
+proc output_net {flop} {
+  global block
+  set qn [$flop findITerm QN]
+  set net [$qn getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$flop getName]_scan_q"]
+    $qn connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The RTL ties each scan output low through a buffer. The buffer goes, and so does the tie cell once it
+# drives nothing; the last flop's output net then takes the port.
+proc free_scan_output {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  set old_net [$bterm getNet]
+  if {$old_net eq "NULL"} {
+    return
+  }
+  foreach iterm [$old_net getITerms] {
+    set driver [$iterm getInst]
+    set inputs {}
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+      if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+        set tie [[lindex [$input getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $input
+      }
+    }
+  }
+  $bterm disconnect
+  odb::dbNet_destroy $old_net
+}
+
+proc stitch {chain order} {
+  global block
+  set previous [port_net "scan_in\[$chain\]"]
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [output_net $flop]
+  }
+  free_scan_output "scan_out\[$chain\]"
+  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+}
+
+set core_flops [scan_flops core_clk]
+set apb_flops [scan_flops apb_clk]
+set all_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend all_flops [$inst getName]
+  }
+}
+set clocked [lsort [concat [lmap flop $core_flops { $flop getName }] [lmap flop $apb_flops { $flop getName }]]]
+if {$clocked ne [lsort $all_flops]} {
+  error "scan: [llength $all_flops] scan flops, but [llength $clocked] are on exactly one of core_clk and apb_clk"
+}
+
+# Slices of equal count
+set by_x [lmap pair [lsort -integer -index 1 [lmap flop $core_flops { list $flop [lindex [flop_center $flop] 0] }]] { lindex $pair 0 }]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set end [expr {(($chain + 1) * [llength $by_x]) / $core_chains}]
+  dict set chains $chain [lrange $by_x $start [expr {$end - 1}]]
+  set start $end
+}
+dict set chains $apb_chain $apb_flops
+
+set report [open $out_dir/scan_chains.txt w]
+puts $report "# chain clock length first last, then the flops in shift order; generated by the placement stage"
+dict for {chain flops} $chains {
+  set order [keep_synchronizer_inside [serpentine $flops]]
+  stitch $chain $order
+  set clock [expr {$chain == $apb_chain ? "apb_clk" : "core_clk"}]
+  puts $report "chain $chain $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+  foreach flop $order {
+    puts $report "  [$flop getName]"
+  }
+  puts "scan: chain $chain on $clock, [llength $order] flops"
+}
+close $report
