@@ -52,12 +52,6 @@ reason = "The register map decodes paddr[11:2] only, since every register is a 3
 
 # Reset synchronizers
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "In scan shift every synchronizer flop takes its scan input, so the raw resets reach no selected flop input"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
