@@ -299,7 +299,7 @@ proc place_edge {pins edge} {
   global core_x0 core_x1 die_height pin_layer track_pitch track_offset
   set count [llength $pins]
   set step [expr {($core_x1 - $core_x0 - 4.0) / $count}]
-  set y [expr {$edge eq "S" ? 0.0 : $die_height}]
+  set y [expr {$edge eq "S" ? 0.096 : $die_height - 0.096}]
   set index 0
   foreach pin $pins {
     set x [expr {$core_x0 + 2.0 + ($index + 0.5) * $step}]
