@@ -35,10 +35,14 @@ $(call content_stamp,$(SYNTH_STAMP),design.json $(RTL_FILES) $(FUNC_SDC) tools/s
 synth: $(SYNTH_NETLIST)
 	@cat $(SYNTH_DIR)/cells.txt
 
+# A netlist equal to the last one keeps its date, and the stamp takes that date, so layout is not redone for it
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
-	rm -rf $(SYNTH_DIR)/stages $@
+	rm -rf $(SYNTH_DIR)/stages
+	if [ -f $@ ]; then mv -f $@ $@.last; fi
 	$(SYNTH) $(SYNTH_DIR) $(THREADS) $(WINDOW_DEPTH) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	  || { rm -f $@; tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	if [ -f $@.last ] && cmp -s $@ $@.last; then mv -f $@.last $@; touch -r $@ $(SYNTH_STAMP); fi
+	rm -f $@.last
 
 # Layout stages through global placement, which set PLACED_DEF
 -include flow/layout.mk
