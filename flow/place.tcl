@@ -32,6 +32,11 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 
+# Supplies of the cells that repair added
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # Reports at the slow corner
 estimate_parasitics -placement
 report_design_area > $out_dir/area.txt
