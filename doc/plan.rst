@@ -276,7 +276,8 @@ leaf 6, with these words:
      - pass = 1
 
 The response carries ``hit`` = 1 and ``pass`` = 1. The same request from port 13, with bit 13 of BITMAP[5]
-clear, would get ``pass`` = 0 in strict mode and ``pass`` = 1 in loose mode.
+clear, would get ``pass`` = 0 in strict mode and ``pass`` = 1 in loose mode. The lookup of the reference model
+returns these three verdicts for the words above.
 
 Table updates
 =============
