@@ -5,8 +5,6 @@ read_kit_lefs
 read_kit_libs
 read_verilog $::env(NETLIST)
 link_design $design
-read_sdc $::env(SDC)
-set_wire_models
 
 set db [ord::get_db]
 set block [ord::get_db_block]

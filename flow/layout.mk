@@ -25,9 +25,9 @@ layout-picture: $(PLACE_PICTURE)
 # $(call run_stage,SCRIPT,LOG) runs one stage script and shows the log's tail when it fails
 run_stage = $(PNR) $1 > $2 2>&1 || { tail -30 $2; exit 1; }
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(LAYOUT_SCRIPTS)
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_SCRIPTS)
 	mkdir -p $(dir $@)
-	NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) $(call run_stage,flow/floorplan.tcl,$(dir $@)floorplan.log)
+	NETLIST=$(SYNTH_NETLIST) $(call run_stage,flow/floorplan.tcl,$(dir $@)floorplan.log)
 
 $(SCAN_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl $(LAYOUT_SCRIPTS)
 	mkdir -p $(dir $@)

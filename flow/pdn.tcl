@@ -19,9 +19,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump array
-# Bumps stand on a 50 um pitch centred on the die, VDD where column plus row is even and VSS elsewhere, so
-# each rail has a bump within 50 um of every point. Each bump column has two VDD and two VSS M9 straps under
-# its 16 um pad; a bump feeds the two straps of its own net.
+# Bumps stand on a 50 um pitch centred on the die, VDD where column plus row is even and VSS elsewhere. Each
+# bump column has two VDD and two VSS M9 straps under its 16 um pad, and a bump feeds the two of its own net.
 set bump_pitch 50.0
 set bump_columns [expr {max(1, round($die_width / $bump_pitch))}]
 set bump_rows [expr {max(1, round($die_height / $bump_pitch))}]
