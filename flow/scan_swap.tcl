@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 # Scan twins
 # SDFHx* keeps DFFHQNx*'s D, CLK and QN and adds SI and SE, so each flop is rebuilt under its own name with its
-# nets, and eqcheck still pairs it with the RTL register. Chains are stitched after global placement.
+# nets, and the equivalence check still pairs it with the RTL register. Chains are stitched after global placement.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
