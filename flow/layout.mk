@@ -13,13 +13,15 @@ PDN_DB := $(LAYOUT_DIR)/pdn/$(DESIGN).odb
 PLACE_DB := $(LAYOUT_DIR)/place/$(DESIGN).odb
 PLACED_DEF := $(LAYOUT_DIR)/place/$(DESIGN).def
 PLACE_PICTURE := $(LAYOUT_DIR)/place/$(DESIGN).png
+CTS_DB := $(LAYOUT_DIR)/cts/$(DESIGN).odb
 
-.PHONY: floorplan scan pdn place layout-picture check-floorplan
+.PHONY: floorplan scan pdn place cts layout-picture check-floorplan
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
 layout-picture: $(PLACE_PICTURE)
 
 # $(call run_stage,SCRIPT,LOG) runs one stage script and shows the log's tail when it fails
@@ -40,6 +42,11 @@ $(PDN_DB): $(SCAN_DB) flow/pdn.tcl $(LAYOUT_SCRIPTS)
 $(PLACE_DB) $(PLACED_DEF) &: $(PDN_DB) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS)
 	mkdir -p $(dir $@)
 	SDC=$(FUNC_SDC) $(call run_stage,flow/place.tcl,$(dir $@)place.log)
+
+# Clock trees, timing and hold repair at two corners
+$(CTS_DB) &: $(PLACE_DB) $(FUNC_SDC) flow/cts.tcl flow/corners.tcl $(LAYOUT_SCRIPTS)
+	mkdir -p $(dir $@)
+	SDC=$(FUNC_SDC) $(call run_stage,flow/cts.tcl,$(dir $@)cts.log)
 
 # The router reads no picture, so openroad draws one from the DEF
 $(PLACE_PICTURE): $(PLACED_DEF) flow/picture.tcl
