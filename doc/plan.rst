@@ -566,8 +566,9 @@ The count below is from the units at a window depth of 32, before synthesis.
 
 With about 10,000 combinational cells (popcounts, selects, the window read muxes, APB decode, and buffers on the
 write-data bus and macro pins) and about 170 clock gates, we expect about 15,000 standard cells and about
-3,000 um2 of cell area. The statement of work's figure of 50,000 instances is above this. The first synthesis
-run replaces these estimates, and the Cetus-URPF floorplan sizes the outline from its result.
+3,000 um2 of cell area. The statement of work's figure of 50,000 instances is above this. The netlist behind the
+first placement, run L1 in the Cetus-URPF floorplan, Outline, came out slightly above this count, and that chapter
+sizes the outline from it.
 
 Verification
 ============
