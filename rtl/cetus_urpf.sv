@@ -1,6 +1,6 @@
 // Cetus-URPF top: four request pipes, two walk lanes, the table update engine
 module cetus_urpf #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 48
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
