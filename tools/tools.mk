@@ -18,3 +18,7 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 # Equivalence of a placed DEF with the RTL: $(EQUIV) OUT_DIR DEF STAGES WINDOW_DEPTH RTL_FILES..
 EQUIV := bash tools/equiv.sh $(THREADS)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# Simulator with the top named first: $(SIM_TOP) TOP FILES..; $(SIM_GATES) runs a netlist with cell timing off
+SIM_TOP := $(SIM) --top
+SIM_GATES := $(SIM) -nospecify --top
