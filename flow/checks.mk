@@ -1,0 +1,43 @@
+# Project checks beside sign-off, included by the layout make file
+#
+# Each check writes $(CHECKS_DIR)/NAME.txt, whose last line is "PASS NAME" or "FAIL NAME: reason". The checks
+# never build a layout stage themselves, so a missing input fails the check instead of starting a long run.
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_STAGE ?= place
+CHECK_STAGE_DIR := $(LAYOUT_DIR)/$(CHECK_STAGE)
+OWN_CHECKS := scan_shift reset_x
+
+.PHONY: own-checks $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
+
+# $(call run_check,NAME,COMMAND) keeps the output as the report and adds a verdict where the command left none
+run_check = mkdir -p $(CHECKS_DIR)/work; { $2; } > $(CHECKS_DIR)/$1.txt 2>&1; status=$$?; \
+  last=$$(tail -n 1 $(CHECKS_DIR)/$1.txt); \
+  if [ $$status -eq 0 ] && [ "$$last" != "PASS $1" ]; then status=1; fi; \
+  if [ $$status -ne 0 ] && [ "$${last\#FAIL $1: }" = "$$last" ]; then \
+    echo "FAIL $1: exit $$status without a verdict" >> $(CHECKS_DIR)/$1.txt; fi; \
+  cat $(CHECKS_DIR)/$1.txt; exit $$status
+
+# Scan shift through every chain of the stage's netlist
+SCAN_NETLIST ?= $(CHECK_STAGE_DIR)/$(DESIGN).v
+SCAN_CHAINS ?= $(LAYOUT_DIR)/place/scan_chains.txt
+MACRO_MODELS := $(sort $(wildcard tb/macros/*.sv))
+
+CHECK_scan_shift = python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+  --kit-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(MACRO_MODELS) --simulator "$(SIM_GATES)" \
+  --work $(CHECKS_DIR)/work/scan_shift
+
+# Known control outputs after both resets, from an unknown start
+RESET_RTL_FILES ?= $(RTL_FILES)
+
+CHECK_reset_x = python3 scripts/reset_x.py --simulator "$(SIM_TOP)" --work $(CHECKS_DIR)/work/reset_x \
+  tb/reset_x_tb.sv tb/cells/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) $(RESET_RTL_FILES)
+
+# One target a check, and every check in one run that goes on past a failure
+$(foreach check,$(OWN_CHECKS),$(eval check-$(subst _,-,$(check)): ; @$$(call run_check,$(check),$$(CHECK_$(check)))))
+
+own-checks:
+	@failed=; \
+	$(foreach check,$(OWN_CHECKS),( $(call run_check,$(check),$(CHECK_$(check))) ) > /dev/null || failed="$$failed $(check)"; \
+	  tail -n 1 $(CHECKS_DIR)/$(check).txt; ) \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
