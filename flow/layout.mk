@@ -106,3 +106,6 @@ CHECK_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef a
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
 	  --chains $(LAYOUT_DIR)/place/scan_chains.txt --flow flow
+
+# Project checks beside sign-off
+-include flow/checks.mk
