@@ -25,6 +25,15 @@ whose netlist or database they read (``place`` by default, ``final`` once the ro
    * - ``check-reset-x``
      - ``reset_x.txt``
      - the RTL, ``tb/reset_x_tb.sv``, the clock gate model in ``tb/cells/``, the macro models
+   * - ``check-area``
+     - ``area.txt``
+     - the stage's netlist, the floorplan stage's DEF, the cells' and macros' LEF views
+   * - ``check-clock-skew``
+     - ``clock_skew.txt``
+     - the database and SPEF of ``SKEW_STAGE`` (``final`` by default), the functional SDC, both corners' Liberty
+   * - ``check-grid``
+     - ``grid.txt``
+     - the power grid stage's database and its band figures (``band_tracks.txt``)
 
 Scan shift
 ==========
@@ -60,6 +69,47 @@ reset.
 The clock gate ``ICGx1_ASAP7_75t_L`` gets the project's own behavioural model in ``tb/cells/``: a latch that is
 open while the clock is low and holds ``ENA`` or ``SE``, and an AND with the clock.
 
+SLVT share, starting utilization and outline
+============================================
+
+``scripts/check_area.py`` counts the standard cells of the stage's netlist by threshold voltage, taps, fill and
+decaps left out, and fails when SLVT cells are more than 28% of them. It then reads the floorplan stage's DEF,
+counts every ``DFFHQNx*`` at the area of its ``SDFHx*`` twin as the floorplan stage does, and divides the cells and
+macros by the area of the rows. The starting utilization must lie within 0.25 points of 53%, which the rounding of
+the core to sites and rows allows, and the die's height over its width must be 2 within 0.5%, the outline
+tolerance of ``scripts/check_floorplan.py``. That script checks the utilization after placement (52% to 56%) and
+the placed outline, so this check covers only the start.
+
+Clock insertion and skew
+========================
+
+``scripts/clock_skew.tcl`` times the routed database in the place-and-route shell, one corner a session, so that
+no arrival mixes the slow and fast views. It reads the SPEF, the functional SDC with the clocks propagated, and
+gives the early and late arrival of the rising edge at every register clock pin. ``scripts/clock_skew.py`` runs
+the slow and fast corners and reports the minimum, mean and maximum insertion and the skew (maximum less
+minimum) for three groups:
+
+* every flop, per clock;
+* the macro clock pins (all 14 on ``core_clk``);
+* the pipe-port registers, which are the flops that the timer reaches first from the ``req<p>_*`` inputs and
+  the flops that drive ``req<p>_ready`` and ``rsp<p>_*``. They are the ingress queue entries and ready registers,
+  the windows' accepted bits and the response output registers (684 flops).
+
+The check fails when a pipe-port register lies more than 30 ps from the group's mean arrival, early or late, at
+either corner. Without ``SKEW_SPEF`` it estimates the wires from placement and says so, which serves only for runs
+on the clock tree stage.
+
+Power grid figures
+==================
+
+``scripts/grid_figures.tcl`` lists the supply straps, tracks, core and macros of the power grid stage's database.
+``scripts/grid_figures.py`` reports, for each layer, the number of straps of each net, their widths, the gap from
+a VDD strap to the next VSS strap and the distances between neighbouring straps of one net. It then counts the
+M2 to M7 tracks that the straps take, over the whole core and in the south band, by the power grid stage's own
+rule: a track is taken where a strap along the layer, widened by the layer's spacing, covers its centre line. The
+band runs from the core's bottom edge to a keep-out under the lowest macro, as in the floorplan description. The
+power grid stage already writes the band's figures, so the check fails unless its own count agrees with that file.
+
 Results
 =======
 
@@ -72,6 +122,82 @@ Results
      - 16 chains, 299 to 368 flops, every flop and output as predicted, chains of odd length inverted
    * - reset
      - no unknown control output in 675 core cycles (575 after reset) and 54 APB cycles, STATUS read 0x8
+   * - area
+     - 404 SLVT cells of 20,970 (1.9%), starting utilization 53.01%, die 150.984 by 301.860 um (1.9993)
+   * - grid
+     - straps on M1, M2 and M5 to M9, none on M3 and M4; 7.7% of the M2 to M7 tracks taken over the core and 5.5% in
+       the south band (1.08 to 24.016 um), where M2 loses 14.3%, M6 15.0% and M7 11.4%
+
+.. list-table:: Clock arrival on the clock tree stage's database, wires estimated from placement (ps, late)
+   :header-rows: 1
+
+   * - corner
+     - group
+     - pins
+     - min
+     - mean
+     - max
+     - skew
+   * - slow
+     - ``core_clk`` flops
+     - 5,514
+     - 251.3
+     - 258.4
+     - 292.5
+     - 41.2
+   * - slow
+     - ``apb_clk`` flops
+     - 299
+     - 201.7
+     - 207.0
+     - 212.4
+     - 10.7
+   * - slow
+     - macros
+     - 14
+     - 255.7
+     - 280.4
+     - 333.3
+     - 77.6
+   * - slow
+     - pipe-port registers
+     - 684
+     - 254.2
+     - 257.2
+     - 265.5
+     - 11.4
+   * - fast
+     - ``core_clk`` flops
+     - 5,514
+     - 143.8
+     - 152.5
+     - 173.6
+     - 29.8
+   * - fast
+     - ``apb_clk`` flops
+     - 299
+     - 126.3
+     - 129.5
+     - 132.8
+     - 6.5
+   * - fast
+     - macros
+     - 14
+     - 147.8
+     - 163.2
+     - 203.4
+     - 55.6
+   * - fast
+     - pipe-port registers
+     - 684
+     - 147.4
+     - 151.2
+     - 157.7
+     - 10.3
+
+The farthest pipe-port register lies 8.4 ps from the mean (slow, late). The routed design and its SPEF did not
+exist when these checks were written, so ``make own-checks`` fails ``clock_skew`` on the missing final database
+until the final stage has run.
 
 Tests of the checks
 ===================
@@ -101,6 +227,29 @@ Each check was run once on a deliberately bad input and failed as shown. The bad
    * - reset
      - RTL with ``rst`` taken out of the enable of the INDEX register's clock gate (``RESET_RTL_FILES``)
      - ``FAIL reset_x: 2 unknown samples; COMMAND reply unknown``, ``apb_pslverr`` unknown in the COMMAND access
+   * - area
+     - placed netlist with every ``INVx1``, ``AO32x1`` and ``AND2x2`` turned SLVT (``AREA_NETLIST``)
+     - ``FAIL area: SLVT share 39.7%``
+   * - area
+     - floorplan DEF with the die 320 um tall (``FLOORPLAN_DEF``)
+     - ``FAIL area: outline 2.1194``
+   * - area
+     - floorplan DEF without lane 1's L2 macro (``FLOORPLAN_DEF``)
+     - ``FAIL area: starting utilization 49.86%``
+   * - clock skew
+     - clock tree database with four ``HB4xp67`` buffers put ahead of the clock pin of one ingress register
+       (``SKEW_DB``)
+     - ``FAIL clock_skew: 1 pipe-port registers beyond 30 ps of the late mean at slow; ...``, the register 264.2 ps
+       late at the slow corner
+   * - clock skew
+     - a SPEF path that does not exist (``SKEW_SPEF``)
+     - ``FAIL clock_skew: missing build/cetus_urpf/final/cetus_urpf.spef``
+   * - grid
+     - band figures with 50 in place of 54 taken M6 tracks (``GRID_BAND``)
+     - ``FAIL grid: the power grid stage's band figures differ: M6 (359, 50)``
+   * - grid
+     - a database path that does not exist (``PDN_DB``)
+     - ``FAIL grid: missing build/checks_dev/bad/none.odb``
    * - every check
      - a command that crashes, and one that ends without a verdict
      - ``FAIL scan_shift: exit 1 without a verdict``

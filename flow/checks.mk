@@ -6,7 +6,7 @@
 CHECKS_DIR := $(BUILD)/checks
 CHECK_STAGE ?= place
 CHECK_STAGE_DIR := $(LAYOUT_DIR)/$(CHECK_STAGE)
-OWN_CHECKS := scan_shift reset_x
+OWN_CHECKS := scan_shift reset_x area clock_skew grid
 
 .PHONY: own-checks $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
@@ -32,6 +32,27 @@ RESET_RTL_FILES ?= $(RTL_FILES)
 
 CHECK_reset_x = python3 scripts/reset_x.py --simulator "$(SIM_TOP)" --work $(CHECKS_DIR)/work/reset_x \
   tb/reset_x_tb.sv tb/cells/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) $(RESET_RTL_FILES)
+
+# SLVT share of the stage's netlist, starting utilization and outline of the floorplan
+AREA_NETLIST ?= $(CHECK_STAGE_DIR)/$(DESIGN).v
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/floorplan/$(DESIGN).def
+
+CHECK_area = python3 scripts/check_area.py --netlist $(AREA_NETLIST) --floorplan $(FLOORPLAN_DEF) \
+  $(addprefix --lef ,$(CHECK_LEFS))
+
+# Clock insertion and skew per clock, group and corner on the routed design with its parasitics
+SKEW_STAGE ?= final
+SKEW_DB ?= $(LAYOUT_DIR)/$(SKEW_STAGE)/$(DESIGN).odb
+SKEW_SPEF ?= $(LAYOUT_DIR)/$(SKEW_STAGE)/$(DESIGN).spef
+
+CHECK_clock_skew = python3 scripts/clock_skew.py --pnr "$(PNR)" --db $(SKEW_DB) --sdc $(FUNC_SDC) \
+  $(if $(SKEW_SPEF),--spef $(SKEW_SPEF)) --work $(CHECKS_DIR)/work/clock_skew
+
+# Straps and track share of the power grid
+GRID_BAND ?= $(LAYOUT_DIR)/pdn/band_tracks.txt
+
+CHECK_grid = python3 scripts/grid_figures.py --pnr "$(PNR)" --db $(PDN_DB) --band $(GRID_BAND) \
+  --work $(CHECKS_DIR)/work/grid
 
 # One target a check, and every check in one run that goes on past a failure
 $(foreach check,$(OWN_CHECKS),$(eval check-$(subst _,-,$(check)): ; @$$(call run_check,$(check),$$(CHECK_$(check)))))

@@ -8,6 +8,7 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Netlist, NetlistError  # noqa: E402
 
