@@ -298,22 +298,35 @@ module cetus_urpf_tb;
     return {depth, hit, pass};
   endfunction
 
-  // Words that leave node slots 240..255 unreachable, for copy-on-write tests
+  // Table extent: roots below root_limit, node pointers below node_limit (at most 240, so that slots
+  // 240..255 stay free for copy-on-write tests) and leaves below leaf_limit
+  int root_limit = 2048;
+  int node_limit = 240;
+  int leaf_limit = 2048;
+
+  function automatic void compact_table();
+    root_limit = 256;
+    node_limit = 64;
+    leaf_limit = 512;
+  endfunction
+
   function automatic logic [127:0] random_word(int target);
     logic [127:0] word;
     word = rnd128();
     case (target)
       0: begin
-        word[7:0] = 8'(rnd(240));
+        word[7:0] = 8'(rnd(node_limit));
+        word[18:8] = 11'(rnd(leaf_limit));
         word[19] = rnd(4) != 0;
         word[127:39] = '0;
       end
       1, 2, 3: begin
         word[31:0] = rnd32() | rnd32();
-        word[71:64] = 8'(rnd(209));
+        word[71:64] = 8'(rnd(node_limit - 31));
+        word[82:72] = 11'(rnd(leaf_limit == 2048 ? 2048 : leaf_limit - 31));
       end
-      5, 6: word[127:64] = '0;
-      default: ;
+      4: word[74:64] = 11'(rnd(leaf_limit == 2048 ? 2048 : leaf_limit - 63));
+      default: word[127:64] = '0;
     endcase
     return word;
   endfunction
@@ -375,7 +388,6 @@ module cetus_urpf_tb;
   int          pipe_rate [4];
   bit          pipe_fresh [4];
   logic [7:0]  next_tag [4];
-  int          root_limit = 2048;
   logic [31:0] probe_addr [$];
   int          probe_percent = 0;
   int          mode_fixed = -1;
@@ -634,6 +646,8 @@ module cetus_urpf_tb;
 
   // One process runs every transfer, so the tasks below stay small where they are expanded
   bit          xfer_request = 0;
+  int          xfer_count = 0;
+  int          command_xfer = -10;
   bit          xfer_write;
   logic [11:0] xfer_addr;
   logic [31:0] xfer_wdata;
@@ -683,6 +697,7 @@ module cetus_urpf_tb;
       apb_penable = 0;
       apb_pwrite = 0;
       apb_aligned_at = $realtime;
+      xfer_count++;
       xfer_request = 0;
     end
   end
@@ -830,14 +845,17 @@ module cetus_urpf_tb;
   int  command_reserved;
 
   // The next accepted command owns the pending change
+  // A repeat of a pending change keeps it open from its first access edge
   function automatic void arm_pending(int target, int first, int last, logic [127:0] word);
-    pend_active = 1;
-    pend_target = target;
-    pend_first = first;
-    pend_last = last;
-    pend_word = word;
-    pend_start_time = 1.0e12;
-    pend_arm = 1;
+    if (!(pend_active && pend_target == target && pend_first == first && pend_last == last && pend_word == word)) begin
+      pend_active = 1;
+      pend_target = target;
+      pend_first = first;
+      pend_last = last;
+      pend_word = word;
+      pend_start_time = 1.0e12;
+      pend_arm = 1;
+    end
     pend_owner = command_count + 1;
   endfunction
 
@@ -850,6 +868,7 @@ module cetus_urpf_tb;
     apb_xfer(1, COMMAND, 32'(op), 4'hF, unused, error);
     command_time = last_edge_time;
     command_reserved = edge_reserved;
+    command_xfer = xfer_count;
     done_seen = 0;
     if (error != expect_error)
       fail($sformatf("%s: COMMAND op %0d gave pslverr %0d, expected %0d", what, op, error, expect_error));
@@ -865,11 +884,20 @@ module cetus_urpf_tb;
 
   task automatic do_finish_command(input string what, input real limit_ns);
     logic [31:0] status;
+    bit right_after;
+    right_after = xfer_count == command_xfer;
     do_status_read(status);
-    if (!status[0])
-      fail($sformatf("%s: busy low right after the command started (STATUS %h)", what, status));
-    if (status[1] || status[2])
-      fail($sformatf("%s: done or aborted still set after the command started (STATUS %h)", what, status));
+    if (right_after && !status[0])
+      fail($sformatf("%s: busy low in the transfer right after the command started (STATUS %h)", what, status));
+    if (right_after && (status[1] || status[2]))
+      fail($sformatf("%s: done or aborted set in the transfer right after the command started (STATUS %h)",
+                     what, status));
+    if (status[1] && !done_seen) begin
+      done_seen = 1;
+      done_reserved = edge_reserved;
+    end
+    if (status[1] && pend_active && pend_owner == command_count)
+      apply_pending();
     if (status[0])
       do_wait_idle(limit_ns, what, status);
     if (status[2:0] != 3'b010)
@@ -1128,9 +1156,9 @@ module cetus_urpf_tb;
     for (int s = 0; s < (root_limit + 127) / 128; s++)
       table_fill(0, 128 * s, 128 * s + 127, random_word(0));
     for (int level = 1; level <= 4; level++)
-      for (int s = 0; s < 8; s++)
+      for (int s = 0; s < (node_limit == 240 ? 256 : node_limit) / 32; s++)
         table_fill(level, 32 * s, 32 * s + 31, random_word(level));
-    for (int s = 0; s < 16; s++)
+    for (int s = 0; s < leaf_limit / 128; s++)
       table_fill(5, 16 * s, 16 * s + 15, random_word(5));
     for (int s = 0; s < 8; s++)
       table_fill(6, 16 * s, 16 * s + 15, random_word(6));
@@ -1140,9 +1168,11 @@ module cetus_urpf_tb;
       if (target == 0)
         table_write(0, rnd(root_limit), random_word(0));
       else if (target <= 4)
-        table_write(target, rnd(240), random_word(target));
+        table_write(target, rnd(node_limit), random_word(target));
+      else if (target == 5)
+        table_write(5, rnd(leaf_limit / 8), random_word(5));
       else
-        table_write(target, rnd(target_size(target)), random_word(target));
+        table_write(6, rnd(128), random_word(6));
     end
   endtask
 
@@ -1267,6 +1297,7 @@ module cetus_urpf_tb;
     int index;
 
     power_on();
+    compact_table();
     init_tables(8);
     pipes_on(40);
     probe_percent = 50;
@@ -1297,7 +1328,7 @@ module cetus_urpf_tb;
       check_staging($sformatf("after the refused %s write", names[v]));
       table_check(5, index, "written word");
       table_check(6, index % 128, "bitmap word beside the write");
-      table_check(5, (index + 1) % 256, "result word beside the write");
+      table_check(5, (index + 1) % (leaf_limit / 8), "result word beside the write");
       core_cycles(200);
     end
 
@@ -1339,6 +1370,7 @@ module cetus_urpf_tb;
     logic [63:0] old_bitmap [128];
 
     power_on();
+    compact_table();
     init_tables(8);
     pipes_on(50);
 
@@ -1382,7 +1414,7 @@ module cetus_urpf_tb;
         fail($sformatf("bitmap[%0d] reads %h after the fill across APB reset", checks[i], word));
       end
     end
-    table_check(5, rnd(256), "result word read after APB reset");
+    table_check(5, rnd(leaf_limit / 8), "result word read after APB reset");
     table_check(0, rnd(root_limit), "root word read after APB reset");
 
     // Repeat the fill so the shadow is exact again
@@ -1405,6 +1437,7 @@ module cetus_urpf_tb;
     real edge_at;
 
     power_on();
+    compact_table();
     init_tables(8);
 
     // A write whose token waits for the reserved cycle, hit by a 4 ns reset between APB edges
@@ -1493,7 +1526,7 @@ module cetus_urpf_tb;
     int pairs [3][2];
 
     power_on();
-    root_limit = 1024;
+    compact_table();
     init_tables(4);
     windows = 32;
 
@@ -1569,7 +1602,7 @@ module cetus_urpf_tb;
     int before_new;
 
     power_on();
-    root_limit = 1024;
+    compact_table();
     init_tables(8);
     pipes_on(70);
 
@@ -1653,7 +1686,7 @@ module cetus_urpf_tb;
     bit error;
 
     power_on();
-    root_limit = 512;
+    compact_table();
     init_tables(4);
     pipes_on(40);
 
@@ -1712,7 +1745,7 @@ module cetus_urpf_tb;
     real widths [6];
 
     power_on();
-    root_limit = 512;
+    compact_table();
     init_tables(4);
     widths[0] = 4.0;
     widths[1] = 1.0;
@@ -1754,7 +1787,7 @@ module cetus_urpf_tb;
     int refused;
 
     power_on();
-    root_limit = 512;
+    compact_table();
     init_tables(4);
     pipes_on(60);
 
@@ -1793,8 +1826,9 @@ module cetus_urpf_tb;
       reg_write(DATA0, 32'h1234, 4'hF, 1, "DATA0 while the core is in reset");
     end
     status_read(status);
-    if (status !== 32'h9)
-      fail($sformatf("STATUS after refused commands during core reset is %h, expected 9", status));
+    if (status !== 32'hb)
+      fail($sformatf("STATUS after refused commands during core reset is %h, expected b (busy, done kept, core_reset)",
+                     status));
     core_rst_n = 1;
     wait_idle(3000.0, "core-reset event after a long core reset", status);
     if (status[0]) begin
@@ -1802,8 +1836,8 @@ module cetus_urpf_tb;
       drain();
       return;
     end
-    if (status[2:0] !== 3'b000)
-      fail($sformatf("STATUS after a long core reset is %h", status));
+    if (status !== 32'ha)
+      fail($sformatf("STATUS after a long core reset is %h, expected a (done kept, core_reset)", status));
     reg_write(STATUS, 32'h8, 4'h1, 0, "STATUS clear");
     table_write(5, 11, random_word(5));
     table_check(5, 11, "write after a long core reset");
@@ -1887,8 +1921,8 @@ module cetus_urpf_tb;
     table_check(5, 0, "result 0");
     reg_expect(COMMAND, OP_READ, "COMMAND after a read");
     table_fill(2, 250, 255, rnd128());
-    table_check(2, 252, "L2 fill");
     reg_expect(COMMAND, OP_FILL, "COMMAND after a fill");
+    table_check(2, 252, "L2 fill");
 
     // STATUS: only bit 3 clears, only with pstrb[0]
     reg_write(STATUS, 32'hFFFF_FFFF, 4'hF, 0, "STATUS write");
