@@ -411,6 +411,12 @@ module cetus_urpf_tb;
   int  accepted_after_reset = 0;
   real slot_zero_time = 0.0;
 
+  // Ingress queue counts and crossbar pointer of the specification, which give ready in every cycle
+  int  queue_count [4];
+  int  xbar_pointer = 0;
+  bit  ready_model [4];
+  bit  ready_model_on = 0;
+
   function automatic logic [31:0] make_addr();
     logic [31:0] addr;
     if (probe_addr.size() > 0 && rnd(100) < probe_percent)
@@ -569,9 +575,50 @@ module cetus_urpf_tb;
     end
 
     for (int p = 0; p < 4; p++)
+      if (ready_model_on && req_ready[p] !== ready_model[p])
+        fail($sformatf("pipe %0d: req_ready %0d in cycle %0d, expected %0d (queue %0d, slot %0d)",
+                       p, req_ready[p], cycle, ready_model[p], queue_count[p], slot_model));
+
+    for (int p = 0; p < 4; p++)
       drive_pipe(p, in_reset, first_after_reset, accept_time);
 
+    queue_step(in_reset);
     prev_in_reset = in_reset;
+  endfunction
+
+  // Grants of this cycle, then the queue counts and ready of the next
+  function automatic void queue_step(bit in_reset);
+    bit grant [4];
+    int granted;
+    int last;
+    int q;
+    granted = 0;
+    last = 0;
+    for (int p = 0; p < 4; p++)
+      grant[p] = 0;
+    if (in_reset) begin
+      for (int p = 0; p < 4; p++)
+        queue_count[p] = 0;
+      xbar_pointer = 0;
+      ready_model_on = 1;
+    end else begin
+      if (slot_model != 5'd31) begin
+        for (int k = 0; k < 4; k++) begin
+          q = (xbar_pointer + k) % 4;
+          if (granted < 2 && queue_count[q] > 0) begin
+            grant[q] = 1;
+            granted++;
+            last = q;
+          end
+        end
+        if (granted > 0)
+          xbar_pointer = (last + 1) % 4;
+      end
+      for (int p = 0; p < 4; p++)
+        queue_count[p] = queue_count[p] + (pipe_fresh[p] ? 1 : 0) - (grant[p] ? 1 : 0);
+    end
+    for (int p = 0; p < 4; p++)
+      ready_model[p] = !core_sync2 && queue_count[p] < 2;
   endfunction
 
   always @(negedge core_clk) begin
@@ -1275,6 +1322,10 @@ module cetus_urpf_tb;
     $display("FIGURE lookups_per_cycle %0.3f", rate);
     $display("FIGURE latency_cycles %0d", max_latency);
     $display("FIGURE writes_per_reserved_cycle %0.3f", write_rate);
+    for (int p = 0; p < 4; p++)
+      if (window_accepted[p] < window_cycles / 64 * 31 - 2 || window_accepted[p] > window_cycles / 64 * 31 + 2)
+        fail($sformatf("pipe %0d got %0d of %0d lookups in the window, not its share of 31 in 64 cycles",
+                       p, window_accepted[p], accepted));
     if (accepted != window_cycles / 32 * 62)
       fail($sformatf("%0d lookups accepted in %0d cycles, expected two per non-reserved cycle (%0d)",
                      accepted, window_cycles, window_cycles / 32 * 62));
@@ -1457,6 +1508,7 @@ module cetus_urpf_tb;
       apb_aligned_at = -1.0;
     end
     start_command(OP_WRITE, 0, "write hit by core reset");
+    $display("write command edge in slot %0d, core reset from 5.6 ns to 9.6 ns after it", slot_at(command_time));
     // now 5 ns after the access edge; the next APB edge is 5 ns away
     #(0.6);
     core_rst_n = 0;
@@ -1585,6 +1637,9 @@ module cetus_urpf_tb;
     $display("three pipes: %0d %0d %0d accepted", window_accepted[0], window_accepted[1], window_accepted[3]);
     if (expected != 62 * windows)
       fail($sformatf("three pipes: %0d accepted in %0d cycles, expected %0d", expected, 32 * windows, 62 * windows));
+    foreach (pairs[i])
+      if (window_accepted[i == 2 ? 3 : i] < 62 * windows / 3 - 2 || window_accepted[i == 2 ? 3 : i] > 62 * windows / 3 + 2)
+        fail($sformatf("three pipes: pipe %0d got %0d of %0d", i == 2 ? 3 : i, window_accepted[i == 2 ? 3 : i], expected));
     drain();
   endtask
 
@@ -1905,6 +1960,19 @@ module cetus_urpf_tb;
       reg_write(COMMAND, 32'(bad[i][0]), 4'(bad[i][3]), 1, $sformatf("bad command %0d", i));
       reg_expect(STATUS, 32'h0, "STATUS after a refused command");
       reg_expect(COMMAND, command_before, "COMMAND after a refused command");
+    end
+
+    // every target read back from both lanes, each read after one of another word
+    for (int t = 0; t <= 6; t++) begin
+      int index;
+      index = rnd(t == 0 ? 2048 : t == 6 ? 128 : 256);
+      table_write(t, index, rnd128());
+      table_read(t, index, 0, word);
+      if (word !== shadow_word(t, index))
+        fail($sformatf("lane 0 read of %0d[%0d]: %h, expected %h", t, index, word, shadow_word(t, index)));
+      table_read(t, index, 1, word);
+      if (word !== shadow_word(t, index))
+        fail($sformatf("lane 1 read of %0d[%0d]: %h, expected %h", t, index, word, shadow_word(t, index)));
     end
 
     // edge indices accepted; reads are zero-extended
