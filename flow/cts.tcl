@@ -16,6 +16,41 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Port buffers
+# Every port but the clocks meets a buffer of its own beside its pin, so the logic and registers behind it see one
+# known driver or load. Timing repair would take the buffers out again, so they are kept from it.
+proc only_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports || [only_buffers $net]} continue
+  lassign [center [$bterm getBBox]] x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name port_buffer]
+  set_dont_touch $buffer
+}
+detailed_placement
+
 # Macro clock pins off the tree
 # The tree builder gives the SRAMs a tree of their own, which clocks them well before their registers. Their clock
 # pins are taken off here and hung on the register tree once it stands.
@@ -41,10 +76,6 @@ proc clock_arrival {iterm corner} {
     error "no rising clock arrival at [get_full_name $pin]"
   }
   expr {($early + $late) / 2}
-}
-
-proc center {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Buffer and clock gate inputs on the ungated nets of a tree, found by walking down its buffers
@@ -88,14 +119,44 @@ proc buffer_before {pin name location} {
   return $buffer
 }
 
-# Macro clock pins on the register tree
-# Each macro's clock pin is fed from the nearest ungated net of its tree that arrives early enough, through a chain
-# of buffers beside the macro that brings it to the registers' mean arrival at the slow corner.
+# Chain of buffers from a tree net to a macro clock pin, grown until it reaches the target arrival; returns the
+# arrival and the chain
+proc hang_macro {pin tap target name location} {
+  global chain_step
+  $pin connect [$tap getNet]
+  set chain {}
+  while {1} {
+    lappend chain [buffer_before $pin ${name}_[llength $chain] $location]
+    estimate_parasitics -placement
+    set arrival [clock_arrival $pin slow]
+    if {$arrival > $target - $chain_step || [llength $chain] >= 16} {
+      return [list $arrival $chain]
+    }
+  }
+}
+
+proc unhang_macro {pin chain} {
+  $pin disconnect
+  foreach buffer $chain {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+
+# Macro clock pins on the register tree
+# Each macro's clock pin is fed through a chain of buffers beside the macro from an ungated net of its tree, so that
+# it is clocked at the registers' mean arrival at the slow corner. The nearest nets that arrive early enough are
+# tried in turn, since one buffer and a long wire can already come too late.
 set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set chain_step 8.0
+set late_limit 10.0
+set tries 8
 set targets {}
 dict for {inst net_name} $macro_clock_pins {
   if {![dict exists $targets $net_name]} {
@@ -104,41 +165,46 @@ dict for {inst net_name} $macro_clock_pins {
   set target [dict get $targets $net_name]
   set pin [$inst findITerm clk]
   lassign [center [$pin getBBox]] pin_x pin_y
-  set best {}
+
+  set candidates {}
   foreach tap [tree_taps $net_name] {
-    if {[clock_arrival $tap slow] > $target - 4 * $chain_step} continue
+    if {[clock_arrival $tap slow] > $target - 2 * $chain_step} continue
     lassign [center [[$tap getInst] getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq {} || $distance < [lindex $best 1]} {
-      set best [list $tap $distance]
-    }
+    lappend candidates [list $tap [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]]
   }
-  if {$best eq {}} {
+  if {![llength $candidates]} {
     error "no net of the $net_name tree arrives early enough for [$inst getName]"
   }
-  lassign $best tap distance
-  $pin connect [$tap getNet]
+  set candidates [lrange [lsort -real -index 1 $candidates] 0 [expr {$tries - 1}]]
 
   set body [$inst getBBox]
   set side [expr {$pin_x - [$body xMin] < [$body xMax] - $pin_x ? -1 : 1}]
   set location [list [expr {double($pin_x) / $dbu + 3.0 * $side}] [expr {double($pin_y) / $dbu}]]
   set name [string map {. _} [$inst getName]]_clk
-  set count 0
-  while {1} {
-    buffer_before $pin ${name}_$count $location
-    incr count
-    estimate_parasitics -placement
-    set arrival [clock_arrival $pin slow]
-    if {$arrival > $target - $chain_step} break
-    if {$count >= 16} {
-      error "[$inst getName] reaches only [format %.1f $arrival] ps of [format %.1f $target] ps"
+
+  # The first chain that lands in time stays, else the one that comes least late
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate tap distance
+    lassign [hang_macro $pin $tap $target $name $location] arrival chain
+    if {$arrival <= $target + $late_limit} {
+      set best [list $tap $distance]
+      break
+    }
+    unhang_macro $pin $chain
+    if {$best eq {} || $arrival < [lindex $best 2]} {
+      set best [list $tap $distance $arrival]
     }
   }
-  foreach buffer [get_cells ${name}_*] {
-    set_dont_touch $buffer
+  lassign $best tap distance
+  if {[llength $best] == 3} {
+    lassign [hang_macro $pin $tap $target $name $location] arrival chain
+  }
+  foreach buffer $chain {
+    set_dont_touch [get_cells [$buffer getName]]
   }
   puts [format "macro clock %s: tapped %s at %.1f um, %d buffers, arrival %.1f ps for a mean of %.1f ps" \
-    [$inst getName] [[$tap getNet] getName] [expr {double($distance) / $dbu}] $count $arrival $target]
+    [$inst getName] [[$tap getNet] getName] $distance [llength $chain] $arrival $target]
 }
 detailed_placement
 
@@ -148,6 +214,10 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+
+# Timing repair sizes cells after the slew repair, so the limits are checked once more
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
 detailed_placement
 check_placement -verbose
 

@@ -57,3 +57,11 @@ check_power_grid -net VSS
 
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
+
+# A layout with routing violations goes no further, though its database and DEF stay for a look
+set report [open $out_dir/drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$violations > 0} {
+  error "$violations routing violations are left, listed in $out_dir/drc.rpt"
+}
