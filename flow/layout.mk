@@ -58,7 +58,7 @@ $(CTS_DB) &: $(PLACE_DB) $(FUNC_SDC) flow/cts.tcl flow/corners.tcl $(LAYOUT_SCRI
 	mkdir -p $(dir $@)
 	SDC=$(FUNC_SDC) $(call run_stage,flow/cts.tcl,$(dir $@)cts.log)
 
-# Global and detailed route, antennas and fill; detailed routing pins its own eight threads
+# Global and detailed route, antennas and fill. Detailed routing pins its own eight threads.
 $(ROUTE_DB) &: $(CTS_DB) $(FUNC_SDC) flow/route.tcl flow/corners.tcl $(LAYOUT_SCRIPTS)
 	mkdir -p $(dir $@)
 	SDC=$(FUNC_SDC) $(call run_stage,flow/route.tcl,$(dir $@)route.log)
