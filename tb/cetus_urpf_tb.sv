@@ -1280,6 +1280,8 @@ module cetus_urpf_tb;
     int reserved_during;
     real rate;
     real write_rate;
+    real window_start_time;
+    real window_end_time;
 
     window_cycles = 32 * 256;
     void'($value$plusargs("window=%d", window_cycles));
@@ -1301,6 +1303,8 @@ module cetus_urpf_tb;
     window_end = window_start + window_cycles;
     for (int p = 0; p < 4; p++)
       window_accepted[p] = 0;
+    window_start_time = $realtime + core_half;
+    window_end_time = window_start_time + window_cycles * core_period;
     core_cycles(window_cycles + 2);
     if (!pend_active)
       fail("the workload fill ended before the measurement window did");
@@ -1319,6 +1323,8 @@ module cetus_urpf_tb;
     $display("walk depth 0..4: %0d %0d %0d %0d %0d", depth_count[0], depth_count[1], depth_count[2],
              depth_count[3], depth_count[4]);
     $display("fill of %0d words took %0d reserved cycles from its access edge to done", fill_count, reserved_during);
+    $display("FIGURE window_start_ns %0.1f", window_start_time);
+    $display("FIGURE window_end_ns %0.1f", window_end_time);
     $display("FIGURE lookups_per_cycle %0.3f", rate);
     $display("FIGURE latency_cycles %0d", max_latency);
     $display("FIGURE writes_per_reserved_cycle %0.3f", write_rate);
@@ -1530,6 +1536,28 @@ module cetus_urpf_tb;
     probe_percent = 30;
     core_cycles(200);
     drain();
+
+    // A write accepted after a core reset but before its event reaches the APB side is aborted
+    word = {64'd0, shadow_result[index] ^ 64'h8000};
+    stage(5, 0, index, int'(model_last), word);
+    apb_align();
+    fork
+      begin
+        #(6.0);
+        core_rst_n = 0;
+        #(2.0);
+        core_rst_n = 1;
+      end
+      start_command(OP_WRITE, 0, "write between a core reset and its event");
+    join
+    wait_idle(2000.0, "write between a core reset and its event", status);
+    if (status[3:0] !== 4'b1100)
+      fail($sformatf("STATUS after a write accepted before the core-reset event is %h, expected c", status));
+    reg_write(STATUS, 32'h8, 4'h1, 0, "STATUS clear");
+    stage(5, 0, index, int'(model_last), word);
+    start_command(OP_WRITE, 0, "write after the event");
+    finish_command("write after the event", command_limit(1));
+    table_check(5, index, "word written after the event");
 
     // A fill of unused L4 nodes cut by a core reset; its words form a prefix
     word = random_word(4);
