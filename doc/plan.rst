@@ -158,6 +158,11 @@ for a pipe that sends in every cycle, and the window never holds ready low. Thro
 depth. The statement of work accepts 16 to 48 entries, and we keep the range 24 to 48 because a depth below 24
 would reuse a live entry.
 
+The statement of work plans about 50,000 instances. Each extra entry adds about 150 instances over the four
+windows, so the largest legal depth, 48, comes nearest and still leaves the block at about 20,000 instances after
+synthesis. We keep the function as it is rather than pad it, and the figure stands as a known difference from the
+estimate.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
@@ -168,10 +173,10 @@ would reuse a live entry.
      - 24
    * - legal range of ``WINDOW_DEPTH``
      - 24 to 48
-   * - default in the RTL
-     - 32
-   * - chosen depth, and the instance count that fixed it
-     - Pending. Both figures will come from the first synthesis run.
+   * - chosen depth (the RTL's default)
+     - 48
+   * - instances after synthesis at depth 32 and at depth 48, macros aside
+     - 17,169 and 19,628 (synthesis runs of commits ``ba2ac9c`` and ``35918d1``)
 
 Throughput
 ----------
