@@ -32,6 +32,7 @@ proc only_buffers {net} {
   return 1
 }
 
+set core [$block getCoreArea]
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -42,7 +43,6 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports || [only_buffers $net]} continue
   lassign [center [$bterm getBBox]] x y
-  set core [$block getCoreArea]
   set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
   set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
@@ -67,6 +67,24 @@ foreach inst [$block getInsts] {
 # on skew keeps the port registers of each clock near their mean arrival.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers -max_skew 20 -max_slew 55
+
+# Roots at the pins
+# The tree builder puts a root buffer at the middle of its sinks. Every path of a tree runs through it, so moving it
+# to the clock pin lengthens all of them alike and keeps the skew.
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  set loads [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    error "$port drives no single root buffer"
+  }
+  set root [lindex $loads 0]
+  lassign [center [$bterm getBBox]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+  $root setLocation $x $y
+  puts [format "root %s of %s at %.1f %.1f um" [$root getName] $port [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+detailed_placement
 
 # Rising clock arrival at a pin, midway between early and late
 proc clock_arrival {iterm corner} {
