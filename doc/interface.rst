@@ -337,6 +337,43 @@ Software runs a command as follows:
    the word. aborted 1 means that a core reset ended it, and a write or fill may then have landed in part or not
    at all.
 
+Completion time
+~~~~~~~~~~~~~~~
+
+A command that no reset interrupts completes at a fixed time, set by the handshake and the reserved cycle. The
+core samples the request through two flops at the first two ``core_clk`` edges after the access edge of the
+COMMAND write, and copies the command at the third. The first token enters the lanes at the end of the first
+reserved cycle that begins at least two cycles after the copy, and each further token of a fill enters 32 cycles
+after the one before. The acknowledge rises 16 ``core_clk`` cycles after the end of the reserved cycle that carries
+the last token. For a read the word has been captured by then. The APB side samples the acknowledge through two
+flops and sets done, and for a read loads READ0 to READ3, at the third ``apb_clk`` edge after the acknowledge
+rises. A STATUS read returns done when its access edge comes after that edge.
+
+This gives the bounds below for a command of *n* tokens (1 for a write or a read, LAST - INDEX + 1 for a fill).
+*E* is the end of the reserved cycle that carries the last token, *e* the access edge of the COMMAND write, *Tc*
+the ``core_clk`` period and *Ta* the ``apb_clk`` period. Each bound is on the access edge of a STATUS read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - bound
+     - access edge of the STATUS read
+     - at 0.8 ns and 10 ns
+   * - first read to return done, from *E*
+     - later than *E* + 16 *Tc* + 3 *Ta*
+     - *E* + 42.8 ns
+   * - first read to return done, from *e*
+     - later than *e* + (32 *n* - 11) *Tc* + 3 *Ta*
+     - *e* + 21.2 ns + *n* x 25.6 ns
+   * - every read returns done from
+     - *e* + (32 *n* + 21) *Tc* + 3 *Ta*
+     - *e* + 46.8 ns + *n* x 25.6 ns
+
+For example, a single write returns done in a STATUS read whose access edge lies between 46.8 ns and 72.4 ns after
+the COMMAND write's, depending on where the reserved cycle falls. The bounds hold as well for the first command
+after a core reset, once the reset has been reported and busy has returned to 0.
+
 Error responses
 ---------------
 

@@ -585,8 +585,11 @@ walk of the shadow table, including its tag and its cycle (acceptance plus 24), 
 cycle of a core reset and in the first cycle after it, and checks ``apb_pready`` around every APB reset. For a
 lookup accepted while a command is pending, from its access edge to its done status, the bench accepts the verdict
 of the old or of the new table and nothing else. That is the rule at the ports in the Cetus-URPF interface, Where
-requests meet. The finer rule by lane entry is not checked by the bench. It rests on the fixed macro offsets and
-on the ``urpf_lane`` assertion that a token and a lookup never enter together.
+requests meet. The bench also times every command that no reset interrupts. From its own model of the slot counter
+it finds the ``apb_clk`` edge that sets done, by the completion time in the Cetus-URPF interface, Commands, and
+requires done in every STATUS read whose access edge comes after that edge and in none before. The finer rule by
+lane entry is not checked by the bench. It rests on the fixed macro offsets and on the ``urpf_lane`` assertion that
+a token and a lookup never enter together.
 
 .. list-table::
    :header-rows: 1
@@ -618,15 +621,17 @@ on the ``urpf_lane`` assertion that a token and a lookup never enter together.
    * - ``+test=core_reset_command``
      - A 4 ns core reset between two ``apb_clk`` edges during a write, then a core reset during a fill, then core
        resets in mid-traffic. Checks aborted, the sticky flag, the return of busy to 0, the table and the next
-       command.
+       command. Then a write, a read and a fill, each the first command after a core reset, with the COMMAND access
+       edge in slot 26, so that a take one cycle late would cost a whole reserved cycle.
      - pending
    * - ``+test=first_access``
      - A command as the first access after an APB reset, with the core idle (accepted) and with a fill still
        running in the core (refused).
      - pending
    * - ``+test=ready_reset``
-     - Core resets from 0.9 ns to 7.7 ns under full traffic. Ready is low in every cycle of each reset, high in the
-       first cycle after it, and a request held valid through the reset is accepted then.
+     - Core resets from 1.3 ns to 7.7 ns under full traffic, each covering at least two ``core_clk`` edges. Ready
+       is low in every cycle of each reset, high in the first cycle after it, and a request held valid through the
+       reset is accepted then.
      - pending
    * - ``+test=reset_alone``
      - APB resets alone in mid-traffic, with STATUS as the first access after each, and a core reset alone of

@@ -410,6 +410,7 @@ module cetus_urpf_tb;
   int  held_through_reset = 0;
   int  accepted_after_reset = 0;
   real slot_zero_time = 0.0;
+  real reset_end_time = -1.0e9;
 
   // Ingress queue counts and crossbar pointer of the specification, which give ready in every cycle
   int  queue_count [4];
@@ -559,6 +560,8 @@ module cetus_urpf_tb;
 
     if (in_reset && !prev_in_reset)
       reset_takes_effect();
+    if (first_after_reset)
+      reset_end_time = $realtime - core_half;
     if (!in_reset && slot_model == 5'd31)
       reserved_seen++;
     if (!in_reset && slot_model == 5'd0)
@@ -845,6 +848,7 @@ module cetus_urpf_tb;
     do_reg_read(STATUS, status, 0, "STATUS");
     if (status[31:4] != 0)
       fail($sformatf("STATUS %h has bits set above bit 3", status));
+    check_done_time(status);
   endtask
 
   // Waits until busy is low; a done seen on the way makes the pending command visible
@@ -891,6 +895,57 @@ module cetus_urpf_tb;
   real command_time;
   int  command_reserved;
 
+  // Completion time of the last command started
+  bit  timing_on = 0;
+  int  timing_command;
+  int  timing_resets;
+  real done_edge;
+  int  timed_commands = 0;
+
+  // The core copies the command at the third core edge after the access edge, and its first token enters at
+  // the end of the first reserved cycle that starts two cycles after the copy. The acknowledge rises 16 edges
+  // after the last token, and done is set at the third APB edge after that.
+  function automatic real done_set_edge(real access_edge, int tokens);
+    int  first_edge;
+    int  entry;
+    real ack_time;
+    real apb_period;
+    apb_period = 2.0 * APB_HALF;
+    first_edge = int'($ceil((access_edge - slot_zero_time) / core_period));
+    entry = 32 * int'($ceil(real'(first_edge + 5) / 32.0));
+    ack_time = slot_zero_time + real'(entry + 32 * (tokens - 1) + 16) * core_period;
+    return APB_FIRST_EDGE + apb_period * ($ceil((ack_time - APB_FIRST_EDGE) / apb_period) + 2.0);
+  endfunction
+
+  // A command accepted soon after a core reset may be aborted by its event, so only later ones are timed
+  function automatic void time_command(int op);
+    timing_on = core_rst_n && !core_sync1 && !core_sync2 && !core_in_reset &&
+                reset_end_time < command_time - 100.0;
+    timing_command = command_count;
+    timing_resets = reset_count;
+    done_edge = done_set_edge(command_time, op == OP_FILL ? int'(model_last) - int'(model_index) + 1 : 1);
+  endfunction
+
+  // done must appear in the first STATUS read whose access edge follows the edge that sets it
+  function automatic void check_done_time(logic [31:0] status);
+    if (!timing_on || command_count != timing_command)
+      return;
+    if (reset_count != timing_resets || !core_rst_n) begin
+      timing_on = 0;
+    end else if (status[1] && last_edge_time < done_edge + 1.0) begin
+      fail($sformatf("done read at %0.1f ns, but the APB edge that sets it is at %0.1f ns",
+                     last_edge_time, done_edge));
+      timing_on = 0;
+    end else if (!status[1] && last_edge_time > done_edge + 1.0) begin
+      fail($sformatf("done still clear at %0.1f ns, but the APB edge that sets it was at %0.1f ns (STATUS %h)",
+                     last_edge_time, done_edge, status));
+      timing_on = 0;
+    end else if (status[1]) begin
+      timed_commands++;
+      timing_on = 0;
+    end
+  endfunction
+
   // The next accepted command owns the pending change
   // A repeat of a pending change keeps it open from its first access edge
   function automatic void arm_pending(int target, int first, int last, logic [127:0] word);
@@ -926,6 +981,7 @@ module cetus_urpf_tb;
     end else begin
       model_command = 32'(op);
       command_count++;
+      time_command(op);
     end
   endtask
 
@@ -1172,6 +1228,7 @@ module cetus_urpf_tb;
 
   // APB reset pulse placed between APB edges; the bus must be idle
   task automatic apb_reset_pulse(input real width_ns);
+    timing_on = 0;
     @(negedge apb_clk);
     #(1.7);
     apb_rst_n = 0;
@@ -1182,6 +1239,7 @@ module cetus_urpf_tb;
 
   task automatic power_on();
     logic [31:0] status;
+    timing_on = 0;
     core_rst_n = 0;
     apb_rst_n = 0;
     #(50.7);
@@ -1486,6 +1544,7 @@ module cetus_urpf_tb;
   // Core resets during a command and in mid-traffic
   task automatic test_core_reset_command();
     logic [31:0] status;
+    logic [31:0] value;
     logic [127:0] word;
     logic [31:0] addr;
     logic [10:0] best;
@@ -1597,6 +1656,49 @@ module cetus_urpf_tb;
                      held_through_reset, accepted_after_reset));
     table_write(5, index, word ^ 128'h8080);
     table_check(5, index, "write after the resets");
+
+    // The first command after a core reset is taken as promptly as any other. Its access edge is placed in
+    // slot 26, so that the copy lands exactly two cycles before the reserved cycle begins, and a take one cycle
+    // late would move every token, and done, on by 32 cycles.
+    pipes_on(50);
+    for (int i = 0; i < 3; i++) begin
+      core_reset_pulse(4.0);
+      core_cycles(20);
+      apb_align();
+      wait_idle(2000.0, "core reset before a prompt command", status);
+      reg_write(STATUS, 32'h8, 4'h1, 0, "STATUS clear");
+      case (i)
+        0: stage(5, 0, index, int'(model_last), shadow_word(5, index));
+        1: stage(0, 1, index, int'(model_last), {model_data[3], model_data[2], model_data[1], model_data[0]});
+        default: stage(4, 0, 240, 243, random_word(4));
+      endcase
+      core_cycles(200);
+      tries = 0;
+      forever begin
+        apb_align();
+        edge_at = $realtime + 3.0 * APB_HALF;
+        tries++;
+        if (slot_at(edge_at) == 26 || tries > 200)
+          break;
+        apb_aligned_at = -1.0;
+      end
+      if (tries > 200)
+        fail("bench: no APB access edge found in slot 26");
+      start_command(i == 0 ? OP_WRITE : i == 1 ? OP_READ : OP_FILL, 0, "first command after a core reset");
+      finish_command("first command after a core reset", command_limit(4));
+      if (i == 1) begin
+        for (int w = 0; w < 4; w++) begin
+          reg_read(READ0 + 12'(4 * w), value, 0, "READ");
+          word[32 * w +: 32] = value;
+          model_read[w] = value;
+        end
+        if (word !== shadow_word(0, index))
+          fail($sformatf("root[%0d] read as the first command after a core reset: %h, expected %h",
+                         index, word, shadow_word(0, index)));
+      end
+    end
+    core_cycles(100);
+    drain();
   endtask
 
   // One and two pipes holding valid: rate and tags
@@ -1830,12 +1932,14 @@ module cetus_urpf_tb;
     power_on();
     compact_table();
     init_tables(4);
+    // Each pulse covers at least two core edges, so each must be seen. Shorter pulses may or may not be, and
+    // none is sent.
     widths[0] = 4.0;
-    widths[1] = 1.0;
+    widths[1] = 1.7;
     widths[2] = 2.7;
     widths[3] = 4.0;
     widths[4] = 7.7;
-    widths[5] = 0.9;
+    widths[5] = 1.3;
 
     pipes_on(100);
     foreach (widths[i]) begin
@@ -2149,6 +2253,9 @@ module cetus_urpf_tb;
 
     $display("test %s: %0d lookups answered, %0d core resets, finished at %0.1f us",
              test_name, responses, reset_count, $realtime / 1000.0);
+    $display("completion time checked on %0d of %0d commands", timed_commands, command_count);
+    if (command_count > 0 && timed_commands == 0)
+      fail("no command had its completion time checked");
     finish_run();
   end
 
