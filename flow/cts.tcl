@@ -63,28 +63,12 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-# core_clk is rooted at its pin in the middle of the south edge and apb_clk at its pin on the north edge. A bound
-# on skew keeps the port registers of each clock near their mean arrival.
+# core_clk enters at its pin in the middle of the south edge and apb_clk at its pin on the north edge. The builder
+# puts each root buffer among its sinks, so the first wire runs from the pin up the centre strip. Moving that
+# buffer to the pin instead lengthened the three branches unevenly and doubled the registers' skew. A bound on skew
+# keeps the port registers of each clock near their mean arrival.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers -max_skew 20 -max_slew 55
-
-# Roots at the pins
-# The tree builder puts a root buffer at the middle of its sinks. Every path of a tree runs through it, so moving it
-# to the clock pin lengthens all of them alike and keeps the skew.
-foreach port $clock_ports {
-  set bterm [$block findBTerm $port]
-  set loads [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
-  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
-    error "$port drives no single root buffer"
-  }
-  set root [lindex $loads 0]
-  lassign [center [$bterm getBBox]] x y
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
-  $root setLocation $x $y
-  puts [format "root %s of %s at %.1f %.1f um" [$root getName] $port [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-detailed_placement
 
 # Rising clock arrival at a pin, midway between early and late
 proc clock_arrival {iterm corner} {
