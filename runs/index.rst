@@ -1,0 +1,137 @@
+===============
+Cetus-URPF runs
+===============
+
+Cetus-URPF is laid out flat, from the synthesized netlist through floorplan, scan, power grid, placement, clock
+tree and routing. This folder keeps the runs that decided something about that layout, failed ones included, with
+a record of each under its id. All runs were made on 2026-12-20, on the commit given. Setup is timed at the slow
+corner (SS) with 5% OCV and 25 ps of uncertainty, hold at the fast corner (FF) with 8 ps. The macros have typical
+timing views only, so every figure on a path that starts or ends at a macro is an estimate, under the constraints'
+10% macro derate.
+
+Layout runs
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 8 5 13 7 5 8 9 10 9 13
+
+   * - id
+     - date
+     - commit
+     - depth
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow (gcell edges)
+     - router violations
+     - design area (um2)
+     - result
+   * - P1
+     - 2026-12-20
+     - ``fd66ba7``
+     - 32
+     - global placement
+     - +68.6
+     - 0
+     - not repaired
+     - 1
+     - not routed
+     - not kept (53.4% of the core)
+     - Outline and macro columns fit, node step met
+   * - P2
+     - 2026-12-20
+     - ``35918d1``
+     - 48
+     - global placement
+     - +92.5
+     - 0
+     - not repaired
+     - 1, then 0
+     - not routed
+     - 23,995 (54%)
+     - Depth 48 places and meets timing
+   * - T1
+     - 2026-12-20
+     - ``6029fab``
+     - 48
+     - clock tree, hold repair
+     - +33.0
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 24,319 (55%)
+     - Trees within their skew bound, hold repaired
+   * - R1
+     - 2026-12-20
+     - ``6029fab``
+     - 48
+     - global route; detailed route stopped
+     - +22.4
+     - 0
+     - +10.0
+     - 0
+     - not reached: 276 pins without access
+     - 24,462 (55%)
+     - Failed: bitmap memory pins cannot be reached
+   * - R1p
+     - 2026-12-20
+     - prototype, not committed
+     - 32
+     - detailed route, extraction, sign-off timing
+     - +67.6
+     - 0
+     - +6.2
+     - 0
+     - 1,514
+     - 23,989 (55%)
+     - Timing, electrical and clock checks pass; routing does not close
+
+Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
+clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, and R1p
+sign-off's slack check on the extracted layout. Overflow is what the global router logged last, and P2's final
+congestion report shows none. The design area counts cells and macros over the core.
+
+Verification runs
+=================
+
+These runs changed nothing in the design and have no record of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 8 30 49
+
+   * - id
+     - date
+     - commit
+     - run
+     - result
+   * - B1
+     - 2026-12-20
+     - ``6029fab``
+     - ``signoff run signoff/cetus_urpf.toml --only design,bench,coverage,mutants``
+     - Design 14 of 14, all ten bench runs pass. The workload gives ``lookups_per_cycle`` 2.000,
+       ``latency_cycles`` 24 and ``writes_per_reserved_cycle`` 0.996. Lines 100% (417 of 417), branches 154 of 155
+       (the untaken branch is a finished drain whose read has not been captured, in ``urpf_update_core``), mutants 30
+       of 30 and control mutants 20 of 20.
+   * - E1
+     - 2026-12-20
+     - ``6029fab``
+     - ``signoff run --early`` on the placed DEF of P2
+     - Lock, taps, sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) pass in both modes, with 26,992
+       timed endpoints and 28 exceptions. Sign-off leaves the write-data bus multicycle (setup and hold) to the
+       project, which covers it with the ``urpf_update_core`` assertions.
+   * - C1
+     - 2026-12-20
+     - ``1dc36a8``
+     - ``make own-checks`` on P2
+     - Scan shift (16 chains), reset, area and grid pass. SLVT share 1.9% (404 of 20,970 cells), starting
+       utilization 53.01%, outline 1.9993. Clock skew fails, since there is no routed database to read.
+   * - F1
+     - 2026-12-20
+     - ``6029fab``
+     - floorplan check on the placed DEF of P2, and the four-state reset check
+     - Floorplan check 58 of 58 items pass, 0 failed. Reset check: no control output unknown in 575 core cycles
+       after reset and 54 APB cycles.
