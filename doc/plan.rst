@@ -602,44 +602,44 @@ a token and a lookup never enter together.
      - Peak workload: all four pipes hold valid high, addresses walk from the root to L4 in every mode, and a fill
        over unused root entries writes in every reserved cycle. Prints ``FIGURE lookups_per_cycle``,
        ``FIGURE latency_cycles`` and ``FIGURE writes_per_reserved_cycle``, and gives the activity for power.
-     - pending
+     - passed in sign-off's bench check at commit ``6029fab``, with 2.000, 24 and 0.996 for the three figures
    * - ``+test=rates``
      - Each pipe alone, three pairs of pipes and three pipes hold valid high. Checks the accepted rate of each and
        every tag.
-     - pending
+     - passed in sign-off's bench check at commit ``6029fab``
    * - ``+test=update``
      - In-place result and bitmap writes and a copy-on-write publish under traffic aimed at the changed words.
-     - pending
+     - passed in sign-off's bench check at commit ``6029fab``
    * - ``+test=staging``
      - Staging writes during a pending write and during a fill. Checks ``apb_pslverr``, the staging registers and
        the words beside the written ones.
-     - pending
+     - passed in sign-off's bench check at commit ``6029fab``
    * - ``+test=apb_reset_fill``
      - APB reset during a fill. Checks that busy stays high until the fill ends in the core, that the filled
        words form a prefix of the range, and a read afterwards.
-     - pending
+     - passed in sign-off's bench check at commit ``6029fab``
    * - ``+test=core_reset_command``
      - A 4 ns core reset between two ``apb_clk`` edges during a write, then a core reset during a fill, then core
        resets in mid-traffic. Checks aborted, the sticky flag, the return of busy to 0, the table and the next
        command. Then a write, a read and a fill, each the first command after a core reset, with the COMMAND access
        edge in slot 26, so that a take one cycle late would cost a whole reserved cycle.
-     - pending
+     - passed in sign-off's bench check at commit ``6029fab``
    * - ``+test=first_access``
      - A command as the first access after an APB reset, with the core idle (accepted) and with a fill still
        running in the core (refused).
-     - pending
+     - passed in sign-off's bench check at commit ``6029fab``
    * - ``+test=ready_reset``
      - Core resets from 1.3 ns to 7.7 ns under full traffic, each covering at least two ``core_clk`` edges. Ready
        is low in every cycle of each reset, high in the first cycle after it, and a request held valid through the
        reset is accepted then.
-     - pending
+     - passed in sign-off's bench check at commit ``6029fab``
    * - ``+test=reset_alone``
      - APB resets alone in mid-traffic, with STATUS as the first access after each, and a core reset alone of
        more than 30 ns with commands refused during it.
-     - pending
+     - passed in sign-off's bench check at commit ``6029fab``
    * - ``+test=apb_map``
      - Register map, byte strobes, unmapped offsets and every refused command.
-     - pending
+     - passed in sign-off's bench check at commit ``6029fab``
 
 The RTL carries assertions that every bench run checks. ``urpf_window`` checks at every emission that the verdict
 has arrived, and that the two lanes never write one window in the same cycle. ``urpf_update_core`` checks the
