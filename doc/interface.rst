@@ -12,7 +12,7 @@ in the Cetus-URPF specification.
 Ports
 =====
 
-The module is ``cetus_urpf``, with one parameter, ``WINDOW_DEPTH`` (default 32, legal 24 to 48), which sizes the
+The module is ``cetus_urpf``, with one parameter, ``WINDOW_DEPTH`` (default 48, legal 24 to 48), which sizes the
 response windows and changes nothing at the ports. The module header lists ``core_clk``, ``core_rst_n``,
 ``apb_clk``, ``apb_rst_n``, then pipes 0 to 3 (each with its request ports and then its response ports, in the
 order of the table below), then the APB ports and the scan ports.

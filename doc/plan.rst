@@ -649,8 +649,10 @@ lookup never enter together.
 The project's own checks cover what sign-off does not measure: a scan shift simulation through every chain, a
 short four-state simulation in which no control output is unknown after reset, the floorplan and scan targets
 (utilization, keep-outs, pin sides, macro orientation, chains, routing layers) in CI, the SLVT share, clock skew
-and insertion, and the figures of the grid note. None of these has run yet.
+and insertion, and the figures of the grid note. The project's checks chapter lists them with the runs that gave their figures. The
+scan shift, reset, area and grid checks have run on the placed design; the clock check waits for the routed one.
 
 The second review of this specification added two cases. A core reset of 4 ns during a table command, which no
 ``apb_clk`` edge samples, is the first case of ``+test=core_reset_command``. A request held valid through a core
-reset must be accepted in the first cycle after it, which ``+test=ready_reset`` checks. Both are pending.
+reset must be accepted in the first cycle after it, which ``+test=ready_reset`` checks. Both runs pass in the
+sign-off bench check at commit ``6029fab``.
