@@ -20,9 +20,15 @@ endif
 all: synth
 
 # Content stamps
-# $(call content_stamp,STAMP,FILES,TEXT) rewrites STAMP only when the sha256 of FILES or the TEXT changes, so a
-# stage that depends on STAMP is redone for new content and never for a new date alone.
-content_stamp = $(shell mkdir -p $(dir $1) && { sha256sum $2 2>&1; echo '$3'; } > $1.new && if cmp -s $1.new $1; then rm -f $1.new; else mv -f $1.new $1; fi)
+# $(call write_stamp,STAMP,FILES,TEXT) rewrites STAMP only when the sha256 of FILES or the TEXT changes, so a
+# stage that depends on STAMP is redone for new content and never for a new date alone. A stamp written for the
+# first time takes the date of the newest of FILES, so results built before it existed are kept where their dates
+# show them current. $(call content_stamp,...) does the same while the make files are read.
+write_stamp = mkdir -p $(dir $1) && { sha256sum $2 2>&1; echo '$3'; } > $1.new && \
+  if cmp -s $1.new $1; then rm -f $1.new; \
+  elif [ -f $1 ]; then mv -f $1.new $1; \
+  else mv -f $1.new $1 && { touch -r "$$(ls -t $2 2>/dev/null | head -n 1)" $1 2>/dev/null || true; }; fi
+content_stamp = $(shell $(call write_stamp,$1,$2,$3))
 
 include tools/tools.mk
 
@@ -44,7 +50,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	if [ -f $@.last ] && cmp -s $@ $@.last; then mv -f $@.last $@; touch -r $@ $(SYNTH_STAMP); fi
 	rm -f $@.last
 
-# Layout stages through global placement, which set PLACED_DEF
+# Layout stages, which set PLACED_DEF
 -include flow/layout.mk
 PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 

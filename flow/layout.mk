@@ -1,27 +1,31 @@
-# Layout stages through placement, included by the top Makefile
+# Layout stages, included by the top Makefile
 
 LAYOUT_DIR := $(BUILD)
-LAYOUT_SCRIPTS := flow/setup.tcl
 OPENROAD ?= openroad
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export LAYOUT_DIR
 
 FLOORPLAN_DB := $(LAYOUT_DIR)/floorplan/$(DESIGN).odb
+FLOORPLAN_DEF := $(LAYOUT_DIR)/floorplan/$(DESIGN).def
 SCAN_DB := $(LAYOUT_DIR)/scan/$(DESIGN).odb
 PDN_DB := $(LAYOUT_DIR)/pdn/$(DESIGN).odb
+PDN_OUTPUTS := $(PDN_DB) $(addprefix $(LAYOUT_DIR)/pdn/,$(DESIGN).def band_tracks.txt bumps.txt)
 PLACE_DB := $(LAYOUT_DIR)/place/$(DESIGN).odb
 PLACED_DEF := $(LAYOUT_DIR)/place/$(DESIGN).def
+PLACE_OUTPUTS := $(PLACE_DB) $(PLACED_DEF) $(addprefix $(LAYOUT_DIR)/place/,$(DESIGN).v scan_chains.txt)
 PLACE_PICTURE := $(LAYOUT_DIR)/place/$(DESIGN).png
 CTS_DB := $(LAYOUT_DIR)/cts/$(DESIGN).odb
 ROUTE_DB := $(LAYOUT_DIR)/route/$(DESIGN).odb
 FINAL_DB := $(LAYOUT_DIR)/final/$(DESIGN).odb
 FINAL_DEF := $(LAYOUT_DIR)/final/$(DESIGN).def
+FINAL_NETLIST := $(LAYOUT_DIR)/final/$(DESIGN).v
+FINAL_SPEF := $(LAYOUT_DIR)/final/$(DESIGN).spef
 FINAL_GDS := $(LAYOUT_DIR)/final/$(DESIGN).gds
 FINAL_PICTURE := $(LAYOUT_DIR)/final/$(DESIGN).png
 FINAL_TIMING := $(LAYOUT_DIR)/final/func/timing.txt $(LAYOUT_DIR)/final/shift/timing.txt
 
-.PHONY: floorplan scan pdn place cts route final gds final-picture layout-picture check-floorplan
+.PHONY: floorplan scan pdn place cts route final gds final-picture layout-picture check-floorplan FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
@@ -34,75 +38,109 @@ gds: $(FINAL_GDS)
 final-picture: $(FINAL_PICTURE)
 layout-picture: $(PLACE_PICTURE)
 
+# Stage inputs
+SETUP_SCRIPTS := flow/setup.tcl $(PLATFORM_DIR)/setRC.tcl
+CORNER_SCRIPTS := $(SETUP_SCRIPTS) flow/corners.tcl
+sdc_sources = $(shell sed -n 's/^ *source  *//p' $1)
+FUNC_SDC_FILES := $(FUNC_SDC) $(call sdc_sources,$(FUNC_SDC))
+SHIFT_SDC_FILES := $(SHIFT_SDC) $(call sdc_sources,$(SHIFT_SDC))
+CHECK_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram7_2048x39.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_128x64.lef)
+STAGE_TEXT := design=$(DESIGN) platform=$(PLATFORM_DIR) pnr=$(PNR_VERSION)
+
+# Content stamps
+# A stamp is refreshed on every run, once the stages it reads are done, and rewritten only when their content
+# changes. Its recipe runs under make -n too, so that a dry run lists only the stages whose inputs changed.
+define stamp_rule
+$1: FORCE | $(filter $(BUILD)/%,$2)
+	+@$$(call write_stamp,$$@,$2,$3)
+endef
+
+# A stage's outputs are set aside before it runs. Each output equal to the last one gets the last one's date back,
+# and the stamp takes the oldest output's date, so an unchanged stage leaves nothing after it to redo.
+set_aside = for file in $1; do if [ -f $$file ]; then mv -f $$file $$file.last; fi; done
+keep_unchanged = for file in $2; do \
+  if [ -f $$file.last ] && cmp -s $$file $$file.last; then touch -r $$file.last $$file; fi; rm -f $$file.last; \
+  done; touch -r "$$(ls -tr $2 | head -n 1)" $1
+
 # $(call run_stage,SCRIPT,LOG) runs one stage script and shows the log's tail when it fails
 run_stage = $(PNR) $1 > $2 2>&1 || { tail -30 $2; exit 1; }
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_SCRIPTS)
-	mkdir -p $(dir $@)
-	NETLIST=$(SYNTH_NETLIST) $(call run_stage,flow/floorplan.tcl,$(dir $@)floorplan.log)
+# $(call layout_stage,DIR,NAME,SCRIPT,OUTPUTS,INPUTS,ENVIRONMENT) runs SCRIPT in the place-and-route shell with its
+# stamp and log named NAME in DIR, once the content of SCRIPT, INPUTS or ENVIRONMENT changes
+define layout_stage
+$(call stamp_rule,$(LAYOUT_DIR)/$1/$2.sha256,$3 $5,$(STAGE_TEXT) $6)
 
-$(SCAN_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl $(LAYOUT_SCRIPTS)
-	mkdir -p $(dir $@)
-	$(call run_stage,flow/scan_swap.tcl,$(dir $@)scan_swap.log)
+$4 &: $(LAYOUT_DIR)/$1/$2.sha256
+	@$$(call set_aside,$4)
+	$6 $$(call run_stage,$3,$(LAYOUT_DIR)/$1/$2.log)
+	@$$(call keep_unchanged,$$<,$4)
+endef
 
-$(PDN_DB): $(SCAN_DB) flow/pdn.tcl $(LAYOUT_SCRIPTS)
-	mkdir -p $(dir $@)
-	$(call run_stage,flow/pdn.tcl,$(dir $@)pdn.log)
-
-$(PLACE_DB) $(PLACED_DEF) &: $(PDN_DB) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS)
-	mkdir -p $(dir $@)
-	SDC=$(FUNC_SDC) $(call run_stage,flow/place.tcl,$(dir $@)place.log)
+# Floorplan, scan flops, power grid and global placement
+$(eval $(call layout_stage,floorplan,floorplan,flow/floorplan.tcl,$(FLOORPLAN_DB) $(FLOORPLAN_DEF), \
+  $(SYNTH_NETLIST) $(SETUP_SCRIPTS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl,NETLIST=$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,scan,scan_swap,flow/scan_swap.tcl,$(SCAN_DB),$(FLOORPLAN_DB) $(SETUP_SCRIPTS)))
+$(eval $(call layout_stage,pdn,pdn,flow/pdn.tcl,$(PDN_OUTPUTS),$(SCAN_DB) $(SETUP_SCRIPTS)))
+$(eval $(call layout_stage,place,place,flow/place.tcl,$(PLACE_OUTPUTS), \
+  $(PDN_DB) flow/scan_stitch.tcl $(SETUP_SCRIPTS) $(FUNC_SDC_FILES),SDC=$(FUNC_SDC)))
 
 # Clock trees, timing and hold repair at two corners
-$(CTS_DB) &: $(PLACE_DB) $(FUNC_SDC) flow/cts.tcl flow/corners.tcl $(LAYOUT_SCRIPTS)
-	mkdir -p $(dir $@)
-	SDC=$(FUNC_SDC) $(call run_stage,flow/cts.tcl,$(dir $@)cts.log)
+$(eval $(call layout_stage,cts,cts,flow/cts.tcl,$(CTS_DB) $(LAYOUT_DIR)/cts/$(DESIGN).def, \
+  $(PLACE_DB) $(CORNER_SCRIPTS) $(FUNC_SDC_FILES),SDC=$(FUNC_SDC)))
 
 # Global and detailed route, antennas and fill. Detailed routing pins its own eight threads.
-$(ROUTE_DB) &: $(CTS_DB) $(FUNC_SDC) flow/route.tcl flow/corners.tcl $(LAYOUT_SCRIPTS)
-	mkdir -p $(dir $@)
-	SDC=$(FUNC_SDC) $(call run_stage,flow/route.tcl,$(dir $@)route.log)
+$(eval $(call layout_stage,route,route,flow/route.tcl,$(ROUTE_DB) $(LAYOUT_DIR)/route/$(DESIGN).def, \
+  $(CTS_DB) $(CORNER_SCRIPTS) $(FUNC_SDC_FILES),SDC=$(FUNC_SDC)))
 
 # Final database, DEF, netlist without fill and extracted parasitics
-$(FINAL_DB) $(FINAL_DEF) &: $(ROUTE_DB) flow/final.tcl flow/corners.tcl $(LAYOUT_SCRIPTS)
-	mkdir -p $(dir $@)
-	$(call run_stage,flow/final.tcl,$(dir $@)final.log)
+$(eval $(call layout_stage,final,final,flow/final.tcl,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF), \
+  $(ROUTE_DB) $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules))
 
 # Timing of the extracted layout at both corners, one session for each mode
-$(LAYOUT_DIR)/final/func/timing.txt: $(FINAL_DB) $(FUNC_SDC) flow/timing.tcl
-	mkdir -p $(dir $@)
-	MODE=func SDC=$(FUNC_SDC) $(call run_stage,flow/timing.tcl,$(dir $@)timing.log)
-
-$(LAYOUT_DIR)/final/shift/timing.txt: $(FINAL_DB) $(SHIFT_SDC) flow/timing.tcl
-	mkdir -p $(dir $@)
-	MODE=shift SDC=$(SHIFT_SDC) $(call run_stage,flow/timing.tcl,$(dir $@)timing.log)
+$(eval $(call layout_stage,final/func,timing,flow/timing.tcl,$(LAYOUT_DIR)/final/func/timing.txt, \
+  $(FINAL_DB) $(FINAL_SPEF) $(CORNER_SCRIPTS) $(FUNC_SDC_FILES),MODE=func SDC=$(FUNC_SDC)))
+$(eval $(call layout_stage,final/shift,timing,flow/timing.tcl,$(LAYOUT_DIR)/final/shift/timing.txt, \
+  $(FINAL_DB) $(FINAL_SPEF) $(CORNER_SCRIPTS) $(SHIFT_SDC_FILES),MODE=shift SDC=$(SHIFT_SDC)))
 
 # GDS
 # The layer map's LEF paths count from the DEF's folder, so a copy of it is made beside the DEF. The cells stay
 # instances of the kit's cell GDS, and the SRAMs, which have no layout in the kit, stay empty cells.
-STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+STREAM_SCRIPTS := $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py \
+  $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_STAMP := $(LAYOUT_DIR)/final/stream.sha256
 
-$(FINAL_GDS): $(FINAL_DEF)
+$(eval $(call stamp_rule,$(GDS_STAMP),$(FINAL_DEF) $(STREAM_LEFS) $(STREAM_GDS) $(STREAM_SCRIPTS)))
+
+$(FINAL_GDS): $(GDS_STAMP)
+	@$(call set_aside,$@)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(dir $@)klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(dir $@)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DEF) \
 	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(dir $@)klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(dir $@)stream.log 2>&1 || { rm -f $@; tail -20 $(dir $@)stream.log; exit 1; }
+	@$(call keep_unchanged,$<,$@)
 
-# The router reads no picture, so openroad draws one from the DEF
-$(PLACE_PICTURE): $(PLACED_DEF) flow/picture.tcl
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(dir $@)picture.log 2>&1 || { tail -20 $(dir $@)picture.log; exit 1; }
+# Pictures
+# The router reads no picture, so openroad draws one from the DEF.
+PICTURE_FILES := flow/picture.tcl $(STREAM_LEFS)
 
-$(FINAL_PICTURE): $(FINAL_DEF) flow/picture.tcl
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(dir $@)picture.log 2>&1 || { tail -20 $(dir $@)picture.log; exit 1; }
+define picture_rule
+$(call stamp_rule,$(basename $1).sha256,$2 $(PICTURE_FILES),viewer=$(OPENROAD))
+
+$1: $(basename $1).sha256
+	@$$(call set_aside,$$@)
+	PICTURE_DEF=$2 PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
+	  > $$(dir $$@)picture.log 2>&1 || { tail -20 $$(dir $$@)picture.log; exit 1; }
+	@$$(call keep_unchanged,$$<,$$@)
+endef
+
+$(eval $(call picture_rule,$(PLACE_PICTURE),$(PLACED_DEF)))
+$(eval $(call picture_rule,$(FINAL_PICTURE),$(FINAL_DEF)))
 
 # Floorplan and scan targets on the placed design
-CHECK_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-  fakeram7_2048x39.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_128x64.lef)
-
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
 	  --chains $(LAYOUT_DIR)/place/scan_chains.txt --flow flow
