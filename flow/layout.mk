@@ -1,4 +1,4 @@
-# Layout stages, included by the top Makefile
+# Layout stages and hand-off views, included by the top Makefile
 
 LAYOUT_DIR := $(BUILD)
 OPENROAD ?= openroad
@@ -25,7 +25,7 @@ FINAL_GDS := $(LAYOUT_DIR)/final/$(DESIGN).gds
 FINAL_PICTURE := $(LAYOUT_DIR)/final/$(DESIGN).png
 FINAL_TIMING := $(LAYOUT_DIR)/final/func/timing.txt $(LAYOUT_DIR)/final/shift/timing.txt
 
-.PHONY: floorplan scan pdn place cts route final gds final-picture layout-picture check-floorplan FORCE
+.PHONY: floorplan scan pdn place cts route final gds final-picture layout-picture check-floorplan handoff FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
@@ -144,6 +144,45 @@ $(eval $(call picture_rule,$(FINAL_PICTURE),$(FINAL_DEF)))
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
 	  --chains $(LAYOUT_DIR)/place/scan_chains.txt --flow flow
+
+# Hand-off views
+# HANDOFF_FROM names the folder that holds the routed block's database, netlist, SPEF and GDS.
+HANDOFF_FROM ?= $(LAYOUT_DIR)/final
+HANDOFF_DIR := $(LAYOUT_DIR)/handoff
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef) \
+  $(addprefix $(HANDOFF_DIR)/,$(notdir $(FUNC_SDC) $(SHIFT_SDC)))
+HANDOFF_LEF := $(HANDOFF_DIR)/$(DESIGN).lef
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_ENVIRONMENT := HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR)
+
+handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBS)
+	@ls -l $^
+
+$(HANDOFF_DIR)/$(DESIGN).%: $(HANDOFF_FROM)/$(DESIGN).%
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(eval $(call layout_stage,handoff/work,abstract,flow/handoff.tcl,$(HANDOFF_LEF), \
+  $(HANDOFF_FROM)/$(DESIGN).odb $(SETUP_SCRIPTS),VIEW=abstract $(HANDOFF_ENVIRONMENT)))
+
+# Timing models come from the functional SDC without its driving cells, since the model would otherwise count the
+# clock port's driver into every arc
+MODEL_SDC := $(HANDOFF_DIR)/work/$(DESIGN)_model.sdc
+
+$(MODEL_SDC): $(FUNC_SDC)
+	mkdir -p $(dir $@)
+	sed '/^ *set_driving_cell /d' $< > $@
+	if grep -n set_driving_cell $@; then rm -f $@; exit 1; fi
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call layout_stage,handoff/work,$(corner),flow/handoff.tcl, \
+  $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib,$(HANDOFF_FROM)/$(DESIGN).odb $(HANDOFF_FROM)/$(DESIGN).spef \
+  $(SETUP_SCRIPTS) $(MODEL_SDC) $(call sdc_sources,$(FUNC_SDC)), \
+  VIEW=$(corner) SDC=$(MODEL_SDC) $(HANDOFF_ENVIRONMENT))))
 
 # Project checks beside sign-off
 -include flow/checks.mk
