@@ -15,7 +15,7 @@ $(error FLOW_HOME must name the OpenROAD flow scripts, whose asap7 platform hold
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck early bench print-placed-def clean
+.PHONY: all synth eqcheck early bench signoff signoff-config print-placed-def clean
 
 all: synth
 
@@ -50,7 +50,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	if [ -f $@.last ] && cmp -s $@ $@.last; then mv -f $@.last $@; touch -r $@ $(SYNTH_STAMP); fi
 	rm -f $@.last
 
-# Layout stages, which set PLACED_DEF
+# Layout stages and hand-off views, which set PLACED_DEF
 -include flow/layout.mk
 PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 
@@ -70,6 +70,34 @@ early: $(PLACED_DEF)
 # Design checks and the testbench on the RTL
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/bench
+
+# Sign-off from the sources
+# The whole run, then the project's checks on the routed design, then the hand-off views. SIGNOFF OPEN, where every
+# miss is on the pending list, lets the target pass, though the block is not signed off.
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_LOG := $(BUILD)/signoff.log
+
+signoff: signoff-config final
+	rm -f $(SIGNOFF_LOG) $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/$(check).txt)
+	-signoff run $(CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)
+	-$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
+	$(MAKE) --no-print-directory handoff
+	@last=$$(tail -n 1 $(SIGNOFF_LOG) 2>/dev/null); failed=; \
+	for check in $(OWN_CHECKS); do \
+	  [ "$$(tail -n 1 $(CHECKS_DIR)/$$check.txt 2>/dev/null)" = "PASS $$check" ] || failed="$$failed $$check"; \
+	done; \
+	case "$$(echo "$$last" | cut -d ' ' -f 1-2)" in \
+	  "SIGNOFF PASS") echo "sign-off: SIGNOFF PASS, signed off" ;; \
+	  "SIGNOFF OPEN") echo "sign-off: SIGNOFF OPEN, done but NOT signed off: every miss is on the pending list" ;; \
+	  *) echo "sign-off: failed, the run's last line is '$$last'"; failed="$$failed signoff" ;; \
+	esac; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# The configuration names the layout's files, so they must lie in this build
+signoff-config:
+	@python3 -c 'import sys, tomllib; files = tomllib.load(open(sys.argv[1], "rb")).get("files", {}); \
+	  others = [path for path in files.values() if not path.startswith(sys.argv[2] + "/")]; \
+	  sys.exit(f"{sys.argv[1]} names files outside {sys.argv[2]}: {others}" if others else 0)' $(CONFIG) $(BUILD)
 
 clean:
 	rm -rf $(BUILD)
