@@ -99,5 +99,13 @@ signoff-config:
 	  others = [path for path in files.values() if not path.startswith(sys.argv[2] + "/")]; \
 	  sys.exit(f"{sys.argv[1]} names files outside {sys.argv[2]}: {others}" if others else 0)' $(CONFIG) $(BUILD)
 
+# README picture
+# doc/layout.png is a generated file, made by this rule from the final stage's picture and committed.
+# README_PICTURE_SOURCE may name the picture of another run.
+README_PICTURE_SOURCE ?= $(FINAL_PICTURE)
+
+doc/layout.png: $(README_PICTURE_SOURCE)
+	convert $< -resize 360x -strip -colors 64 PNG8:$@
+
 clean:
 	rm -rf $(BUILD)
