@@ -1,6 +1,6 @@
-# Tool commands for the build, with their thread counts pinned
+# Tool commands for the build, with their thread counts pinned (results repeat exactly only at one count)
 
-THREADS ?= 4
+THREADS ?= 8
 
 # Synthesis: $(SYNTH) OUT_DIR THREADS WINDOW_DEPTH SDC RTL_FILES..
 SYNTH := gatesyn tools/synth.tcl
