@@ -46,7 +46,7 @@ FUNC_SDC_FILES := $(FUNC_SDC) $(call sdc_sources,$(FUNC_SDC))
 SHIFT_SDC_FILES := $(SHIFT_SDC) $(call sdc_sources,$(SHIFT_SDC))
 CHECK_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram7_2048x39.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_128x64.lef)
-STAGE_TEXT := design=$(DESIGN) platform=$(PLATFORM_DIR) pnr=$(PNR_VERSION)
+STAGE_TEXT := design=$(DESIGN) platform=$(PLATFORM_DIR) pnr=$(PNR_VERSION) threads=$(THREADS)
 
 # Content stamps
 # A stamp is refreshed on every run, once the stages it reads are done, and rewritten only when their content
