@@ -15,7 +15,7 @@ $(error FLOW_HOME must name the OpenROAD flow scripts, whose asap7 platform hold
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eqcheck early bench signoff signoff-config print-placed-def clean
+.PHONY: all synth equiv early bench signoff signoff-config print-placed-def clean
 
 all: synth
 
@@ -60,7 +60,7 @@ print-placed-def:
 # Equivalence of the placed netlist with the RTL, scan held off
 EQUIV_DIR := $(BUILD)/equiv
 
-eqcheck: $(PLACED_DEF) $(SYNTH_NETLIST)
+equiv: $(PLACED_DEF) $(SYNTH_NETLIST)
 	$(EQUIV) $(EQUIV_DIR) $(PLACED_DEF) $(SYNTH_DIR)/stages $(WINDOW_DEPTH) $(RTL_FILES)
 
 # Constraints and taps on the placed design
