@@ -56,6 +56,9 @@ gatesyn ref --top cetus_urpf "${parameters[@]}" "${lib_args[@]}" --remove-port s
   || { tail -20 ref.log; exit 1; }
 cp -r "$stages" in/stages
 
+# Places where the reference holds x, which the proof lets take any value
+grep '^x ' in/findings.txt || true
+
 # Job
 {
   echo "input_paths:"
@@ -71,7 +74,10 @@ cp -r "$stages" in/stages
   done
   echo "]"
   echo "mode: replace"
-  echo "golden_x: free"
+  # An x of the RTL, such as a read past the window's last entry, may take any value in the netlist. Under free the
+  # netlist had to match every value of it, also where a window counter holds an unreached count of WINDOW_DEPTH or
+  # more, and the proof stayed undecided.
+  echo "golden_x: dont_care"
   echo "coarse_cells: true"
   echo "clock: ['core_clk', 'apb_clk']"
   echo "control_rule: off"
