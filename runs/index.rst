@@ -135,3 +135,12 @@ These runs changed nothing in the design and have no record of their own.
      - floorplan check on the placed DEF of P2, and the four-state reset check
      - Floorplan check 58 of 58 items pass, 0 failed. Reset check: no control output unknown in 575 core cycles
        after reset and 54 APB cycles.
+   * - L1
+     - 2026-12-20
+     - ``8fa1358``
+     - ``make equiv`` on a fresh checkout, at ``WINDOW_DEPTH`` 48
+     - The placed netlist is equivalent to the RTL, with 5.6 s of proof and 21 s for the whole target. The proof
+       lets the netlist take any value where the RTL leaves it open (x), as at the window's reads past its last
+       entry, which only counts 48 to 63 reach. At ``06081eb`` the check still asked for every value of such an x
+       and ended undecided after 536 s. A copy of the netlist with one gate changed before
+       ``u_window0.rsp_tag_q[0]`` was found not equivalent, first at ``rsp0_tag[0]``.
