@@ -77,7 +77,7 @@ proc find_macro {lane wrapper master_name} {
 
 # Orientation by pin edge
 # All fakeram pins sit on the left edge with the address group at its top. The orientation is chosen by
-# looking at the placed pins, so the rule holds for any symmetric view of the macro.
+# looking at the placed pins, so the rule holds for any upright view of the macro.
 proc pin_box {inst pattern} {
   set box {}
   foreach iterm [$inst getITerms] {
@@ -102,30 +102,26 @@ proc pin_side {inst} {
   set sides {}
   if {[lindex $pins 2] <= [$body xMin] + 100} { lappend sides W }
   if {[lindex $pins 0] >= [$body xMax] - 100} { lappend sides E }
-  if {[lindex $pins 3] <= [$body yMin] + 100} { lappend sides S }
-  if {[lindex $pins 1] >= [$body yMax] - 100} { lappend sides N }
   return $sides
 }
 
 proc address_end {inst} {
   set address [pin_box $inst addr_in*]
   set body [$inst getBBox]
-  set x [expr {([lindex $address 0] + [lindex $address 2]) / 2.0 - ([$body xMin] + [$body xMax]) / 2.0}]
   set y [expr {([lindex $address 1] + [lindex $address 3]) / 2.0 - ([$body yMin] + [$body yMax]) / 2.0}]
-  if {abs($x) > abs($y)} {
-    return [expr {$x < 0 ? "W" : "E"}]
-  }
   return [expr {$y < 0 ? "S" : "N"}]
 }
 
-# place_macro puts the pins on tracks, which moves a macro by part of a track. A macro that then crosses the
-# core edge or comes within a halo of the macro above it is stepped down by whole M4 track pitches.
+# Only upright orientations are tried. A turned macro's M4 pins are short stubs inside its full M4 obstruction,
+# and the router found no access to them that kept clear of the macro's own supply pins.
+# place_macro puts the pins on tracks, which moves a macro by part of a track. A macro that then crosses the core
+# edge or comes within a halo of the macro above it is stepped down by whole M4 track pitches.
 proc place_facing {inst x y side end {ceiling {}}} {
   global dbu core_x0 core_y0 core_x1 core_y1
   if {$ceiling eq {}} {
     set ceiling $core_y1
   }
-  foreach orient {R0 MX MY R180 R90 R270 MXR90 MYR90} {
+  foreach orient {R0 MX MY R180} {
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     if {[pin_side $inst] ne $side || [address_end $inst] ne $end} continue
@@ -143,7 +139,7 @@ proc place_facing {inst x y side end {ceiling {}}} {
     $inst setPlacementStatus FIRM
     return $orient
   }
-  error "no orientation of [$inst getName] puts its pins on $side with the address to the $end"
+  error "no upright orientation of [$inst getName] puts its pins on $side with the address to the $end"
 }
 
 proc bottom_of {inst} {
@@ -151,10 +147,11 @@ proc bottom_of {inst} {
 }
 
 # Macro columns
-# Lane 0 is drawn west of the center line and lane 1 is its mirror image. The outer column (root, then L1) and
-# the inner column (L4, L3, L2 from south to north) stand flush with the north edge, with the lane channel
-# between them. The result and bitmap memories lie turned in a row under both columns, pins facing the south
-# band that holds the ports, queues, crossbars and windows.
+# Lane 0 is drawn west of the center line and lane 1 is its mirror image. Both columns of a lane hang from the
+# north edge of the core with the lane channel between them: the outer column holds L1, the root and the result
+# from north to south, and the inner column L2, L3, L4 and the bitmap. What the outer column leaves free stays at
+# the south edge under the result, which gives the pins below that macro a gap to leave by and rows for their
+# buffers.
 set halo 2.0
 set channel_width 24.0
 
@@ -172,50 +169,39 @@ foreach lane {0 1} {
   set result [find_macro $lane u_result_ram fakeram_256x64]
   set bitmap [find_macro $lane u_bitmap_ram fakeram7_128x64]
 
+  # Offsets from the lane's outer edge, mirrored for lane 1
   set outer_width [um [[$root getMaster] getWidth]]
   set node_width [um [[$l1 getMaster] getWidth]]
-  set node_height [um [[$l1 getMaster] getHeight]]
-  set root_height [um [[$root getMaster] getHeight]]
-  set result_length [um [[$result getMaster] getHeight]]
-  set bitmap_length [um [[$bitmap getMaster] getHeight]]
-  set row_depth [expr {max([um [[$result getMaster] getWidth]], [um [[$bitmap getMaster] getWidth]])}]
-
-  # Offsets from the lane's outer edge, mirrored for lane 1
   set inner_offset [expr {$outer_width + $channel_width}]
-  set bitmap_offset [expr {$result_length + $halo}]
   if {$lane == 0} {
     set outer_x $core_x0
-    set l1_x $core_x0
+    set narrow_x $core_x0
     set inner_x [expr {$core_x0 + $inner_offset}]
-    set result_x $core_x0
-    set bitmap_x [expr {$core_x0 + $bitmap_offset}]
     set outward W
     set inward E
   } else {
     set outer_x [expr {$core_x1 - $outer_width}]
-    set l1_x [expr {$core_x1 - $node_width}]
+    set narrow_x [expr {$core_x1 - $node_width}]
     set inner_x [expr {$core_x1 - $inner_offset - $node_width}]
-    set result_x [expr {$core_x1 - $result_length}]
-    set bitmap_x [expr {$core_x1 - $bitmap_offset - $bitmap_length}]
     set outward E
     set inward W
   }
 
-  # The walk climbs the outer column from its address pins at the south end and comes down the inner one.
-  # Each macro of a column hangs a halo below the one above it.
-  place_facing $l1 $l1_x [expr {$core_y1 - $node_height}] $inward S
-  set ceiling [expr {[bottom_of $l1] - $halo}]
-  place_facing $root $outer_x [expr {$ceiling - $root_height}] $inward S $ceiling
-  place_facing $l2 $inner_x [expr {$core_y1 - $node_height}] $outward N
-  foreach node [list $l3 $l4] above [list $l2 $l3] {
-    set ceiling [expr {[bottom_of $above] - $halo}]
-    place_facing $node $inner_x [expr {$ceiling - $node_height}] $outward N $ceiling
+  # The walk climbs the outer column from the root's address at its south end, comes down the inner one, crosses
+  # the channel to the result's address at its north end and goes back to the bitmap's address at its south end,
+  # under which the verdict logic opens into the centre strip. Each macro hangs a halo below the one above it.
+  set ceiling $core_y1
+  foreach inst [list $l1 $root $result] x [list $narrow_x $outer_x $narrow_x] end {S S N} {
+    set height [um [[$inst getMaster] getHeight]]
+    place_facing $inst $x [expr {$ceiling - $height}] $inward $end $ceiling
+    set ceiling [expr {[bottom_of $inst] - $halo}]
   }
-
-  # The verdict stage runs from the result's read port toward the bitmap's address and on to the center
-  set ceiling [expr {min([bottom_of $root], [bottom_of $l4]) - $halo}]
-  place_facing $result $result_x [expr {$ceiling - $row_depth}] S $outward $ceiling
-  place_facing $bitmap $bitmap_x [expr {$ceiling - $row_depth}] S $outward $ceiling
+  set ceiling $core_y1
+  foreach inst [list $l2 $l3 $l4 $bitmap] end {N N N S} {
+    set height [um [[$inst getMaster] getHeight]]
+    place_facing $inst $inner_x [expr {$ceiling - $height}] $outward $end $ceiling
+    set ceiling [expr {[bottom_of $inst] - $halo}]
+  }
 }
 
 foreach inst [$block getInsts] {
@@ -310,12 +296,16 @@ place_edge $south_pins S
 place_edge $north_pins N
 
 # Rows and taps
-# Rows are cut a halo's width around every macro, so no cell lands within 2 um of one.
+# Rows are cut a halo's width around every macro, so no cell lands within 2 um of one. tapcell on its own also
+# drops a strip of fewer than four rows between a keep-out and the core edge, which would take the only rows that
+# reach the core's sides, those under the result memories. The rows are therefore cut first, and tapcell's own cut
+# stays just inside the keep-out, where it finds nothing left to cut.
+cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo \
-  -halo_width_y $halo
+  -halo_width_y [expr {$halo - 0.1}]
 
 report_design_area
 write_db $out_dir/$design.odb

@@ -19,6 +19,9 @@ SYNCHRONIZER_FIRST_STAGE = "sync_stage1"
 ROW_HEIGHT_DBU = 270
 PIN_EDGE_UM = 0.2
 
+OUTER_COLUMN = ("result", "root", "l1")
+INNER_COLUMN = ("bitmap", "l4", "l3", "l2")
+
 MACROS = {
     "root": ("u_root_ram", "fakeram7_2048x39"),
     "l1": ("u_l1_ram", "fakeram_256x128"),
@@ -390,14 +393,14 @@ def check_flow(flow_dir, report):
                         raise CheckError(f"{script.name}: set_routing_layers has no {kind}")
                     low, high = ranges[kind].split("-")
                     routing.append((script.name, kind, layer_index(low), layer_index(high)))
-            match = re.fullmatch(r"set (utilization|halo|channel_width) ([0-9.]+)", line.strip())
+            match = re.fullmatch(r"set (utilization|margin|halo|channel_width) ([0-9.]+)", line.strip())
             if match:
                 settings[match.group(1)] = float(match.group(2))
     if not routing:
         raise CheckError("no set_routing_layers in the flow")
     report.check("routing layers", all(1 <= low and high <= TOP_SIGNAL_LAYER for _, _, low, high in routing),
                  ", ".join(f"{name} {kind} M{low}-M{high}" for name, kind, low, high in routing))
-    for key in ("utilization", "halo", "channel_width"):
+    for key in ("utilization", "margin", "halo", "channel_width"):
         if key not in settings:
             raise CheckError(f"the floorplan script sets no {key}")
     report.check("flow utilization", abs(settings["utilization"] - 0.53) < 1e-9, f"{settings['utilization']}")
@@ -412,14 +415,20 @@ def check_flow(flow_dir, report):
 def check_layout(layout, macros, settings, report):
     dbu = layout["dbu"]
     die = layout["die"]
-    core = layout["row_box"]
+    inset = round(settings["margin"] * dbu)
+    core = (die[0] + inset, die[1] + inset, die[2] - inset, die[3] - inset)
+    rows = layout["row_box"]
     width = (die[2] - die[0]) / dbu
     height = (die[3] - die[1]) / dbu
     ratio = height / width
     report.check("outline", abs(ratio - OUTLINE_RATIO) <= OUTLINE_RATIO * OUTLINE_TOLERANCE,
                  f"{width:.3f} x {height:.3f} um, height/width {ratio:.4f}")
 
-    # Utilization over the row area, taps left out
+    # A DEF gives the core only through its rows, so they must reach all four edges of it
+    report.check("row extent", rows == core, f"rows {' '.join(f'{value / dbu:.3f}' for value in rows)} um, core inset "
+                 f"{settings['margin']} um from the die")
+
+    # Utilization over the core, taps left out
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     cell_area = 0.0
     macro_area = 0.0
@@ -465,28 +474,34 @@ def check_layout(layout, macros, settings, report):
              if overlaps((a[0] - halo + 1, a[1] - halo + 1, a[2] + halo - 1, a[3] + halo - 1), b)]
     report.check("macro spacing", not clash, f"{len(clash)} pairs closer than the {settings['halo']} um halo")
 
+    upright = {"N", "FN", "S", "FS"}
+    turned = [f"{name} {layout['components'][name]['place'][2]}" for name, _, _, _ in placed.values()
+              if layout["components"][name]["place"][2] not in upright]
+    report.check("upright macros", not turned, "; ".join(turned) or "all 14 in N, FN, S or FS")
+
     for lane in (0, 1):
         inward, outward = ("E", "W") if lane == 0 else ("W", "E")
-        expected = {"root": (inward, "S"), "l1": (inward, "S"), "l2": (outward, "N"), "l3": (outward, "N"),
-                    "l4": (outward, "N"), "result": ("S", outward), "bitmap": ("S", outward)}
+        expected = {"result": (inward, "N"), "root": (inward, "S"), "l1": (inward, "S"), "l2": (outward, "N"),
+                    "l3": (outward, "N"), "l4": (outward, "N"), "bitmap": (outward, "S")}
         wrong = [f"{role} pins {placed[lane, role][2]} address {placed[lane, role][3]}"
                  for role, want in expected.items() if placed[lane, role][2:] != want]
         report.check(f"lane {lane} pin edges", not wrong, "; ".join(wrong) or
-                     f"columns face the channel ({inward} and {outward}), result and bitmap face the south band")
+                     f"outer column faces {inward} and inner column {outward}, into the channel")
 
-        column = [placed[lane, role][1] for role in ("l2", "l3", "l4")]
-        order = all(upper[1] >= lower[3] for upper, lower in zip(column, column[1:]))
-        order = order and placed[lane, "l1"][1][1] >= placed[lane, "root"][1][3]
-        turned = [placed[lane, role][1] for role in ("result", "bitmap")]
-        columns = [placed[lane, role][1] for role in ("root", "l1", "l2", "l3", "l4")]
-        order = order and max(box[3] for box in turned) <= min(box[1] for box in columns)
-        report.check(f"lane {lane} column order", order, "L1 over root, L2 over L3 over L4, result and bitmap below")
+        # Columns from south to north, the outer one flush with the lane's side and the inner one in line
+        outer = [placed[lane, role][1] for role in OUTER_COLUMN]
+        inner = [placed[lane, role][1] for role in INNER_COLUMN]
+        order = all(lower[3] <= upper[1] for column in (outer, inner) for lower, upper in zip(column, column[1:]))
+        side = 0 if lane == 0 else 2
+        order = order and len({box[side] for box in outer}) == 1 and len({(box[0], box[2]) for box in inner}) == 1
+        report.check(f"lane {lane} column order", order,
+                     "outer column result, root, L1 and inner column bitmap, L4, L3, L2 from south to north")
 
         outer_edge = placed[lane, "root"][1][2] if lane == 0 else placed[lane, "root"][1][0]
-        inner_edge = placed[lane, "l4"][1][0] if lane == 0 else placed[lane, "l4"][1][2]
+        inner_edge = inner[0][0] if lane == 0 else inner[0][2]
         channel = abs(inner_edge - outer_edge) / dbu
         low_x, high_x = sorted((outer_edge, inner_edge))
-        channel_box = (low_x, placed[lane, "root"][1][1], high_x, die[3])
+        channel_box = (low_x, die[1], high_x, die[3])
         blocked = [name for name, box, _, _ in placed.values() if overlaps(box, channel_box)]
         report.check(f"lane {lane} channel", channel >= MINIMUM_CHANNEL_UM and not blocked,
                      f"{channel:.2f} um between the column pin edges, {len(blocked)} macros inside")
