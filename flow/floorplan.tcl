@@ -188,8 +188,8 @@ foreach lane {0 1} {
   }
 
   # The walk climbs the outer column from the root's address at its south end, comes down the inner one, crosses
-  # the channel to the result's address at its north end and goes back to the bitmap's address at its south end,
-  # under which the verdict logic opens into the centre strip. Each macro hangs a halo below the one above it.
+  # the channel to the result's address at its north end and comes back to the bitmap's address at its south end,
+  # level with the result's read data. Each macro hangs a halo below the one above it.
   set ceiling $core_y1
   foreach inst [list $l1 $root $result] x [list $narrow_x $outer_x $narrow_x] end {S S N} {
     set height [um [[$inst getMaster] getHeight]]
