@@ -3,28 +3,30 @@ Cetus-URPF floorplan
 =====================
 
 The block is a die twice as tall as it is wide, with the pipe ports on the short south edge and APB, resets and
-scan on the north edge. Each lane owns one half of the die. Its seven macros stand in two columns with the lane's
-logic channel between them, and the result and bitmap memories lie turned in a row under the columns. Ports,
-queues, crossbars and windows fill a band along the south edge, and the update engine sits at the top of the
-centre strip between the lanes. The scripts in ``flow/`` derive every position from the outline and find the
-macros by master name and instance path, so a new netlist moves the layout but does not change its shape.
+scan on the north edge. Each lane owns one half of the die. Its seven macros stand upright in two columns with the
+lane's logic channel between them, and every macro's pins face that channel. Ports, queues, crossbars and windows
+fill the south end of the centre strip between the lanes and the band under the bitmap memories, and the update
+engine sits higher up in the centre strip. The scripts in ``flow/`` derive every position from the outline
+and find the macros by master name and instance path, so a new netlist moves the layout but does not change its
+shape.
 
-Every figure below comes from one run, called run L1 here: ``make place`` with the flow of commit ``fd66ba7``, on
-a netlist of 17,169 cells and 5,061 flops. Coordinates are in um from the die's lower left corner.
+Every figure below comes from one run, called run U1 here: ``make final THREADS=8`` with the flow of commit
+``e1fdee7``, on a synthesis netlist of 19,614 cells, 5,813 flops and 14 macros. Coordinates are in um from the
+die's lower left corner.
 
 Outline
 =======
 
 The outline is sized for 53% utilization, counting standard cells after the scan swap and the macros over the
 core. The floorplan stage adds up the netlist's cells with every ``DFFHQNx*`` counted at the area of its
-``SDFHx*`` twin, which gives 3,043.4 um2 in run L1. The 14 macros cover 20,136.6 um2, so the core needs
-23,180 / 0.53 = 43,736 um2.
+``SDFHx*`` twin, which gives 3,505.1 um2 in run U1. The 14 macros cover 20,136.6 um2, so the core needs
+23,641.7 / 0.53 = 44,607 um2.
 
 The die is D wide and 2D tall, and the core is inset by a margin m of 1.08 um (four rows) on every side. Solving
-(D - 2m)(2D - 2m) = 43,736 um2 gives D = 149.5 um. The core width is then rounded to the site (0.054 um) and the
+(D - 2m)(2D - 2m) = 44,607 um2 gives D = 150.97 um. The core width is then rounded to the site (0.054 um) and the
 core height to the row (0.27 um):
 
-.. list-table:: Outline (run L1)
+.. list-table:: Outline (run U1)
    :header-rows: 1
 
    * - item
@@ -32,32 +34,72 @@ core height to the row (0.27 um):
      - height (um)
      - area (um2)
    * - die
-     - 149.472
-     - 298.890
-     - 44,676
+     - 150.984
+     - 301.860
+     - 45,576
    * - core
-     - 147.312
-     - 296.730
-     - 43,712
+     - 148.824
+     - 299.700
+     - 44,603
 
-Height over width is 1.9996, and the starting utilization is 23,180 / 43,712 = 53.03%.
+Height over width is 1.9993, and the starting utilization is 23,641.7 / 44,603 = 53.01%.
 
 Macro columns and channels
 ==========================
 
 Lane 0 takes the west half and lane 1 is its mirror image. All fakeram pins sit on the macro's left edge, with
 the read data at the bottom, the write data in the middle and the address, enables and clock at the top. The
-floorplan script tries each orientation and keeps the one that puts the pins on the wanted edge with the address
-group at the wanted end, then places the macro on the M4 tracks.
+floorplan script tries the four upright orientations (N, FN, S and FS) and keeps the one that puts the pins on the
+channel side with the address group at the wanted end, then places the macro on the M4 tracks. A turned macro is
+never used. Its M4 pins then become short stubs inside the macro's full M4 obstruction, and the router found no
+access to them that stayed clear of the macro's own supply pins.
 
-The outer column holds the root with L1 above it, flush with the die's side and the north edge of the core. Its
-pins face the channel and its address group is at the south end, so the lane entry register feeds the root from
-the bottom of the channel and the root's read data comes out next to L1's address. The inner column holds L2, L3
-and L4 from north to south with their pins facing the channel and their address group at the north end. L1's read
-data thus meets L2's address at the top of the lane, and each node's read data meets the next node's address as
-the walk comes down. Macros in a column stand 2 um apart, one keep-out.
+Both columns of a lane hang from the north edge of the core, each macro a 2 um keep-out below the one above it:
 
-.. list-table:: Lane 0 macros (run L1); lane 1 is mirrored about the centre line
+* The outer column stands flush with the die's side and holds L1, the root and the result memory from north to
+  south. It is as wide as the root (20.33 um). L1 and the result are 16.72 um wide and keep to the outer side,
+  so along them the channel is 3.61 um wider.
+* The inner column holds L2, L3, L4 and the bitmap memory from north to south, 24 um from the root's pin edge.
+
+The walk follows the data down the lane:
+
+.. list-table:: Hops of the walk (lane 0)
+   :header-rows: 1
+
+   * - from
+     - to
+     - where
+   * - lane entry register
+     - root address, at its south end
+     - bottom of the channel, about y = 50
+   * - root read data, north end
+     - L1 address, south end
+     - across the 2 um gap in the outer column, about y = 215
+   * - L1 read data, north end
+     - L2 address, north end
+     - across the channel at the top of the lane
+   * - L2 and L3 read data, south end
+     - L3 and L4 address, north end
+     - down the inner column's pin edge
+   * - L4 read data, south end
+     - result address, north end
+     - across the channel, about y = 45
+   * - result read data, south end
+     - bitmap address, south end
+     - across the channel, about y = 21
+   * - bitmap read data, north end
+     - verdict register, then the response crossbar
+     - from the channel into the centre strip
+
+The two columns must fit the core's height. The outer column needs 84 + 166.6 + 42 um of macros and two 2 um
+keep-outs, 296.6 um, against a core of 299.7 um. After the macros are put on the M4 tracks, 3.048 um are left under
+the result memory, between its bottom (4.128) and the core's edge (1.080). The inner column needs 3 x 84 + 21.6 um
+and three keep-outs, 279.6 um, so 20 um stay free under the bitmap, 18 um of them rows. The outer column still fits
+as long as the core stays at least 296.6 um tall, which at 53% holds while the cells after the scan swap take at
+least about 3,000 um2. A smaller netlist stops the floorplan stage with an error, because the result memory no
+longer fits inside the core.
+
+.. list-table:: Lane 0 macros (run U1); lane 1 is mirrored about the centre line
    :header-rows: 1
 
    * - macro
@@ -65,82 +107,87 @@ the walk comes down. Macros in a column stand 2 um apart, one keep-out.
      - orientation
      - x (um)
      - y (um)
-     - pin edge
+     - pin edge, address end
    * - L1
      - fakeram_256x128
-     - R180
+     - S (R180)
      - 1.080 to 17.800
-     - 213.768 to 297.768
-     - east
+     - 216.744 to 300.744
+     - east, south
    * - root
      - fakeram7_2048x39
-     - R180
+     - S (R180)
      - 1.080 to 21.410
-     - 45.152 to 211.752
-     - east
-   * - L2
-     - fakeram_256x128
-     - R0
-     - 45.410 to 62.130
-     - 213.792 to 297.792
-     - west
-   * - L3
-     - fakeram_256x128
-     - R0
-     - 45.410 to 62.130
-     - 127.776 to 211.776
-     - west
-   * - L4
-     - fakeram_256x128
-     - R0
-     - 45.410 to 62.130
-     - 41.760 to 125.760
-     - west
+     - 48.128 to 214.728
+     - east, south
    * - result
      - fakeram_256x64
-     - R90
-     - 1.080 to 43.080
-     - 23.040 to 39.760
-     - south
+     - FN (MY)
+     - 1.080 to 17.800
+     - 4.128 to 46.128
+     - east, north
+   * - L2
+     - fakeram_256x128
+     - N (R0)
+     - 45.410 to 62.130
+     - 216.768 to 300.768
+     - west, north
+   * - L3
+     - fakeram_256x128
+     - N (R0)
+     - 45.410 to 62.130
+     - 130.752 to 214.752
+     - west, north
+   * - L4
+     - fakeram_256x128
+     - N (R0)
+     - 45.410 to 62.130
+     - 44.736 to 128.736
+     - west, north
    * - bitmap
      - fakeram7_128x64
-     - R90
-     - 45.080 to 66.680
-     - 23.040 to 39.760
-     - south
-
-The outer column is 252.6 um tall and the inner one 256 um, which leaves about 41 um of core under them. The
-result and bitmap memories do not fit under the inner column upright (42 um and 21.6 um more), so both lie turned
-in one row a keep-out below the columns. Their pins face the south band, with the result's address at the outer
-end. The result's read data then runs toward the bitmap's address, and the bitmap's read data comes out at the
-end nearest the response crossbar.
+     - FS (MX)
+     - 45.410 to 62.130
+     - 21.096 to 42.696
+     - west, south
 
 Across a lane, the outer column (20.33 um), a 24 um channel and the inner column (16.72 um) take 61.05 um, so the
-centre strip between the inner columns is 147.312 - 2 x 61.05 = 25.2 um wide. With 2 um keep-outs a channel has
-20 um of rows. About 600 macro inputs face each channel, and five hold buffers on each (``BUFx2``, 0.073 um2) take
-about 220 um2 of its 5,000 um2 of rows, so the channel keeps room for the lane's counts and adds.
+centre strip between the inner columns is 148.824 - 2 x 61.05 = 26.72 um wide, with 22.72 um of rows inside the
+keep-outs. A channel has 20 um of rows beside the root and 23.61 um beside L1 and the result, about 6,400 um2 in
+all. The 758 macro inputs of a lane all face its channel, and five hold buffers on each (``BUFx2``, 0.073 um2)
+would take about 280 um2 of those rows, so the channel keeps room for the lane's counts and adds.
 
-The south band runs from the core's bottom edge to a keep-out under the turned row (1.08 um to 21.04 um), across
-the whole core width. Between the two lanes' turned rows it opens into the centre strip through a gap of 16.1 um.
+Port band
+---------
+
+The ingress registers, queues, both crossbars and the windows sit in the south end of the centre strip, in the
+20 um under the bitmaps, where the strip opens across both inner columns to the south edge, and in the south ends
+of the channels. In run U1 the placer put the ingress registers within 42 um of the south edge, windows 1 and 3 in
+the south 36 um (window 1 in the centre strip, window 3 in lane 1's channel), and windows 0 and 2 above them around
+y = 55 (window 0 in the centre strip, window 2 in lane 1's channel). The update engine's registers lie in the middle
+of the centre strip (around y = 160), between the APB pins at the north edge and the macros that it writes.
 
 Keep-outs
 ---------
 
-Every macro has a 2 um keep-out on all sides. The rows are cut a keep-out's width around each macro when the taps
-go in, so no cell can be placed there, and the taps stand at most 25 um apart in each row.
+Every macro has a 2 um keep-out on all sides. The rows are cut a keep-out's width around each macro before the
+taps go in, so no cell can be placed there, and the taps stand at most 25 um apart in each row. tapcell's own cut
+is given a y halo 0.1 um smaller, because on its own it also drops a strip of fewer than four rows between a
+keep-out and the core's edge. It would then remove the three rows under each result memory (1.080 to 1.890), which
+are the only rows that reach the core's sides, and a DEF reader would take the core for 111.3 um wide.
 
 Pins
 ====
 
-Pins sit on M5 tracks, 0.024 um wide and 0.192 um long, spread evenly over the core width less 2 um at each end.
-The south edge carries the pipes in the neighbour's order: pipe 0, pipe 1, ``core_clk``, pipe 2, pipe 3, each
-pipe request then response and each bus LSB first (``req<p>_valid``, ``ready``, ``addr``, ``port``, ``mode``,
-``tag``, then ``rsp<p>_valid``, ``tag``, ``pass``, ``hit``). ``core_clk`` lands exactly in the middle, where the
-clock tree will be rooted. On the north edge the APB group, ``apb_clk`` and the resets stand in the middle next to
-the update engine, with the scan pins of chains 0 to 6 to the west, chain 15 beside APB and chains 7 to 14 to the
-east, so that each chain's pins lie above its slice of the die.
+Pins sit on M5 tracks, 0.024 um wide and 0.192 um long, spread evenly over the core width less 2 um at each end. The
+south edge carries the pipes in the neighbour's order: pipe 0, pipe 1, ``core_clk``, pipe 2, pipe 3, each pipe
+request then response and each bus LSB first (``req<p>_valid``, ``ready``, ``addr``, ``port``, ``mode``, ``tag``,
+then ``rsp<p>_valid``, ``tag``, ``pass``, ``hit``). ``core_clk`` lands exactly in the middle, where the clock tree
+is rooted. On the north edge the APB group, ``apb_clk`` and the resets stand in the middle, above the centre strip
+that holds the update engine, with the scan pins of chains 0 to 6 to the west, chain 15 beside APB and chains 7 to
+14 to the east, so that each chain's pins lie above its slice of the die.
 
-.. list-table:: Pin budget per edge (run L1)
+.. list-table:: Pin budget per edge (run U1)
    :header-rows: 1
 
    * - edge
@@ -149,26 +196,33 @@ east, so that each chain's pins lie above its slice of the die.
      - content
    * - south
      - 245
-     - 0.585
+     - 0.591
      - four pipes of 61 signals and ``core_clk``
    * - north
      - 121
-     - 1.18
+     - 1.197
      - 85 APB signals, ``apb_clk``, ``apb_rst_n``, ``core_rst_n``, ``scan_en``, 32 scan pins
    * - east, west
      - 0
      -
      -
 
+Some pins lie beside a macro. On the south edge 25 pins at each end sit under the result memories
+(``req0_valid`` to ``req0_addr[22]`` in the west, ``req3_port[2]`` to ``rsp3_hit`` in the east). They keep the
+3.048 um gap under the macro and the 1.08 um margin to leave by, and all 50 of their port buffers stand in the
+three rows there, at most 1.4 um from their pins. On the north edge 52 pins sit above L1 and L2, which stand flush
+with the core's edge. They are reached through the margin or over the macros on M5 and above, since the macros'
+obstructions end at M4. No pin is placed within 2 um of the core's corners, and run U1 routed every pin without a
+violation.
+
 Power grid
 ==========
 
 The grid runs from the M1 and M2 rails to M9. M5 and M6 keep the kit's widths and pitch and cross the macros,
-where M5 lands on the upright macros' horizontal M4 supply pins. In the turned result and bitmap memories those M4
-pins run north to south beside the M5 straps, so the M6 straps reach them through a via stack instead. M8 and M9
-carry nothing but VDD and VSS, and every signal stays on M1 to M7.
+where M5 lands on every macro's horizontal M4 supply pins. M8 and M9 carry nothing but VDD and VSS, and every
+signal stays on M1 to M7.
 
-.. list-table:: Straps (run L1); pairs are VDD then VSS
+.. list-table:: Straps (run U1); pairs are VDD then VSS
    :header-rows: 1
 
    * - layer
@@ -214,8 +268,8 @@ flow sets 8.4e-3 and 8.9e-3 on them for grid analysis.
 Bump array
 ----------
 
-The package bumps stand on a 50 um pitch centred on the die: three columns at x = 24.72, 74.72 and 124.72 um and
-six rows at y = 24.48, 74.48 up to 274.48 um. A bump is VDD where its row and column numbers add up to an even
+The package bumps stand on a 50 um pitch centred on the die: three columns at x = 25.52, 75.52 and 125.52 um and
+six rows at y = 25.92, 75.92 up to 275.92 um. A bump is VDD where its row and column numbers add up to an even
 number and VSS elsewhere, so VDD and VSS alternate along every row and column, nine bumps each, and the bumps of
 one rail form a diagonal lattice 70.7 um apart. Under each bump column the four M9 straps (VDD, VSS, VDD, VSS at
 -6, -2, +2 and +6 um from the column) fit under a 16 um pad, and each bump lands on the two straps of its own net.
@@ -223,14 +277,13 @@ These landings, 1.6 um by 16 um, are the supply nets' block pins. The power grid
 ``build/cetus_urpf/pdn/bumps.txt`` (bump, net, layer and landing centre), from which the sign-off configuration can
 name the power sources.
 
-Tracks in the south band
-------------------------
+Track share
+-----------
 
-The crossbars and windows are densest in the south band, so the power grid stage counts the tracks that the
-straps take there (a track is taken when a strap widened by the layer's spacing covers it). M3 and M4 carry only
-the via landings where the rails meet the M5 straps.
+A track counts as taken where a strap, widened by the layer's spacing, covers it. Over the whole core the straps
+take these shares of the tracks. M3 and M4 carry only the via landings where the rails meet the M5 straps.
 
-.. list-table:: Share of band tracks under straps (run L1)
+.. list-table:: Share of core tracks under straps (run U1)
    :header-rows: 1
 
    * - layer
@@ -238,29 +291,34 @@ the via landings where the rails meet the M5 straps.
      - taken
      - share
    * - M2
-     - 518
-     - 74
+     - 7,771
+     - 1,111
      - 14.3%
    * - M3
-     - 4,092
+     - 4,134
      - 0
      - 0%
    * - M4
-     - 416
+     - 6,244
      - 0
      - 0%
    * - M5
-     - 3,069
+     - 3,100
      - 196
-     - 6.4%
+     - 6.3%
    * - M6
-     - 312
-     - 44
-     - 14.1%
+     - 4,683
+     - 616
+     - 13.2%
    * - M7
-     - 2,302
+     - 2,326
      - 266
-     - 11.6%
+     - 11.4%
+
+The power grid stage also counts a south band, from the core's bottom edge to a keep-out under the lowest macro.
+That band was the port band of the earlier floorplan with the result and bitmap memories turned in a row. It now
+ends under the result memories at 2.128 um, so its figures (``build/cetus_urpf/pdn/band_tracks.txt``) cover a
+strip one micron tall and say nothing about the port band in the centre strip. They are not quoted here.
 
 Scan chains
 ===========
@@ -273,7 +331,7 @@ its ``scan_in`` pin, runs south through the west half of its slice and returns n
 last flop of a chain. The buffers that tied ``scan_out`` low in the RTL, and their tie cell, are removed.
 ``scan_en`` gets its buffer tree from the repair after stitching.
 
-.. list-table:: Chains (run L1)
+.. list-table:: Chains (run U1)
    :header-rows: 1
 
    * - chains
@@ -281,47 +339,101 @@ last flop of a chain. The buffers that tied ``scan_out`` low in the RTL, and the
      - flops each
    * - 0 to 14
      - ``core_clk``
-     - 317 or 318
+     - 367 or 368
    * - 15
      - ``apb_clk``
      - 299
 
 The placement stage lists every chain in shift order in ``build/cetus_urpf/place/scan_chains.txt``.
 
-First placement
-===============
+Placement and routing
+=====================
 
 Placement runs timing-driven at a target density of 0.6 with ideal clocks, then stitches the chains, repairs
-slew, capacitance and setup at the slow corner, and legalizes. The SDC brings in the scan flops, clock gates, OCV
-derates and uncertainty. The placed figures of run L1 are below. The picture
-(``build/cetus_urpf/place/cetus_urpf.png``) shows the lane logic along the inner columns' pin edges and in the
-centre strip, and the port logic filling the south band.
+slew, capacitance and setup at the slow corner, and legalizes. The picture of the placed design
+(``build/cetus_urpf/place/cetus_urpf.png``, run U1) shows the lane logic along the pin edges of the channels from
+the result up to L3, the port logic filling the band under both bitmaps and the centre strip's south end, the
+update engine around the middle of the strip, and few cells in the upper part of the strip. The channels beside L1
+and L2 stay nearly empty, since the hops there are short and the write-data bus only passes through.
 
-.. list-table:: Placed design (run L1)
+The tree stage buffers every port, builds both trees, hangs the macro clock pins on the register tree and repairs
+setup and hold at both corners with a 10 ps hold margin. The route stage routes globally, repairs once more on the
+global routes, then routes in detail with eight threads and fills the rows. The final stage extracts parasitics,
+and both modes are timed at both corners. Setup is at the slow corner (SS) and hold at the fast one (FF).
+
+.. list-table:: Stage figures (run U1)
    :header-rows: 1
 
-   * - figure
-     - value
-   * - utilization, cells and macros over the core (taps left out)
+   * - stage
+     - cells (SLVT)
+     - utilization
+     - setup WNS, TNS (ps)
+     - hold (ps)
+     - routing
+   * - placement
+     - 20,730 (298)
      - 53.4%
-   * - standard cells, taps left out
-     - 18,303 (212 SLVT)
-   * - worst setup slack, ``core_clk``, SS
-     - +68.6 ps
-   * - total negative slack
-     - 0 ps
-   * - worst path
-     - lane 1 L3 read data to the child count register (``u_lane1.u_l3.g_child.child_low_q[3]``)
-   * - next paths
-     - lane 0 L3 read data to ``u_lane0.u_l3.leaf_low_q[3]`` (+76.3 ps), ``req2_valid`` to
-       ``u_ingress2.ready_q`` (+78.8 ps)
-   * - global route estimate
-     - 9.6% of M2 to M7 capacity used, overflow on 1 gcell edge
-   * - tightest spot
-     - 110% of what detailed routing can fill, at the L3 pins of lane 0 (41.0, 133.4); 0.4% of the die over 100%
+     - +70.0, 0
+     -
+     - global estimate 9.9% of M2 to M7, no overflow
+   * - clock trees
+     - 24,295 (304)
+     - 54.2%
+     - +33.9, 0
+     - +10.0
+     -
+   * - global route
+     - 25,738 (313)
+     - 54.5%
+     - +29.2, 0
+     - +10.0 (-5.9 before repair)
+     - 10.2% of M2 to M7, no overflow
+   * - detailed route
+     - 25,738 (313)
+     - 54.5%
+     -
+     -
+     - 0 violations, no antenna violations (the kit states no rules)
+   * - final, func
+     - 25,738 (313)
+     - 54.5%
+     - +33.7, 0
+     - +9.1
+     - 384,796 um of wire, 278,849 vias
+   * - final, shift
+     -
+     -
+     - +1,329.6, 0
+     - +9.1
+     -
 
-Hold is not repaired yet. The macros need 50 ps of hold on every input, which the clock tree stage will add as
-buffers in the channels.
+Utilization counts cells and macros over the core, taps and fill left out. The tree stage adds 2,633 hold
+buffers, and the repair on global routes 1,442 more for 227 endpoints, mostly scan and register inputs, that the
+global routes brought under the margin. Of the 4,075 hold buffers, 2,214 lie in chains that end at a scan input,
+where neighbouring flops of a chain pass their bit over a short wire, and 256 in chains that end at a macro pin.
+Detailed routing starts from 2,092 violations, mostly M2 spacing, and ends clean after nine passes.
+
+By the tree builder's estimate the trees are balanced: ``core_clk`` reaches its 5,514 sinks in 234.1 to
+248.3 ps (14.2 ps of skew) and ``apb_clk`` its 299 in 188.7 to 194.1 ps. The macros' clock chains of one to three
+buffers land them between 225.6 and 257.0 ps, against the registers' mean of 233.2 ps.
+
+The tightest spot of the global routes is at the bottom of lane 0's L3 pin edge (47.9, 132.2), where L3's read
+data meets L4's address at 119% of what detailed routing can fill, with 0.6% of the die over 100%. It routes clean.
+From the tree stage on, the worst setup paths start at a pipe's valid input and end in its queue or window:
+``req0_valid`` to ``u_ingress0.entry_port[1][5]`` (+33.9 ps at the tree stage) and ``req1_valid`` to
+``u_window1.entry_accepted_q[2]`` (+33.7 ps after extraction). Before the tree the worst path was lane 1's L3 read
+data to ``u_lane1.u_l3.leaf_low_q[3]`` (+70.0 ps). The worst hold path after extraction ends at a scan input,
+``u_lane0.g_route[10].route_q[1]/SI``, at +9.1 ps.
+
+The final picture (``build/cetus_urpf/final/cetus_urpf.png``, run U1) shows dense vertical wiring down both
+channels, where the write-data bus runs to all seven macros of a lane, and wires over every macro, among them the
+nets of the pins beside the result memories and above L1 and L2.
+
+Sign-off on run U1 (slack, electrical, clocks, placement, macros, routing and antenna) passed every item it ran:
+setup +35.3 ps at SS, hold +8.4 ps at FF (``req3_tag[7]`` to ``u_ingress3.entry_tag[0][7]``), port skew 26.2 ps
+against its 40 ps limit, 0 router violations, and 55.0% utilization (cells, taps and macros) over a core of
+44,603 um2. The kit states no antenna rules, so the antenna check does not apply. Hold at FF stays above 5 ps, so
+no hold repair is run after detailed routing.
 
 Checks
 ======
@@ -329,11 +441,14 @@ Checks
 ``scripts/check_floorplan.py`` (``make check-floorplan``) reads the placed DEF, the cells' and macros' LEF views,
 the chain list and the flow scripts, and fails on a missing file or a statement it cannot parse. It checks:
 
-* the outline's height over width (2 within 0.5%) and the utilization of cells and macros over the core (52% to
-  56%, which leaves room for the buffers that placement repair adds to the 53% start);
-* the 14 macros by name and master: inside the core, in their lane's half, column order, pin edges facing the
-  channel with the address group at the expected end, the turned row facing south, channels at least 20 um wide
-  and free of macros, macros at least a keep-out apart, and no cell inside a keep-out;
+* the outline's height over width (2 within 0.5%), rows that reach every edge of the core (the die inset by the
+  floorplan's margin), and the utilization of cells and macros over the core (52% to 56%, which leaves room for
+  the buffers that placement repair adds to the 53% start);
+* the 14 macros by name and master: inside the core, in their lane's half, every one upright (N, FN, S or FS),
+  pin edges facing the channel with the address group at the expected end, the outer column (result, root, L1)
+  and the inner column (bitmap, L4, L3, L2) in order from south to north, the outer column flush with the lane's
+  side and the inner one in line, channels at least 20 um wide and free of macros over the die's full height,
+  macros at least a keep-out apart, and no cell inside a keep-out;
 * every pipe pin on the south edge in the order above, the APB, reset and scan pins on the north edge, no pins on
   the other edges, and supply pins on M8 or M9 only;
 * routing layers: ``set_routing_layers`` in the flow ends at M7, M8 and M9 carry only the supply nets, and no
@@ -343,3 +458,8 @@ the chain list and the flow scripts, and fails on a missing file or a statement 
   that chains 0 to 14 hold only ``core_clk`` flops within 5% of each other in length, that chain 15 holds only
   ``apb_clk`` flops, that no chain ends on a synchronizer's first stage, and that the flow's chain list matches the
   traced chains.
+
+Run U1's placed design passes every check. The placed DEF of the earlier floorplan, with its turned result and
+bitmap memories, fails seven: upright macros, pin edges and column order in both lanes, and both channels. A copy
+of run U1's DEF with lane 0's L3 flipped to FN fails the lane 0 pin edges, and a trial run of this floorplan in
+which tapcell alone had cut the rows fails the row extent.
