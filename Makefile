@@ -15,7 +15,7 @@ $(error FLOW_HOME must name the OpenROAD flow scripts, whose asap7 platform hold
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv early bench signoff signoff-config print-placed-def clean
+.PHONY: all synth equiv early bench signoff signoff-config bump-sources check-bump-sources print-placed-def clean
 
 all: synth
 
@@ -77,7 +77,7 @@ bench:
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_LOG := $(BUILD)/signoff.log
 
-signoff: signoff-config final
+signoff: signoff-config check-bump-sources final
 	rm -f $(SIGNOFF_LOG) $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/$(check).txt)
 	-signoff run $(CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)
 	-$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
@@ -98,6 +98,18 @@ signoff-config:
 	@python3 -c 'import sys, tomllib; files = tomllib.load(open(sys.argv[1], "rb")).get("files", {}); \
 	  others = [path for path in files.values() if not path.startswith(sys.argv[2] + "/")]; \
 	  sys.exit(f"{sys.argv[1]} names files outside {sys.argv[2]}: {others}" if others else 0)' $(CONFIG) $(BUILD)
+
+# Sign-off's power sources
+# signoff/$(DESIGN).bumps.toml is a generated file, made by bump-sources from the bumps that the power grid stage
+# places, and committed. The sign-off target refuses a copy that no longer matches the layout.
+BUMP_SOURCES := signoff/$(DESIGN).bumps.toml
+
+bump-sources: $(PDN_DB)
+	python3 scripts/bump_sources.py $(LAYOUT_DIR)/pdn/bumps.txt $(BUMP_SOURCES)
+
+check-bump-sources: $(PDN_DB)
+	python3 scripts/bump_sources.py $(LAYOUT_DIR)/pdn/bumps.txt $(BUILD)/bumps.toml
+	cmp -s $(BUILD)/bumps.toml $(BUMP_SOURCES) || { echo "$(BUMP_SOURCES) is not the power grid's: run make bump-sources"; exit 1; }
 
 # README picture
 # doc/layout.png is a generated file, made by this rule from the final stage's picture and committed.

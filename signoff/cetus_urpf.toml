@@ -1,4 +1,5 @@
-include = "signoff/cetus_urpf.limits.toml"
+# The specification's limits, and the bump array as the supplies' sources (generated from the power grid stage)
+include = ["signoff/cetus_urpf.limits.toml", "signoff/cetus_urpf.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -78,3 +79,10 @@ reason = "The staged command holds still while req is high, since staging writes
 scheme = "qualified"
 from = ["u_update_core.core_rdata*"]
 reason = "The readback register holds still while ack is high; the APB side copies it into READ0 to READ3 when its synchronized ack rises"
+
+# Power over the workload's measured window, where all four pipes run at full rate and a fill writes in every
+# reserved cycle
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
