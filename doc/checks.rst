@@ -4,7 +4,7 @@ Cetus-URPF project checks
 
 Sign-off measures most of what the block must meet. The checks here cover the rest: scan shift through every
 chain, known control outputs after reset in four-state simulation, the share of SLVT cells, the starting
-utilization and outline, clock insertion and skew per corner, and the power grid's figures. Each is a short script
+utilization and outline, clock insertion and skew per corner, and the power grid's bump array and figures. Each is a short script
 under ``scripts/`` with a target in ``flow/checks.mk``, and each writes ``build/cetus_urpf/checks/NAME.txt``, whose
 last line is ``PASS NAME`` or ``FAIL NAME: reason``. A check fails on a bad result, and also on a missing input, a
 line it cannot parse, a tool that exits with an error or a run that times out.
@@ -33,7 +33,7 @@ whose netlist or database they read (``place`` by default, ``final`` once the ro
      - the database and SPEF of ``SKEW_STAGE`` (``final`` by default), the functional SDC, both corners' Liberty
    * - ``check-grid``
      - ``grid.txt``
-     - the power grid stage's database and its band figures (``band_tracks.txt``)
+     - the power grid stage's database (``GRID_DB``)
 
 Scan shift
 ==========
@@ -99,16 +99,28 @@ The check fails when a pipe-port register lies more than 30 ps from the group's 
 either corner. Without ``SKEW_SPEF`` it estimates the wires from placement and says so, which serves only for runs
 on the clock tree stage.
 
-Power grid figures
-==================
+Power grid
+==========
 
-``scripts/grid_figures.tcl`` lists the supply straps, tracks, core and macros of the power grid stage's database.
-``scripts/grid_figures.py`` reports, for each layer, the number of straps of each net, their widths, the gap from
-a VDD strap to the next VSS strap and the distances between neighbouring straps of one net. It then counts the
-M2 to M7 tracks that the straps take, over the whole core and in the south band, by the power grid stage's own
-rule: a track is taken where a strap along the layer, widened by the layer's spacing, covers its centre line. The
-band runs from the core's bottom edge to a keep-out under the lowest macro, as in the floorplan description. The
-power grid stage already writes the band's figures, so the check fails unless its own count agrees with that file.
+``scripts/grid_figures.tcl`` lists the core, the macros with their masters, obstructed layers and supply pins, the
+routing tracks, and the supply straps and block pins of the power grid stage's database. ``scripts/grid_figures.py``
+reports, for each layer, the number of straps of each net, their widths, the gap from a VDD strap to the next VSS
+strap and the distances between neighbouring straps of one net, and the same figures for the macros' supply pins.
+
+It then measures the share of M2 to M7 track length that the straps take, over the core and in the south band. A
+track is taken where a strap along its layer, widened by the layer's spacing, covers its centre line. Over the
+core, the macros' footprints are left out on the layers that their LEF obstructs (M1 to M4), since no signal
+track exists there. The south band is where the ingress registers, queues, crossbars and windows are placed. It is
+found from the macros by instance name and master: the centre strip between lane 0's and lane 1's inner columns
+(L2, L3, L4 and the bitmap memory), from the core's south edge to the top of the bitmap memories' keep-out, and the
+area under each bitmap memory.
+
+The check itself is on the bump array, which sign-off does not judge. The bumps are the supply nets' M9 block pins
+away from the die's edge, and each pad is centred on its group of four M9 straps. Every pin must lie on a strap of
+its own net, the pads must stand on a 50 um lattice with no site empty, VDD and VSS must alternate along every row
+and column, and the array must fill the die: it is centred within 0.1 um, and less than one pitch is left to each
+edge. The check also fails when a layer from M1, M2 and M5 to M9 has no straps, a layer from M2 to M7 has no
+tracks, or the inner columns or bitmap memories are not found.
 
 Results
 =======
@@ -125,8 +137,10 @@ Results
    * - area
      - 404 SLVT cells of 20,970 (1.9%), starting utilization 53.01%, die 150.984 by 301.860 um (1.9993)
    * - grid
-     - straps on M1, M2 and M5 to M9, none on M3 and M4; 7.7% of the M2 to M7 tracks taken over the core and 5.5% in
-       the south band (1.08 to 24.016 um), where M2 loses 14.3%, M6 15.0% and M7 11.4%
+     - on the power grid stage's database of the layout that the sign-off run at ``af31189`` reads: 18 bumps in 3
+       columns and 6 rows at 50 um, alternating; straps on M1, M2 and M5 to M9, none on M3 and M4; 7.3% of the M2
+       to M7 track length taken over the core and 6.7% in the south band (1,835 um2), where M2 loses 13.0%, M6
+       13.5% and M7 11.2%
 
 .. list-table:: Clock arrival on the clock tree stage's database, wires estimated from placement (ps, late)
    :header-rows: 1
@@ -203,7 +217,7 @@ Tests of the checks
 ===================
 
 Each check was run once on a deliberately bad input and failed as shown. The bad inputs were copies under
-``build/checks_dev/``, and the make variables pointed the check at them.
+``build/checks_dev/`` (``build/grid_dev/`` for the grid), and the make variables pointed the check at them.
 
 .. list-table:: Bad inputs
    :header-rows: 1
@@ -245,11 +259,12 @@ Each check was run once on a deliberately bad input and failed as shown. The bad
      - a SPEF path that does not exist (``SKEW_SPEF``)
      - ``FAIL clock_skew: missing build/cetus_urpf/final/cetus_urpf.spef``
    * - grid
-     - band figures with 50 in place of 54 taken M6 tracks (``GRID_BAND``)
-     - ``FAIL grid: the power grid stage's band figures differ: M6 (359, 50)``
+     - power grid database with both pins of the VSS bump in column 1, row 2 moved 10 um north (``GRID_DB``)
+     - ``FAIL grid: the bump array breaks the supply target in 2 places``, the rows 10 and 40 um apart and 18 bumps
+       on a lattice of 3 by 7
    * - grid
-     - a database path that does not exist (``PDN_DB``)
-     - ``FAIL grid: missing build/checks_dev/bad/none.odb``
+     - a database path that does not exist (``GRID_DB``)
+     - ``FAIL grid: missing build/grid_dev/bad/bump_moved.odb``
    * - every check
      - a command that crashes, and one that ends without a verdict
      - ``FAIL scan_shift: exit 1 without a verdict``

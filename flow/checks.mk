@@ -48,11 +48,10 @@ SKEW_SPEF ?= $(LAYOUT_DIR)/$(SKEW_STAGE)/$(DESIGN).spef
 CHECK_clock_skew = python3 scripts/clock_skew.py --pnr "$(PNR)" --db $(SKEW_DB) --sdc $(FUNC_SDC) \
   $(if $(SKEW_SPEF),--spef $(SKEW_SPEF)) --work $(CHECKS_DIR)/work/clock_skew
 
-# Straps and track share of the power grid
-GRID_BAND ?= $(LAYOUT_DIR)/pdn/band_tracks.txt
+# Straps, track share and bump array of the power grid
+GRID_DB ?= $(PDN_DB)
 
-CHECK_grid = python3 scripts/grid_figures.py --pnr "$(PNR)" --db $(PDN_DB) --band $(GRID_BAND) \
-  --work $(CHECKS_DIR)/work/grid
+CHECK_grid = python3 scripts/grid_figures.py --pnr "$(PNR)" --db $(GRID_DB) --work $(CHECKS_DIR)/work/grid
 
 # One target a check, and every check in one run that goes on past a failure
 $(foreach check,$(OWN_CHECKS),$(eval check-$(subst _,-,$(check)): ; @$$(call run_check,$(check),$$(CHECK_$(check)))))

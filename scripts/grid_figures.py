@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Strap widths and pitches per layer, and the share of M2 to M7 tracks under straps, overall and in the south band."""
+"""Strap widths and pitches per layer, the share of M2 to M7 tracks under straps over the core and in the south
+band, and the bump array against the supply target."""
 
 import argparse
 import os
-import re
 import shlex
 import subprocess
 import sys
@@ -12,12 +12,22 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import MINIMUM_HALO_UM  # noqa: E402
+from check_floorplan import MACROS, MINIMUM_HALO_UM  # noqa: E402
 
 NAME = "grid"
 TRACK_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
+STRAP_LAYERS = ("M1", "M2", "M5", "M6", "M7", "M8", "M9")
 STRAP_MINIMUM_UM = 2.0
 STRAP_ASPECT = 4
+LANES = (0, 1)
+INNER_COLUMN = ("l2", "l3", "l4", "bitmap")
+BUMP_LAYER = "M9"
+BUMP_PITCH_UM = 50.0
+PAD_UM = 16.0
+TOLERANCE_UM = 0.01
+
+# The power grid stage puts the array's first bump on the 0.08 um grid, so the array may sit that far off centre
+CENTRE_TOLERANCE_UM = 0.1
 
 
 class CheckError(Exception):
@@ -36,7 +46,7 @@ def read_grid(args):
         tail = (run.stdout + run.stderr).strip().splitlines()[-3:]
         raise CheckError(f"exit {run.returncode}: {' | '.join(tail)}")
 
-    grid = {"macros": [], "layers": {}, "tracks": {}, "straps": []}
+    grid = {"macros": {}, "blocks": {}, "macro_pins": [], "layers": {}, "tracks": {}, "straps": [], "pins": []}
     done = False
     for line in run.stdout.splitlines():
         if not line.startswith("GRID "):
@@ -45,21 +55,27 @@ def read_grid(args):
         kind = words[1]
         if kind == "dbu" and len(words) == 3:
             grid["dbu"] = int(words[2])
-        elif kind == "core" and len(words) == 6:
-            grid["core"] = tuple(map(int, words[2:]))
-        elif kind == "macro" and len(words) == 7:
-            grid["macros"].append(tuple(map(int, words[3:])))
+        elif kind in ("die", "core") and len(words) == 6:
+            grid[kind] = tuple(map(int, words[2:]))
+        elif kind == "macro" and len(words) == 8:
+            grid["macros"][words[2]] = (words[3], tuple(map(int, words[4:])))
+        elif kind == "blocks" and len(words) >= 3:
+            grid["blocks"][words[2]] = set(words[3:])
+        elif kind == "macro_pin" and len(words) == 9:
+            grid["macro_pins"].append((words[2], words[3], words[4], *map(int, words[5:])))
         elif kind == "layer" and len(words) == 6:
             grid["layers"][words[2]] = (words[3], int(words[4]))
         elif kind == "tracks" and len(words) >= 3:
-            grid["tracks"][words[2]] = [int(word) for word in words[3:]]
+            grid["tracks"][words[2]] = sorted(int(word) for word in words[3:])
         elif kind == "strap" and len(words) == 8:
             grid["straps"].append((words[2], words[3], *map(int, words[4:])))
+        elif kind == "pin" and len(words) == 9:
+            grid["pins"].append((words[2], words[3], words[4], *map(int, words[5:])))
         elif kind == "done" and len(words) == 2:
             done = True
         else:
             raise CheckError(f"unparsed line: {line}")
-    if not done or "core" not in grid or "dbu" not in grid:
+    if not done or not all(key in grid for key in ("dbu", "die", "core")):
         raise CheckError("the grid run ended early")
     return grid
 
@@ -81,51 +97,178 @@ def straps_of(grid, layer):
     return found
 
 
-def track_share(grid, layer, y_low, y_high):
-    """Tracks of the layer inside the core (horizontal ones between y_low and y_high), and those that a strap
-    along the layer, widened by the layer's spacing, covers within that range."""
-    direction, spacing = grid["layers"][layer]
-    vertical = direction == "vertical"
-    core = grid["core"]
-    low, high = (core[0], core[2]) if vertical else (y_low, y_high)
-    covers = []
-    for net, horizontal, edge_low, edge_high, start, end in straps_of(grid, layer):
-        if horizontal == vertical:
-            continue
-        if vertical and (end <= y_low or start >= y_high):
-            continue
-        covers.append((edge_low - spacing, edge_high + spacing))
-    tracks = [track for track in grid["tracks"].get(layer, []) if low <= track <= high]
-    taken = sum(1 for track in tracks if any(a <= track <= b for a, b in covers))
-    return len(tracks), taken
-
-
-def read_band_file(path):
-    if not path.is_file():
-        raise CheckError(f"missing {path}")
-    lines = path.read_text().splitlines()
-    match = re.search(r"south band y ([\d.]+) um and below", lines[0]) if lines else None
-    if not match:
-        raise CheckError(f"{path}: no band in the header")
-    figures = {}
-    for number, line in enumerate(lines[1:], 2):
-        words = line.split()
-        if len(words) != 5 or words[0] not in TRACK_LAYERS:
-            raise CheckError(f"{path}:{number}: unparsed line")
-        figures[words[0]] = (int(words[2]), int(words[3]))
-    return float(match.group(1)), figures
-
-
 def distances(values):
     values = sorted(set(values))
     return Counter(round(b - a) for a, b in zip(values, values[1:]))
+
+
+def merge(intervals):
+    merged = []
+    for low, high in sorted(intervals):
+        if merged and low <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], high)
+        elif high > low:
+            merged.append([low, high])
+    return merged
+
+
+def subtract(intervals, holes):
+    result = []
+    holes = merge(holes)
+    for low, high in intervals:
+        for hole_low, hole_high in holes:
+            if hole_high <= low or hole_low >= high:
+                continue
+            if hole_low > low:
+                result.append([low, hole_low])
+            low = max(low, hole_high)
+        if high > low:
+            result.append([low, high])
+    return result
+
+
+def overlap(first, second):
+    total = 0
+    for low, high in first:
+        for other_low, other_high in second:
+            total += max(0, min(high, other_high) - max(low, other_low))
+    return total
+
+
+def south_band(grid):
+    """The port band as disjoint rectangles: the centre strip between both lanes' inner columns, from the core's
+    south edge to the top of the bitmap memories' keep-out, and the area under each bitmap memory."""
+    found = {}
+    for lane in LANES:
+        for role in INNER_COLUMN:
+            instance, master = MACROS[role]
+            names = [name for name, (macro_master, _) in grid["macros"].items()
+                     if name.startswith(f"u_lane{lane}.{instance}.") and macro_master == master]
+            if len(names) != 1:
+                raise CheckError(f"lane {lane} {role}: {len(names)} instances of {master} named "
+                                 f"u_lane{lane}.{instance}.*")
+            found[lane, role] = grid["macros"][names[0]][1]
+    core = grid["core"]
+    halo = round(MINIMUM_HALO_UM * grid["dbu"])
+    west = max(found[0, role][2] for role in INNER_COLUMN)
+    east = min(found[1, role][0] for role in INNER_COLUMN)
+    if east <= west:
+        raise CheckError("lane 1's inner column does not lie east of lane 0's")
+    top = max(found[lane, "bitmap"][3] for lane in LANES) + halo
+    band = [(west, core[1], east, top)]
+    for lane in LANES:
+        bitmap = found[lane, "bitmap"]
+        band.append((bitmap[0], core[1], bitmap[2], bitmap[1]))
+    return band
+
+
+def track_share(grid, layer, region, blocked):
+    """Tracks of the layer that cross the region, their length inside it, and the part of that length that a
+    strap along the layer, widened by the layer's spacing, covers. Rectangles in blocked are taken out."""
+    direction, spacing = grid["layers"][layer]
+    vertical = direction == "vertical"
+    tracks = grid["tracks"].get(layer, [])
+    covers = {track: [] for track in tracks}
+    for net, horizontal, edge_low, edge_high, start, end in straps_of(grid, layer):
+        if horizontal == vertical:
+            continue
+        for track in tracks:
+            if edge_low - spacing <= track <= edge_high + spacing:
+                covers[track].append((start, end))
+
+    crossing = length = taken = 0
+    for track in tracks:
+        inside = []
+        for x0, y0, x1, y1 in region:
+            low, high, across_low, across_high = (y0, y1, x0, x1) if vertical else (x0, x1, y0, y1)
+            if across_low <= track <= across_high:
+                inside.append((low, high))
+        holes = []
+        for x0, y0, x1, y1 in blocked:
+            low, high, across_low, across_high = (y0, y1, x0, x1) if vertical else (x0, x1, y0, y1)
+            if across_low < track < across_high:
+                holes.append((low, high))
+        inside = subtract(merge(inside), holes)
+        if not inside:
+            continue
+        crossing += 1
+        length += sum(high - low for low, high in inside)
+        taken += overlap(inside, merge(covers[track]))
+    return crossing, length, taken
+
+
+def bump_array(grid, report):
+    """Bumps as (x, y, net), one for each pad, from the supply nets' M9 block pins away from the die's edge. A pad
+    centres on its group of M9 straps, and each of its pins must lie on a strap of the pin's own net."""
+    dbu = grid["dbu"]
+    die = grid["die"]
+    straps = [strap for strap in straps_of(grid, BUMP_LAYER) if not strap[1]]
+    if not straps:
+        raise CheckError(f"no vertical straps on {BUMP_LAYER}")
+    groups = []
+    for strap in sorted(straps, key=lambda strap: strap[2]):
+        if groups and strap[2] - groups[-1][-1][3] < PAD_UM * dbu:
+            groups[-1].append(strap)
+        else:
+            groups.append([strap])
+
+    bumps = {}
+    for net, name, layer, x0, y0, x1, y1 in grid["pins"]:
+        if x0 <= die[0] or y0 <= die[1] or x1 >= die[2] or y1 >= die[3]:
+            continue
+        if layer != BUMP_LAYER:
+            report.append(f"pin {name} on {layer}")
+            continue
+        group = [index for index, members in enumerate(groups)
+                 if any(s[2] <= x0 and x1 <= s[3] and s[4] <= y0 and y1 <= s[5] for s in members)]
+        if len(group) != 1:
+            report.append(f"pin {name} lies on no {BUMP_LAYER} strap")
+            continue
+        if not any(s[0] == net and s[2] <= x0 and x1 <= s[3] for s in groups[group[0]]):
+            report.append(f"pin {name} of {net} lies on a strap of the other net")
+        members = groups[group[0]]
+        centre_x = (members[0][2] + members[-1][3]) / 2
+        centre_y = (y0 + y1) / 2
+        bumps.setdefault((group[0], round(centre_y)), (centre_x, centre_y, set()))[2].add(net)
+    if not bumps:
+        raise CheckError("no bump pins")
+    for (group, _), (x, y, nets) in sorted(bumps.items()):
+        if len(nets) != 1:
+            report.append(f"bump at {x / dbu:.3f}, {y / dbu:.3f} um has pins of both nets")
+    return [(x, y, min(nets)) for x, y, nets in bumps.values()]
+
+
+def check_bumps(grid, bumps, report):
+    """Bump sites on a 50 um lattice filling the die, with VDD and VSS alternating along every row and column."""
+    dbu = grid["dbu"]
+    die = grid["die"]
+    columns = sorted({round(x) for x, _, _ in bumps})
+    rows = sorted({round(y) for _, y, _ in bumps})
+    pitch = BUMP_PITCH_UM * dbu
+    tolerance = TOLERANCE_UM * dbu
+    for name, values in (("columns", columns), ("rows", rows)):
+        steps = [b - a for a, b in zip(values, values[1:])]
+        if any(abs(step - pitch) > tolerance for step in steps):
+            report.append(f"bump {name} {', '.join(f'{step / dbu:g}' for step in steps)} um apart")
+    for name, values, low, high in (("columns", columns, die[0], die[2]), ("rows", rows, die[1], die[3])):
+        margins = (values[0] - low, high - values[-1])
+        if max(margins) >= pitch or abs(margins[0] - margins[1]) > CENTRE_TOLERANCE_UM * dbu:
+            report.append(f"bump {name} leave {margins[0] / dbu:g} and {margins[1] / dbu:g} um to the die's edges")
+    sites = {(columns.index(round(x)), rows.index(round(y))): net for x, y, net in bumps}
+    if len(sites) != len(columns) * len(rows):
+        report.append(f"{len(sites)} bumps on a lattice of {len(columns)} by {len(rows)}")
+    for (column, row), net in sites.items():
+        for neighbour in ((column + 1, row), (column, row + 1)):
+            if sites.get(neighbour) == net:
+                report.append(f"bumps at column {column}, row {row} and column {neighbour[0]}, row {neighbour[1]} "
+                              f"are both {net}")
+    return columns, rows, sites
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pnr", required=True, help="command that runs a Tcl script in the place-and-route shell")
     parser.add_argument("--db", required=True, type=Path, help="checkpoint of the power grid stage")
-    parser.add_argument("--band", required=True, type=Path, help="band figures that the power grid stage wrote")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
@@ -137,9 +280,6 @@ def main():
         grid = read_grid(args)
         dbu = grid["dbu"]
         core = grid["core"]
-        if not grid["macros"]:
-            raise CheckError("no macros, so no south band")
-        band_top = min(box[1] for box in grid["macros"]) - round(MINIMUM_HALO_UM * dbu)
         print(f"database {args.db}: core {core[0] / dbu:.3f} to {core[2] / dbu:.3f} um wide, "
               f"{core[1] / dbu:.3f} to {core[3] / dbu:.3f} um tall")
         print()
@@ -150,6 +290,8 @@ def main():
         for layer in ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"):
             straps = straps_of(grid, layer)
             if not straps:
+                if layer in STRAP_LAYERS:
+                    raise CheckError(f"no straps on {layer}")
                 print(f"{layer:5s}  {'none':10s}")
                 continue
             horizontal = Counter(strap[1] for strap in straps).most_common(1)[0][0]
@@ -172,32 +314,71 @@ def main():
                   f"{'' if gap is None else f'{gap:g}':>10s}  {pitch_text}")
         print()
 
-        # Track share, overall and in the south band
-        band_file_top, band_file = read_band_file(args.band)
-        print(f"Share of tracks under straps; the south band runs from the core's bottom edge ({core[1] / dbu:.3f} um) "
-              f"to a keep-out under the lowest macro ({band_top / dbu:.3f} um).")
-        print(f"{'layer':5s}  {'tracks':>7s}  {'taken':>6s}  {'share':>6s}  {'band':>6s}  {'taken':>6s}  {'share':>6s}")
+        # Macro supply pins, which the M5 straps cross
+        print("Macro supply pins (um, in the macro's own frame), crossed by the core grid's straps.")
+        print(f"{'master':18s}  {'layer':5s}  {'VDD':>4s}  {'VSS':>4s}  {'width':>6s}  {'VDD to VSS':>10s}  pitch")
+        for master in sorted({master for master, _ in grid["macros"].values()}):
+            pins = [pin for pin in grid["macro_pins"] if pin[0] == master]
+            if not pins:
+                raise CheckError(f"{master} has no supply pins")
+            layers = sorted({pin[2] for pin in pins})
+            centres = {net: sorted((pin[4] + pin[6]) / 2 for pin in pins if pin[1] == net) for net in ("VDD", "VSS")}
+            widths = sorted({(pin[6] - pin[4]) / dbu for pin in pins})
+            pitches = distances(centres["VDD"]) + distances(centres["VSS"])
+            gap = min(abs(a - b) for a in centres["VDD"] for b in centres["VSS"]) / dbu
+            print(f"{master:18s}  {','.join(layers):5s}  {len(centres['VDD']):4d}  {len(centres['VSS']):4d}  "
+                  f"{', '.join(f'{width:g}' for width in widths):>6s}  {gap:10g}  "
+                  f"{', '.join(f'{value / dbu:g}' for value, _ in pitches.most_common(2))}")
+        print()
+
+        # Track share over the core and in the south band
+        band = south_band(grid)
+        macros = [box for _, box in grid["macros"].values()]
+        print("South band (um): the centre strip between the inner columns up to the bitmap memories' keep-out, "
+              "and the area under each bitmap memory.")
+        for x0, y0, x1, y1 in band:
+            print(f"  x {x0 / dbu:.3f} to {x1 / dbu:.3f}, y {y0 / dbu:.3f} to {y1 / dbu:.3f}")
+        area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in band) / dbu ** 2
+        print(f"  {area:.0f} um2")
+        print()
+        print("Share of track length under straps. A track is taken where a strap along its layer, widened by the "
+              "layer's spacing, covers its centre line. Over the core, the macros' area is left out on the layers "
+              "they obstruct.")
+        print(f"{'layer':5s}  {'core tracks':>11s}  {'um':>9s}  {'taken':>9s}  {'share':>6s}  "
+              f"{'band tracks':>11s}  {'um':>8s}  {'taken':>8s}  {'share':>6s}")
         totals = [0, 0, 0, 0]
-        differ = []
         for layer in TRACK_LAYERS:
             if layer not in grid["layers"] or not grid["tracks"].get(layer):
                 raise CheckError(f"no tracks on {layer}")
-            tracks, taken = track_share(grid, layer, core[1], core[3])
-            band_tracks, band_taken = track_share(grid, layer, core[1], band_top)
-            for index, value in enumerate((tracks, taken, band_tracks, band_taken)):
+            blocked = [box for name, (master, box) in grid["macros"].items() if layer in grid["blocks"].get(master, ())]
+            core_tracks, core_length, core_taken = track_share(grid, layer, [core], blocked)
+            band_tracks, band_length, band_taken = track_share(grid, layer, band, macros)
+            if not core_length or not band_length:
+                raise CheckError(f"no {layer} track length in the core or the band")
+            for index, value in enumerate((core_length, core_taken, band_length, band_taken)):
                 totals[index] += value
-            print(f"{layer:5s}  {tracks:7d}  {taken:6d}  {100 * taken / tracks:5.1f}%  {band_tracks:6d}  "
-                  f"{band_taken:6d}  {100 * band_taken / band_tracks:5.1f}%")
-            if band_file.get(layer) != (band_tracks, band_taken):
-                differ.append(f"{layer} {band_file.get(layer)}")
-        print(f"{'M2-M7':5s}  {totals[0]:7d}  {totals[1]:6d}  {100 * totals[1] / totals[0]:5.1f}%  {totals[2]:6d}  "
-              f"{totals[3]:6d}  {100 * totals[3] / totals[2]:5.1f}%")
-        if abs(band_file_top - band_top / dbu) > 0.0005:
-            differ.append(f"band top {band_file_top} um")
-        if differ:
-            print(f"FAIL {NAME}: the power grid stage's band figures differ: {', '.join(differ)}")
+            print(f"{layer:5s}  {core_tracks:11d}  {core_length / dbu:9.0f}  {core_taken / dbu:9.0f}  "
+                  f"{100 * core_taken / core_length:5.1f}%  {band_tracks:11d}  {band_length / dbu:8.0f}  "
+                  f"{band_taken / dbu:8.0f}  {100 * band_taken / band_length:5.1f}%")
+        print(f"{'M2-M7':5s}  {'':11s}  {totals[0] / dbu:9.0f}  {totals[1] / dbu:9.0f}  "
+              f"{100 * totals[1] / totals[0]:5.1f}%  {'':11s}  {totals[2] / dbu:8.0f}  {totals[3] / dbu:8.0f}  "
+              f"{100 * totals[3] / totals[2]:5.1f}%")
+        print()
+
+        # Bump array
+        problems = []
+        bumps = bump_array(grid, problems)
+        columns, rows, sites = check_bumps(grid, bumps, problems)
+        print(f"Bumps: {len(columns)} columns at x = {', '.join(f'{x / dbu:.2f}' for x in columns)} um, "
+              f"{len(rows)} rows at y = {', '.join(f'{y / dbu:.2f}' for y in rows)} um.")
+        for row in reversed(range(len(rows))):
+            print(f"  row {row}:  " + "  ".join(sites.get((column, row), "----") for column in range(len(columns))))
+        if problems:
+            for problem in problems:
+                print(f"  {problem}")
+            print(f"FAIL {NAME}: the bump array breaks the supply target in {len(problems)} places")
             return 1
-        print(f"The power grid stage's band figures ({args.band.name}) agree.")
+        print(f"  {BUMP_PITCH_UM:g} um pitch, VDD and VSS alternating along every row and column, filling the die")
     except (CheckError, OSError, ValueError, ZeroDivisionError) as error:
         print(f"FAIL {NAME}: {error}")
         return 1
