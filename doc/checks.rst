@@ -2,9 +2,9 @@
 Cetus-URPF project checks
 =========================
 
-Sign-off measures most of what the block must meet. The checks here cover the rest: scan shift through every
-chain, known control outputs after reset in four-state simulation, the share of SLVT cells, the starting
-utilization and outline, clock insertion and skew per corner, and the power grid's bump array and figures. Each is a short script
+Sign-off measures most of what the block must meet. The checks here cover the rest: scan shift through every chain,
+known control outputs after reset in four-state simulation, the share of SLVT cells, the starting utilization and
+outline, clock insertion and skew per corner, and the power grid's bump array and figures. Each is a short script
 under ``scripts/`` with a target in ``flow/checks.mk``, and each writes ``build/cetus_urpf/checks/NAME.txt``, whose
 last line is ``PASS NAME`` or ``FAIL NAME: reason``. A check fails on a bad result, and also on a missing input, a
 line it cannot parse, a tool that exits with an error or a run that times out.
@@ -121,6 +121,22 @@ its own net, the pads must stand on a 50 um lattice with no site empty, VDD and 
 and column, and the array must fill the die: it is centred within 0.1 um, and less than one pitch is left to each
 edge. The check also fails when a layer from M1, M2 and M5 to M9 has no straps, a layer from M2 to M7 has no
 tracks, or the inner columns or bitmap memories are not found.
+
+Drop maps
+=========
+
+``make drop-map`` is not a check, since sign-off judges the drop. ``scripts/drop_map.py`` reads the sign-off run's
+``report.json`` and its voltage files (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, one line for each
+instance's supply terminal), the layout that the run read, the macros' LEF views, the feed points in
+``signoff/cetus_urpf.bumps.toml`` and the limit in ``signoff/cetus_urpf.limits.toml``. It draws each rail's drop
+over the die at 2 pixels per um, each pixel taking the worst terminal in it and each macro its own figure, with the
+limit as a black contour, the macro outlines, the rail's feed points in white and the other rail's in grey. The
+colour scale runs from 0 to the larger of the worst drop of both rails and 1.25 times the limit, the same for both
+maps. The script writes ``build/cetus_urpf/checks/drop_VDD.png`` and ``drop_VSS.png``. It prints each rail's worst
+drop with the instance and place, and the share of the die above the limit. The supply voltage is the run's worst
+drop in mV over the same drop in percent, and the script fails unless the worst drop in the voltage files is the
+run's figure within 0.01 mV. It also fails on a missing file, an unexpected header or a line it cannot parse.
+``make doc-drop-maps`` copies both maps, reduced to 64 colours, to ``doc/grid_vdd.png`` and ``doc/grid_vss.png``.
 
 Results
 =======
@@ -268,3 +284,9 @@ Each check was run once on a deliberately bad input and failed as shown. The bad
    * - every check
      - a command that crashes, and one that ends without a verdict
      - ``FAIL scan_shift: exit 1 without a verdict``
+   * - drop map
+     - copy of the run's ``VSS.voltage.csv`` with ``0.0x007725`` as line 1000's voltage (``DROP_SIGNOFF``)
+     - ``drop map failed: build/grid_dev/bad/signoff/ir/VSS.voltage.csv:1000: unparsed line``
+   * - drop map
+     - a run folder that holds ``report.json`` but no voltage files (``DROP_SIGNOFF``)
+     - ``drop map failed: missing build/grid_dev/bad/signoff_noir/ir/VDD.voltage.csv``

@@ -350,7 +350,7 @@ def main():
         for layer in TRACK_LAYERS:
             if layer not in grid["layers"] or not grid["tracks"].get(layer):
                 raise CheckError(f"no tracks on {layer}")
-            blocked = [box for name, (master, box) in grid["macros"].items() if layer in grid["blocks"].get(master, ())]
+            blocked = [box for master, box in grid["macros"].values() if layer in grid["blocks"].get(master, ())]
             core_tracks, core_length, core_taken = track_share(grid, layer, [core], blocked)
             band_tracks, band_length, band_taken = track_share(grid, layer, band, macros)
             if not core_length or not band_length:
