@@ -325,7 +325,7 @@ def main():
             centres = {net: sorted((pin[4] + pin[6]) / 2 for pin in pins if pin[1] == net) for net in ("VDD", "VSS")}
             widths = sorted({(pin[6] - pin[4]) / dbu for pin in pins})
             pitches = distances(centres["VDD"]) + distances(centres["VSS"])
-            gap = min(abs(a - b) for a in centres["VDD"] for b in centres["VSS"]) / dbu
+            gap = (min(abs(a - b) for a in centres["VDD"] for b in centres["VSS"]) - max(widths) * dbu) / dbu
             print(f"{master:18s}  {','.join(layers):5s}  {len(centres['VDD']):4d}  {len(centres['VSS']):4d}  "
                   f"{', '.join(f'{width:g}' for width in widths):>6s}  {gap:10g}  "
                   f"{', '.join(f'{value / dbu:g}' for value, _ in pitches.most_common(2))}")
