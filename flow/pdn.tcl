@@ -26,7 +26,7 @@ set bump_columns [expr {max(1, round($die_width / $bump_pitch))}]
 set bump_rows [expr {max(1, round($die_height / $bump_pitch))}]
 set bump_x0 [expr {round(($die_width - ($bump_columns - 1) * $bump_pitch) / 2 / 0.08) * 0.08}]
 set bump_y0 [expr {round(($die_height - ($bump_rows - 1) * $bump_pitch) / 2 / 0.08) * 0.08}]
-set top_width 1.6
+set top_width 2.0
 set top_spacing 2.4
 set pair_step [expr {2 * ($top_width + $top_spacing)}]
 
@@ -38,19 +38,23 @@ while {$m8_offset < 0} {
 }
 
 # Core grid
-# M1 and M2 follow the rows as in the kit's grid. M5 and M6 keep the kit's widths and pitch and run over the
-# macros, where M5 lands on their M4 supply pins. M7 doubles their pitch, and M8 and M9 carry power alone.
+# M1 and M2 follow the rows as in the kit's grid. M5 keeps the kit's width and pitch and runs over the macros,
+# where it lands on their M4 supply pins. The static drop at peak power set the layers above: the first routed
+# grid (M6 0.288 um, M7 at 10.8 um, M8 at 25 um and M9 at 50 um, 1.6 um wide) dropped 3.0% on VDD and 3.7% on
+# VSS, most of it along the M9 and M8 straps, so M6 is wider, M7 has M6's pitch, and M8 and M9 are at their
+# widest (2 um) with twice as many straps, which gave 1.7% and 2.4%. M8 and M9 carry power alone. Straps of 2 um on
+# M9 need more than 2 um between them, or the grid generator drops one of each pair.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch [expr {$bump_pitch / 2}] -offset $m8_offset \
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch [expr {$bump_pitch / 4}] -offset $m8_offset \
   -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $bump_pitch -offset $m9_offset \
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch [expr {$bump_pitch / 2}] -offset $m9_offset \
   -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch [expr {$bump_pitch / 2}] \
   -offset [expr {$m9_offset + $pair_step}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
