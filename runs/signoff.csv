@@ -1,0 +1,20 @@
+name,figure,value
+cetus_urpf,bench_latency_cycles,24
+cetus_urpf,bench_lookups_per_cycle,2
+cetus_urpf,bench_window_end_ns,112502
+cetus_urpf,bench_window_start_ns,105948
+cetus_urpf,bench_writes_per_reserved_cycle,0.996
+cetus_urpf,cell_area_um2,4189.62
+cetus_urpf,core_area_um2,44602.6
+cetus_urpf,die_area_um2,45576
+cetus_urpf,excepted_endpoints,3880
+cetus_urpf,exceptions,28
+cetus_urpf,hold_slack_ns,0.008875
+cetus_urpf,max_delays_ns,10.8
+cetus_urpf,multicycles,3
+cetus_urpf,period_ns,0.8
+cetus_urpf,power_mw,93.0097
+cetus_urpf,setup_slack_ns,0.040069
+cetus_urpf,synth_cells,19628
+cetus_urpf,timed_endpoints,26992
+cetus_urpf,wire_length_um,385544
