@@ -199,15 +199,20 @@ def track_share(grid, layer, region, blocked):
 
 def bump_array(grid, report):
     """Bumps as (x, y, net), one for each pad, from the supply nets' M9 block pins away from the die's edge. A pad
-    centres on its group of M9 straps, and each of its pins must lie on a strap of the pin's own net."""
+    centres on its group of M9 straps (straps at the grid's closest spacing), and each of its pins must lie on a
+    strap of the pin's own net."""
     dbu = grid["dbu"]
     die = grid["die"]
     straps = [strap for strap in straps_of(grid, BUMP_LAYER) if not strap[1]]
     if not straps:
         raise CheckError(f"no vertical straps on {BUMP_LAYER}")
+    # Straps of one group stand at the grid's closest spacing, and groups lie further apart than that
+    straps = sorted(straps, key=lambda strap: strap[2])
+    gaps = [right[2] - left[3] for left, right in zip(straps, straps[1:])]
+    closest = min(gaps) if gaps else 0
     groups = []
-    for strap in sorted(straps, key=lambda strap: strap[2]):
-        if groups and strap[2] - groups[-1][-1][3] < PAD_UM * dbu:
+    for strap in straps:
+        if groups and strap[2] - groups[-1][-1][3] <= 1.5 * closest:
             groups[-1].append(strap)
         else:
             groups.append([strap])
