@@ -25,7 +25,7 @@ Layout runs
      - TNS (ps)
      - hold (ps)
      - overflow (gcell edges)
-     - router violations
+     - DRC count
      - design area (um2)
      - result
    * - P1
@@ -88,11 +88,62 @@ Layout runs
      - 1,514
      - 23,989 (55%)
      - Timing, electrical and clock checks pass; routing does not close
+   * - U1
+     - 2026-12-20
+     - ``e1fdee7``
+     - 48
+     - detailed route, extraction, timing
+     - +33.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 24,515 (55%)
+     - Every macro upright, routes without a violation
+   * - S1
+     - 2026-12-20
+     - ``af31189``
+     - 48
+     - whole sign-off on U1's layout
+     - +35.3
+     - 0
+     - +8.4
+     - 0
+     - 0, and 0 at sign-off
+     - 24,515 (55%)
+     - Failed: static drop 2.98% on VDD and 3.66% on VSS against 2.4%
+   * - G1
+     - 2026-12-20
+     - ``90206d4``
+     - 48
+     - detailed route, extraction, timing, and sign-off's power and drop
+     - +40.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 24,517 (55%)
+     - Strengthened grid: drop 1.75% and 2.37%
+   * - S2
+     - 2026-12-20
+     - ``3632d5e``
+     - 48
+     - whole sign-off, SIGNOFF PASS
+     - +40.1
+     - 0
+     - +8.9
+     - 0
+     - 0, and 0 at sign-off
+     - 24,517 (55%)
+     - Signed off
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
-clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, and R1p
-sign-off's slack check on the extracted layout. Overflow is what the global router logged last, and P2's final
-congestion report shows none. The design area counts cells and macros over the core.
+clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
+the flow's timing of the extracted layout, and R1p, S1 and S2 sign-off's slack check on it. Overflow is what the
+global router logged last, and P2's final congestion report shows none. The DRC count is the router's violations
+after detailed routing, and for S1 and S2 also the violations of sign-off's DRC check, which leaves out the markers
+in rules that stock blocks break too. The design area counts cells and macros over the core, taps and fill left
+out.
 
 Verification runs
 =================
@@ -144,3 +195,13 @@ These runs changed nothing in the design and have no record of their own.
        entry, which only counts 48 to 63 reach. At ``06081eb`` the check still asked for every value of such an x
        and ended undecided after 536 s. A copy of the netlist with one gate changed before
        ``u_window0.rsp_tag_q[0]`` was found not equivalent, first at ``rsp0_tag[0]``.
+   * - C2
+     - 2026-12-20
+     - ``c8ebb03``
+     - ``make own-checks CHECK_STAGE=final`` on the final stage of S2
+     - Scan shift (16 chains on the final netlist), reset, area, clock skew and grid pass. The grid check first
+       failed on the strengthened grid, because it grouped the M9 straps by the pad's width and took every column
+       for one bump. ``c8ebb03`` groups them by the grid's closest spacing, which changes no design file, and the
+       check then passed. SLVT share 0.9% (233 of 25,736 cells), pipe-port registers within 7.2 ps of their mean
+       (limit 30 ps), M2 to M7 track share 10.1% over the core and 8.7% in the south band, and bumps 3 by 6 at
+       50 um, alternating.

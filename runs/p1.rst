@@ -3,8 +3,8 @@ Run P1: first placement at depth 32
 =====================================
 
 P1 is the first placement of the block, ``make place`` with the flow of commit ``fd66ba7`` on the netlist of
-``WINDOW_DEPTH`` 32 (17,169 cells and 5,061 flops after synthesis). The Cetus-URPF floorplan calls it run L1 and
-takes every figure of its outline, macro table, straps and chains from it.
+``WINDOW_DEPTH`` 32 (17,169 cells and 5,061 flops after synthesis). An earlier version of the Cetus-URPF floorplan
+called it run L1 and took every figure of its outline, macro table, straps and chains from it.
 
 The design review (finding R8) found that the plan had sized the outline from twice the cell area, and that in
 the smaller core that the real area gives, an inner column holding L2, L3, L4 and the result memory did not fit
@@ -42,5 +42,5 @@ comes from a typical-only macro view, so the figure is an estimate.
      - 9.6% of M2 to M7 used, overflow on 1 gcell edge, tightest spot 110% at lane 0's L3 pins (41.0, 133.4)
 
 The run's logs and database were overwritten by P2, which used the same build folder, so no report lines are
-quoted here and the design area was not kept. The figures above are those that the Cetus-URPF floorplan recorded. Hold
+quoted here and the design area was not kept. The figures above are those that the Cetus-URPF floorplan recorded at the time. Hold
 was not repaired at this stage and nothing was routed.

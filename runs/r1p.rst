@@ -70,5 +70,4 @@ layout gave a little less than sign-off at both ends.
 The layout is not legal. Its parasitics come from a route with 554 shorts at the turned memories, the netlist is
 not at the committed depth of 48, and its floorplan change was not committed. Sign-off ran nothing but slack,
 electrical and clocks, so DRC, LVS, antennas, routing, the grid, IR drop and equivalence were not checked. The
-committed flow does not route yet, and the figures of R1p stand only until a routed run of the committed flow
-replaces them.
+figures of R1p stood only until a routed run of the committed flow replaced them, which runs U1 and S2 have done.

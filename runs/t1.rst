@@ -18,12 +18,10 @@ and ``apb_clk`` at 299 sinks with 192.1 to 202.3 ps and 10.2 ps. The timer, with
 ``core_clk`` wider at the slow corner (213.5 to 286.1 ps). The 14 macro clock pins arrive at 236.4 to 261.0 ps
 against the registers' mean of 238.0 ps, each through one to three buffers.
 
+The stage's timing report after the repairs:
+
 ::
 
-   [INFO CTS-0010]  Clock net "core_clk" has 5514 sinks.
-   [INFO CTS-0018]     Created 654 clock buffers.
-   [INFO RSZ-0032] Inserted 40 hold buffers.
-   [INFO RSZ-0032] Inserted 2261 hold buffers.
    worst slack max 33.0
    tns max 0.0
    worst slack min 10.0
