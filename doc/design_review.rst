@@ -28,7 +28,8 @@ The last column says only what has been done. A row stays pending until its run 
      - The response cycle of every lookup, checked at the ports in every bench run and reported as
        ``latency_cycles`` by ``+test=workload``, and the ``urpf_window`` assertion that each verdict has arrived
        before it is emitted.
-     - Passed: every run of sign-off's bench check at commit ``6029fab`` (Cetus-URPF runs, B1), with ``latency_cycles``
+     - Passed: every bench run in the whole sign-off run S2 of the Cetus-URPF runs (commit ``3632d5e``), on the RTL
+       and on the synthesized and final netlists, with ``latency_cycles`` 24, which S2's goal check holds to at most
        24.
    * - R2
      - high
@@ -39,10 +40,9 @@ The last column says only what has been done. A row stays pending until its run 
        register. The add, select and next address take the second cycle.
      - The placed timing run at the slow corner with scan, clock gates, OCV and uncertainty, with the worst
        node path in its run record.
-     - Met after placement at the slow corner: +92.5 ps, TNS 0 at ``WINDOW_DEPTH`` 48 (Cetus-URPF runs, P2), and +68.6 ps
-       at 32 (run L1 of the Cetus-URPF floorplan), whose worst path ran from lane 1's L3 read data to its count register.
-       On a prototype routed layout at depth 32, with an uncommitted floorplan change, sign-off's slack check passed
-       (setup +67.6 ps at SS, hold +6.2 ps at FF). The committed flow does not route yet.
+     - Met on the routed and extracted layout: sign-off's slack check in run S2 (commit ``3632d5e``) gives setup
+       +40.1 ps at SS, TNS 0, and hold +8.9 ps at FF. The worst setup path is a pipe port (``req1_valid`` into window
+       1), so every node step has more slack. Paths at the macros rest on typical-only views and are estimates.
    * - R3
      - high
      - The command payload had to stay still while the request was high, and nothing held it. A staging write
@@ -51,7 +51,7 @@ The last column says only what has been done. A row stays pending until its run 
        ``apb_pslverr``.
      - ``+test=staging``: staging writes during a pending write and during a fill, checking the error
        response and the table.
-     - Passed: ``+test=staging`` in sign-off's bench check at commit ``6029fab``.
+     - Passed: ``+test=staging`` in the bench check of run S2 (commit ``3632d5e``).
    * - R4
      - high
      - A reset of one domain put the four-phase handshake out of step. After an APB reset in the middle of a
@@ -62,7 +62,7 @@ The last column says only what has been done. A row stays pending until its run 
        sticky flag (reset value 1) and ends a command in progress as aborted.
      - ``+test=apb_reset_fill`` (APB reset during a fill, then a read) and ``+test=core_reset_command`` (4 ns
        core reset during a command). Both check status, the table and the first access after the reset.
-     - Passed: both runs in sign-off's bench check at commit ``6029fab``.
+     - Passed: both runs in the bench check of run S2 (commit ``3632d5e``).
    * - R5
      - medium
      - With the 16-entry window that the statement of work allows, a pipe sending in every cycle had 24
@@ -71,7 +71,7 @@ The last column says only what has been done. A row stays pending until its run 
      - An entry lives from acceptance to emission, and ``WINDOW_DEPTH`` is at least 24, so the window never holds
        a pipe back.
      - ``+test=rates``: one, two and three pipes hold valid high, checking every tag and the rate.
-     - Passed: ``+test=rates`` in sign-off's bench check at commit ``6029fab``.
+     - Passed: ``+test=rates`` in the bench check of run S2 (commit ``3632d5e``).
    * - R6
      - medium
      - A workload at 595 Mpps per pipe gives a throughput figure of 1.904, which cannot show that the lanes take
@@ -79,8 +79,8 @@ The last column says only what has been done. A row stays pending until its run 
      - The workload holds valid high on all four pipes. ``lookups_per_cycle`` counts the lookups taken per
        non-reserved cycle and reads 2.000 when the crossbar is work-conserving.
      - ``+test=workload`` and the sign-off goal on ``bench_lookups_per_cycle``.
-     - Passed: ``+test=workload`` gives ``lookups_per_cycle`` 2.000 in sign-off's bench check at commit ``6029fab``.
-       Sign-off's goal check has not run.
+     - Passed: sign-off's goal check in run S2 (commit ``3632d5e``) holds ``bench_lookups_per_cycle`` to at least 2,
+       and ``+test=workload`` gives 2.000.
    * - R7
      - medium
      - The rule that a lookup sees the table as of its root read fails for in-place writes. A bitmap write whose
@@ -90,7 +90,7 @@ The last column says only what has been done. A row stays pending until its run 
      - ``+test=update``: in-place bitmap and result writes and a copy-on-write publish in mid-traffic, with the
        scoreboard holding each lookup to the old or the new table by the rule at the ports. The rule is in the
        Cetus-URPF interface, Where requests meet.
-     - Passed: ``+test=update`` in sign-off's bench check at commit ``6029fab``.
+     - Passed: ``+test=update`` in the bench check of run S2 (commit ``3632d5e``).
    * - R8
      - medium
      - The outline was sized from twice the cell area that the units give. In the smaller core that follows, an
@@ -99,8 +99,9 @@ The last column says only what has been done. A row stays pending until its run 
        derived from the outline by script.
      - The floorplan check in CI (macros inside the core, halos, orientation, pin sides) and the first placement
        run.
-     - Passed: the floorplan check of commit ``6029fab`` on the placement at depth 48 (Cetus-URPF runs, F1), and the
-       first placement (run L1 of the Cetus-URPF floorplan).
+     - Passed: the floorplan check on the placement of run U1 (commit ``e1fdee7``), which routed with 0 violations.
+       Since U1 the result and bitmap memories stand upright at the south ends of the outer and inner columns, in
+       place of the turned row under each lane, and the check requires that order.
    * - R9
      - medium
      - Clock-gated staging registers never saw the synchronous reset. After an APB reset the command decode and
@@ -109,16 +110,16 @@ The last column says only what has been done. A row stays pending until its run 
        fields behind the decode are reset.
      - The four-state simulation check that no control output is unknown after reset, and
        ``+test=first_access``.
-     - Passed: the four-state reset check at commit ``6029fab`` (Cetus-URPF runs, F1: no control output unknown in 575
-       core cycles after reset) and ``+test=first_access`` in the same commit's bench check.
+     - Passed: the four-state reset check in run C2 of the Cetus-URPF runs (no control output unknown in 575 core
+       cycles after reset), and ``+test=first_access`` in the bench check of run S2 (commit ``3632d5e``).
    * - R10
      - low
      - A write in every reserved cycle cannot come from APB transfers, since one transfer takes 20 ns and a
        reserved cycle comes every 25.6 ns.
      - The peak workload writes with a fill over unused indices and reports the write rate it reached.
      - ``+test=workload`` prints the writes per reserved cycle.
-     - Passed: ``+test=workload`` reports 0.996 writes per reserved cycle in sign-off's bench check at commit
-       ``6029fab``.
+     - Passed: ``+test=workload`` reports 0.996 writes per reserved cycle in the bench check of run S2 (commit
+       ``3632d5e``). No goal bounds this figure, and it is recorded with S2's figures.
    * - R11
      - low
      - ``req<p>_ready`` was still high at the edge where the synchronized core reset took effect, so a request
@@ -126,7 +127,8 @@ The last column says only what has been done. A row stays pending until its run 
      - Ready is low in every cycle in which the core logic is in reset.
      - ``+test=ready_reset``, and the bench's check of the request ports around every core reset in every
        run.
-     - Passed: ``+test=ready_reset`` and the port checks of every run in sign-off's bench check at commit ``6029fab``.
+     - Passed: ``+test=ready_reset`` and the port checks of every run in the bench check of run S2 (commit
+       ``3632d5e``).
    * - S1
      - high
      - A short core reset during a table command, which no ``apb_clk`` edge sampled, never reached the APB side.
@@ -134,7 +136,7 @@ The last column says only what has been done. A row stays pending until its run 
      - The core raises an event level on reset and holds it until the APB side has acknowledged it, so a core
        reset of any length ends the command as aborted and busy returns to 0.
      - ``+test=core_reset_command`` with a 4 ns core reset.
-     - Passed: ``+test=core_reset_command`` in sign-off's bench check at commit ``6029fab``.
+     - Passed: ``+test=core_reset_command`` in the bench check of run S2 (commit ``3632d5e``).
    * - S2
      - medium
      - The rule that the core takes no request that was already high at its reset, read as applying to the pipe
@@ -142,7 +144,7 @@ The last column says only what has been done. A row stays pending until its run 
      - The specification settles that the rule applies only to the command handshake. A request held valid
        through a core reset is accepted in the first cycle after it.
      - ``+test=ready_reset``.
-     - Passed: ``+test=ready_reset`` in sign-off's bench check at commit ``6029fab``.
+     - Passed: ``+test=ready_reset`` in the bench check of run S2 (commit ``3632d5e``).
 
 Smaller points were taken into the plan without a row. The four macro types have no write-mask pins, so no mask
 is tied off and the macro models have none. Chain 15, on ``apb_clk``, is shorter than the core chains. No scan

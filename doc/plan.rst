@@ -572,8 +572,8 @@ The count below is from the units at a window depth of 32, before synthesis.
 With about 10,000 combinational cells (popcounts, selects, the window read muxes, APB decode, and buffers on the
 write-data bus and macro pins) and about 170 clock gates, we expect about 15,000 standard cells and about
 3,000 um2 of cell area. The statement of work's figure of 50,000 instances is above this. The netlist behind the
-first placement, run L1 in the Cetus-URPF floorplan, Outline, came out slightly above this count, and that chapter
-sizes the outline from it.
+first placement, run P1 of the Cetus-URPF runs, came out slightly above this count, and the Cetus-URPF floorplan,
+Outline, sizes the outline from the netlist.
 
 Verification
 ============
@@ -602,44 +602,45 @@ a token and a lookup never enter together.
      - Peak workload: all four pipes hold valid high, addresses walk from the root to L4 in every mode, and a fill
        over unused root entries writes in every reserved cycle. Prints ``FIGURE lookups_per_cycle``,
        ``FIGURE latency_cycles`` and ``FIGURE writes_per_reserved_cycle``, and gives the activity for power.
-     - passed in sign-off's bench check at commit ``6029fab``, with 2.000, 24 and 0.996 for the three figures
+     - passed in the bench check of run S2 (commit ``3632d5e``), with 2.000, 24 and 0.996 for the three figures,
+       and on the synthesized and final netlists
    * - ``+test=rates``
      - Each pipe alone, three pairs of pipes and three pipes hold valid high. Checks the accepted rate of each and
        every tag.
-     - passed in sign-off's bench check at commit ``6029fab``
+     - passed in the bench check of run S2 (commit ``3632d5e``), and on the synthesized and final netlists
    * - ``+test=update``
      - In-place result and bitmap writes and a copy-on-write publish under traffic aimed at the changed words.
-     - passed in sign-off's bench check at commit ``6029fab``
+     - passed in the bench check of run S2 (commit ``3632d5e``), and on the synthesized and final netlists
    * - ``+test=staging``
      - Staging writes during a pending write and during a fill. Checks ``apb_pslverr``, the staging registers and
        the words beside the written ones.
-     - passed in sign-off's bench check at commit ``6029fab``
+     - passed in the bench check of run S2 (commit ``3632d5e``), and on the synthesized and final netlists
    * - ``+test=apb_reset_fill``
      - APB reset during a fill. Checks that busy stays high until the fill ends in the core, that the filled
        words form a prefix of the range, and a read afterwards.
-     - passed in sign-off's bench check at commit ``6029fab``
+     - passed in the bench check of run S2 (commit ``3632d5e``), and on the synthesized and final netlists
    * - ``+test=core_reset_command``
      - A 4 ns core reset between two ``apb_clk`` edges during a write, then a core reset during a fill, then core
        resets in mid-traffic. Checks aborted, the sticky flag, the return of busy to 0, the table and the next
        command. Then a write, a read and a fill, each the first command after a core reset, with the COMMAND access
        edge in slot 26, so that a take one cycle late would cost a whole reserved cycle.
-     - passed in sign-off's bench check at commit ``6029fab``
+     - passed in the bench check of run S2 (commit ``3632d5e``), and on the synthesized and final netlists
    * - ``+test=first_access``
      - A command as the first access after an APB reset, with the core idle (accepted) and with a fill still
        running in the core (refused).
-     - passed in sign-off's bench check at commit ``6029fab``
+     - passed in the bench check of run S2 (commit ``3632d5e``), and on the synthesized and final netlists
    * - ``+test=ready_reset``
      - Core resets from 1.3 ns to 7.7 ns under full traffic, each covering at least two ``core_clk`` edges. Ready
        is low in every cycle of each reset, high in the first cycle after it, and a request held valid through the
        reset is accepted then.
-     - passed in sign-off's bench check at commit ``6029fab``
+     - passed in the bench check of run S2 (commit ``3632d5e``), and on the synthesized and final netlists
    * - ``+test=reset_alone``
      - APB resets alone in mid-traffic, with STATUS as the first access after each, and a core reset alone of
        more than 30 ns with commands refused during it.
-     - passed in sign-off's bench check at commit ``6029fab``
+     - passed in the bench check of run S2 (commit ``3632d5e``), and on the synthesized and final netlists
    * - ``+test=apb_map``
      - Register map, byte strobes, unmapped offsets and every refused command.
-     - passed in sign-off's bench check at commit ``6029fab``
+     - passed in the bench check of run S2 (commit ``3632d5e``), and on the synthesized and final netlists
 
 The RTL carries assertions that every bench run checks. ``urpf_window`` checks at every emission that the verdict
 has arrived, and that the two lanes never write one window in the same cycle. ``urpf_update_core`` checks the
@@ -649,10 +650,20 @@ lookup never enter together.
 The project's own checks cover what sign-off does not measure: a scan shift simulation through every chain, a
 short four-state simulation in which no control output is unknown after reset, the floorplan and scan targets
 (utilization, keep-outs, pin sides, macro orientation, chains, routing layers) in CI, the SLVT share, clock skew
-and insertion, and the figures of the grid note. The project's checks chapter lists them with the runs that gave their figures. The
-scan shift, reset, area and grid checks have run on the placed design; the clock check waits for the routed one.
+and insertion, and the figures of the grid note. The project's checks chapter lists them with the runs that gave their figures. All
+five passed on the final stage of run S2 (run C2 of the Cetus-URPF runs).
 
 The second review of this specification added two cases. A core reset of 4 ns during a table command, which no
 ``apb_clk`` edge samples, is the first case of ``+test=core_reset_command``. A request held valid through a core
 reset must be accepted in the first cycle after it, which ``+test=ready_reset`` checks. Both runs pass in the
-sign-off bench check at commit ``6029fab``.
+bench check of run S2 (commit ``3632d5e``).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``35918d1``, which set ``WINDOW_DEPTH`` to 48 and is the last change under ``rtl/``.
+The block was signed off on it in run S2 of the Cetus-URPF runs. From here on, an RTL change needs a reason from a
+report, a review or a failing test, and its commit message names that reason. Coverage runs in CI beside the bench
+and the mutants, so every landing shows the line and branch coverage with the mutant score (lines 100%, branches
+154 of 155 and mutants 30 of 30 and 20 of 20 in S2). The one untaken branch is a finished drain whose read has not
+been captured, in ``urpf_update_core``.
