@@ -141,24 +141,35 @@ run's figure within 0.01 mV. It also fails on a missing file, an unexpected head
 Results
 =======
 
-.. list-table:: Results on the placed design (``make own-checks``, placement with ``WINDOW_DEPTH`` 48)
+These are the results of ``make own-checks CHECK_STAGE=final`` on the final stage of the whole sign-off run S2
+(run C2 of the Cetus-URPF runs), with the grid check's script of commit ``c8ebb03``.
+
+.. list-table:: Results on the final stage of run S2
    :header-rows: 1
 
    * - check
      - result
    * - scan shift
-     - 16 chains, 299 to 368 flops, every flop and output as predicted, chains of odd length inverted
+     - 16 chains of the final netlist, 299 to 368 flops, every flop and output as predicted, chains of odd length
+       inverted
    * - reset
      - no unknown control output in 675 core cycles (575 after reset) and 54 APB cycles, STATUS read 0x8
    * - area
-     - 404 SLVT cells of 20,970 (1.9%), starting utilization 53.01%, die 150.984 by 301.860 um (1.9993)
+     - 233 SLVT cells of 25,736 (0.9%), starting utilization 53.01%, die 150.984 by 301.860 um (1.9993)
+   * - clock skew
+     - every pipe-port register within 7.2 ps of its group's mean (limit 30 ps), table below
    * - grid
-     - on the power grid stage's database of the layout that the sign-off run at ``af31189`` reads: 18 bumps in 3
-       columns and 6 rows at 50 um, alternating; straps on M1, M2 and M5 to M9, none on M3 and M4; 7.3% of the M2
-       to M7 track length taken over the core and 6.7% in the south band (1,835 um2), where M2 loses 13.0%, M6
-       13.5% and M7 11.2%
+     - 18 bumps in 3 columns and 6 rows at 50 um, alternating, and straps on M1, M2 and M5 to M9, none on M3 and
+       M4. Straps take 10.1% of the M2 to M7 track length over the core and 8.7% in the south band (1,835 um2),
+       where M2 loses 13.0%, M6 18.4% and M7 22.5%.
 
-.. list-table:: Clock arrival on the clock tree stage's database, wires estimated from placement (ps, late)
+The grid check first failed on this database (``FAIL grid: the bump array breaks the supply target in 12
+places``). It grouped the M9 straps under a pad by the pad's width, and the strengthened grid, which adds a group of
+straps halfway between the bump columns, is close enough for that rule to merge every column into one. Since
+``c8ebb03`` the straps at the grid's closest spacing form a group, and the check passes on the same database. On the
+grid before that change (run S1) the check had passed with 7.3% over the core and 6.7% in the south band.
+
+.. list-table:: Clock arrival on the final stage, with its extracted parasitics (ps, late)
    :header-rows: 1
 
    * - corner
@@ -171,63 +182,62 @@ Results
    * - slow
      - ``core_clk`` flops
      - 5,514
-     - 251.3
-     - 258.4
-     - 292.5
-     - 41.2
+     - 234.9
+     - 246.7
+     - 274.7
+     - 39.8
    * - slow
      - ``apb_clk`` flops
      - 299
-     - 201.7
-     - 207.0
-     - 212.4
-     - 10.7
+     - 183.5
+     - 191.5
+     - 193.3
+     - 9.8
    * - slow
      - macros
      - 14
-     - 255.7
-     - 280.4
-     - 333.3
-     - 77.6
+     - 226.0
+     - 246.7
+     - 267.1
+     - 41.2
    * - slow
      - pipe-port registers
      - 684
-     - 254.2
-     - 257.2
-     - 265.5
-     - 11.4
+     - 236.6
+     - 242.1
+     - 248.8
+     - 12.1
    * - fast
      - ``core_clk`` flops
      - 5,514
-     - 143.8
-     - 152.5
-     - 173.6
-     - 29.8
+     - 136.7
+     - 147.4
+     - 171.2
+     - 34.5
    * - fast
      - ``apb_clk`` flops
      - 299
-     - 126.3
-     - 129.5
-     - 132.8
-     - 6.5
+     - 114.8
+     - 120.7
+     - 123.1
+     - 8.4
    * - fast
      - macros
      - 14
-     - 147.8
-     - 163.2
-     - 203.4
-     - 55.6
+     - 139.7
+     - 147.9
+     - 159.6
+     - 19.9
    * - fast
      - pipe-port registers
      - 684
-     - 147.4
-     - 151.2
-     - 157.7
-     - 10.3
+     - 139.9
+     - 145.8
+     - 152.7
+     - 12.8
 
-The farthest pipe-port register lies 8.4 ps from the mean (slow, late). The routed design and its SPEF did not
-exist when these checks were written, so ``make own-checks`` fails ``clock_skew`` on the missing final database
-until the final stage has run.
+The farthest pipe-port register is ``u_ingress0.entry_port[1][5]``, 6.7 ps late of the mean at the slow corner and
+7.2 ps on the early arrival.
 
 Tests of the checks
 ===================

@@ -315,10 +315,8 @@ take these shares of the tracks. M3 and M4 carry only the via landings where the
      - 266
      - 11.4%
 
-The power grid stage also counts a south band, from the core's bottom edge to a keep-out under the lowest macro.
-That band was the port band of the earlier floorplan with the result and bitmap memories turned in a row. It now
-ends under the result memories at 2.128 um, so its figures (``build/cetus_urpf/pdn/band_tracks.txt``) cover a
-strip one micron tall and say nothing about the port band in the centre strip. They are not quoted here.
+The share of tracks that the straps take in the port band, and the grid as strengthened after run U1, are in the
+Cetus-URPF power grid note.
 
 Scan chains
 ===========
