@@ -95,8 +95,9 @@ The last column says only what has been done. A row stays pending until its run 
      - medium
      - The outline was sized from twice the cell area that the units give. In the smaller core that follows, an
        inner column holding L2, L3, L4 and the result memory did not fit with its halos.
-     - The result and bitmap memories leave the columns for the south end of each lane. Every position is
-       derived from the outline by script.
+     - The result memory stands at the south end of the outer column, under the root, and the bitmap memory at the
+       south end of the inner column, under L4, both upright. Every position is derived from the outline by
+       script.
      - The floorplan check in CI (macros inside the core, halos, orientation, pin sides) and the first placement
        run.
      - Passed: the floorplan check on the placement of run U1 (commit ``e1fdee7``), which routed with 0 violations.

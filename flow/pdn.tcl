@@ -42,7 +42,7 @@ while {$m8_offset < 0} {
 # where it lands on their M4 supply pins. The static drop at peak power set the layers above: the first routed
 # grid (M6 0.288 um, M7 at 10.8 um, M8 at 25 um and M9 at 50 um, 1.6 um wide) dropped 3.0% on VDD and 3.7% on
 # VSS, most of it along the M9 and M8 straps, so M6 is wider, M7 has M6's pitch, and M8 and M9 are at their
-# widest (2 um) with twice as many straps, which gave 1.7% and 2.4%. M8 and M9 carry power alone. Straps of 2 um on
+# widest (2 um) with twice as many straps, which gave 1.75% and 2.37%. M8 and M9 carry power alone. Straps of 2 um on
 # M9 need more than 2 um between them, or the grid generator drops one of each pair.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
