@@ -136,6 +136,18 @@ Layout runs
      - 0, and 0 at sign-off
      - 24,517 (55%)
      - Signed off
+   * - S3
+     - 2026-12-20
+     - ``dee9b6e``
+     - 48
+     - ``make signoff``, SIGNOFF PASS
+     - +40.1
+     - 0
+     - +8.9
+     - 0
+     - 0, and 0 at sign-off
+     - 24,517 (55%)
+     - Signed off from make, figures held to S2's
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
