@@ -32,9 +32,13 @@ set pair_step [expr {2 * ($top_width + $top_spacing)}]
 
 # Strap offsets count from the core's lower left corner to the first strap's centre line
 set m9_offset [expr {$bump_x0 - $core_x0 - 1.5 * ($top_width + $top_spacing)}]
+set m8_pitch [expr {$bump_pitch / 4}]
 set m8_offset [expr {$bump_y0 - $core_y0 - ($top_width + $top_spacing) / 2}]
 while {$m8_offset < 0} {
-  set m8_offset [expr {$m8_offset + $bump_pitch / 2}]
+  set m8_offset [expr {$m8_offset + $m8_pitch}]
+}
+while {$m8_offset >= $m8_pitch} {
+  set m8_offset [expr {$m8_offset - $m8_pitch}]
 }
 
 # Core grid
@@ -42,7 +46,9 @@ while {$m8_offset < 0} {
 # where it lands on their M4 supply pins. The static drop at peak power set the layers above: the first routed
 # grid (M6 0.288 um, M7 at 10.8 um, M8 at 25 um and M9 at 50 um, 1.6 um wide) dropped 3.0% on VDD and 3.7% on
 # VSS, most of it along the M9 and M8 straps, so M6 is wider, M7 has M6's pitch, and M8 and M9 are at their
-# widest (2 um) with twice as many straps, which gave 1.75% and 2.37%. M8 and M9 carry power alone. Straps of 2 um on
+# widest (2 um) with twice as many straps, which gave 1.75% and 2.37%. The worst point was then in the south-west
+# corner, below the lowest M8 pair, so the M8 lattice now starts one pitch lower (1.64% and 2.18% in a trial).
+# M8 and M9 carry power alone. Straps of 2 um on
 # M9 need more than 2 um between them, or the grid generator drops one of each pair.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -50,7 +56,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch [expr {$bump_pitch / 4}] -offset $m8_offset \
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $m8_pitch -offset $m8_offset \
   -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch [expr {$bump_pitch / 2}] -offset $m9_offset \
   -extend_to_boundary
