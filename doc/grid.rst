@@ -4,10 +4,9 @@ Cetus-URPF power grid
 
 The block takes VDD and VSS from the package bumps, 50 um apart with the two nets alternating, through M9 and M8
 straps that carry power alone, M7, M6 and M5 straps across the cells and macros, and the M1 and M2 rails of the
-rows. This is the grid of ``flow/pdn.tcl`` as of commit ``90206d4``, and the block was signed off with it in run S2
-of the Cetus-URPF runs (commit ``3632d5e``). The strap figures and track shares come from the grid check on S2's
-power grid stage (run C2), the drop figures from S2 itself, and the maps from ``make drop-map`` on S2's voltage
-files.
+rows. This is the grid of ``flow/pdn.tcl`` as of commit ``ffae3d1``, and the block was signed off with it in run S4
+of the Cetus-URPF runs (``make signoff`` at that commit). The strap figures, track shares and drop figures come from
+S4 and the project's checks on its final stage, and the maps from ``make drop-map`` on S4's voltage files.
 
 Bump assignment
 ===============
@@ -101,11 +100,11 @@ neighbouring straps of one net.
      - 5.4
      - 28
    * - M8
-     - horizontal, a pair centred on each bump row and every 12.5 um
+     - horizontal, a pair centred on each bump row and every 12.5 um, the lowest at y = 11.2 um
      - 2.0
      - 2.4
      - 12.5
-     - 23 VDD, 22 VSS
+     - 24 VDD, 23 VSS
    * - M9
      - vertical, two pairs under each bump column and halfway between
      - 2.0
@@ -115,9 +114,9 @@ neighbouring straps of one net.
 
 M5 reaches the rails through a via stack at every crossing, crosses every macro and lands on the macros' M4 supply
 pins. The arrays where straps cross hold 12 cuts from M5 to M6, 5 by 7 from M6 to M7 (0.078 um cut pitch), 26 by 7
-from M7 to M8 and 17 by 18 from M8 to M9 (0.114 um cut pitch). Each layer starts at its offset, so no M8 strap runs
-below y = 23.7 um and no M9 strap west of x = 18.9 um, and the east edge has a single M9 pair at x = 143.9 and
-148.3 um. The south-west corner is fed through M7 and M6 from the nearest straps.
+from M7 to M8 and 17 by 18 from M8 to M9 (0.114 um cut pitch). The M8 lattice starts one pitch below the lowest
+bump row, so a pair also crosses the south band at y = 11.2 um. No M9 strap runs west of x = 18.9 um, and the east
+edge has a single M9 pair at x = 143.9 and 148.3 um, so the corners are fed through M8, M7 and M6.
 
 Tracks
 ======
@@ -128,7 +127,7 @@ ingress registers, queues, crossbars and windows: the centre strip between the i
 edge to the bitmap memories' keep-out (x = 62.130 to 88.854 um, up to y = 44.696 um) and the area under each bitmap
 memory, 1,835 um2 in all. M3 and M4 carry only the via stacks.
 
-.. list-table:: Share of track length under straps (run C2)
+.. list-table:: Share of track length under straps (project grid check after run S4)
    :header-rows: 1
 
    * - layer
@@ -161,7 +160,7 @@ of which 75.2 mW are the macros, each drawing its Liberty power plus the read po
 limit is 2.4% of the supply at peak power (16.8 mV), which is 3% at 1.25 times peak power, since static drop is
 linear in current. The macro power is an estimate, and so is the drop.
 
-.. list-table:: Worst drop at peak power (run S2)
+.. list-table:: Worst drop at peak power (run S4)
    :header-rows: 1
 
    * - rail
@@ -170,14 +169,14 @@ linear in current. The macro power is an estimate, and so is the drop.
      - margin
      - where (um)
    * - VDD
-     - 12.2 mV
-     - 1.75%
-     - 4.6 mV
+     - 11.5 mV
+     - 1.64%
+     - 5.3 mV
      - lane 0's bitmap memory (53.77, 31.90)
    * - VSS
-     - 16.6 mV
-     - 2.37%
-     - 0.2 mV
+     - 15.3 mV
+     - 2.18%
+     - 1.5 mV
      - lane 0's result memory (9.44, 24.91)
 
 No part of the die is above the limit on either rail. In the maps the colour scale is the same for both rails and
@@ -188,7 +187,7 @@ generates both pictures.
 .. |vdd| image:: grid_vdd.png
 .. |vss| image:: grid_vss.png
 
-.. list-table:: Drop maps of run S2
+.. list-table:: Drop maps of run S4
    :header-rows: 1
 
    * - VDD
@@ -198,10 +197,12 @@ generates both pictures.
 
 Both worst places lie at the south end of lane 0, where the result and bitmap memories and the port logic draw the
 densest current. VSS is the tighter rail because row 0 has VDD bumps at both corners and a single VSS bump in the
-middle, so the result memory in the south-west corner is far from any VSS bump. Its margin of 0.2 mV means that
+middle, so the result memory in the south-west corner is far from any VSS bump. Its margin of 1.5 mV means that
 more power in the south band, or a grid change there, needs a new drop run.
 
 The first routed grid had M6 at 0.288 um, M7 at 10.8 um pitch, and M8 and M9 at 1.6 um with half as many straps. In
 run S1 it dropped 2.98% on VDD and 3.66% on VSS, about half of it along the M8 and M9 straps, which covered only
-6.4% of the area for each net, so the grid above M5 was made as it is now (run G1). That took the straps' share of
-M2 to M7 tracks from 7.3% to 10.1% over the core and from 6.7% to 8.7% in the south band.
+6.4% of the area for each net, so the grid above M5 was strengthened (run G1). That took the straps' share of M2
+to M7 tracks from 7.3% to 10.1% over the core and from 6.7% to 8.7% in the south band, and the drop to 1.75% and
+2.37% (run S2). Starting the M8 lattice one pitch lower then took the worst VSS drop, in the south-west corner below
+the lowest M8 pair, from 2.37% to 2.18% (runs G2 and S4), with no change on M2 to M7.

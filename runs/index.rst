@@ -148,14 +148,39 @@ Layout runs
      - 0, and 0 at sign-off
      - 24,517 (55%)
      - Signed off from make, figures held to S2's
+   * - G2
+     - 2026-12-20
+     - ``ffae3d1``
+     - 48
+     - routed trial build, drop check
+     - +40.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 24,517 (55%)
+     - M8 lattice one pitch lower: drop 1.64% and 2.18%
+   * - S4
+     - 2026-12-20
+     - ``ffae3d1``
+     - 48
+     - ``make signoff``, SIGNOFF PASS
+     - +40.4
+     - 0
+     - +9.1
+     - 0
+     - 0, and 0 at sign-off
+     - 24,517 (55%)
+     - Signed off; VSS drop margin 1.5 mV where S2 had 0.2 mV
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
-the flow's timing of the extracted layout, and R1p, S1 and S2 sign-off's slack check on it. Overflow is what the
+the flow's timing of the extracted layout, and R1p, S1 to S4 sign-off's slack check on it (G2's from the flow). Overflow is what the
 global router logged last, and P2's final congestion report shows none. The DRC count is the router's violations
-after detailed routing, and for S1 and S2 also the violations of sign-off's DRC check, which leaves out the markers
+after detailed routing, and for S1 to S4 also the violations of sign-off's DRC check, which leaves out the markers
 in rules that stock blocks break too. The design area counts cells and macros over the core, taps and fill left
-out.
+out. Each run that decided something has a record under its id in lower case (G2 and S4 share ``g2.rst``; S3
+changed nothing and has none).
 
 Verification runs
 =================
