@@ -158,9 +158,10 @@ for a pipe that sends in every cycle, and the window never holds ready low. Thro
 depth. The statement of work accepts 16 to 48 entries, and we keep the range 24 to 48 because a depth below 24
 would reuse a live entry.
 
-The statement of work plans about 50,000 instances. Each extra entry adds about 150 instances over the four
-windows, so the largest legal depth, 48, comes nearest and still leaves the block at about 20,000 instances after
-synthesis. We keep the function as it is rather than pad it, and the figure stands as a known difference from the
+The statement of work, Scope, estimates about 50,000 instances. Each extra entry adds about 150 instances over the
+four windows, so even the largest legal depth, 48, leaves the block at about 20,000 instances after synthesis
+(19,628 in the first synthesis at depth 48). The planned size is therefore about 20,000 instances, and the
+specification's cell ceiling of 40,000 is twice that. We keep the function as it is rather than pad it to the
 estimate.
 
 .. list-table::
@@ -571,9 +572,10 @@ The count below is from the units at a window depth of 32, before synthesis.
 
 With about 10,000 combinational cells (popcounts, selects, the window read muxes, APB decode, and buffers on the
 write-data bus and macro pins) and about 170 clock gates, we expect about 15,000 standard cells and about
-3,000 um2 of cell area. The statement of work's figure of 50,000 instances is above this. The netlist behind the
-first placement, run P1 of the Cetus-URPF runs, came out slightly above this count, and the Cetus-URPF floorplan,
-Outline, sizes the outline from the netlist.
+3,000 um2 of cell area. The statement of work's estimate of 50,000 instances is above this, so the planned size
+is taken from synthesis instead (see Window depth above). The netlist behind the first placement, run P1 of the
+Cetus-URPF runs, came out slightly above this count, and the Cetus-URPF floorplan, Outline, sizes the outline from
+the netlist.
 
 Verification
 ============

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000              # twice the planned 50,000 instances
+cells = 40000               # twice the planned 20,000 instances (19,628 at first synthesis)
 
 [limits]
 ir_drop_pct = 2.4           # 3% at 1.25 times peak power, since static drop is linear in current
@@ -71,3 +71,8 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline at RTL freeze: the 1:2 die that holds cells and macros at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 45600
