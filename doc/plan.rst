@@ -543,6 +543,65 @@ so each macro address and control pin gets a few hold buffers. Their delay at th
 380 ps of the address cycle. LVT is the base flavor for logic and clock buffers, and SLVT is held to at most 28%
 of instances.
 
+Post-route margins
+------------------
+
+The last repair of the flow runs on the routed and extracted layout, in both modes at the slow and fast corners.
+It is asked for only where a figure falls below its margin, and the margins come from how closely the flow's own
+timing of the extracted layout has matched sign-off's slack on the same layout. Three layouts were timed both ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - layout (flow run, sign-off run)
+     - setup, flow (ps)
+     - setup, sign-off (ps)
+     - hold, flow (ps)
+     - hold, sign-off (ps)
+   * - U1, S1
+     - +33.7
+     - +35.3
+     - +9.1
+     - +8.4
+   * - G1, S2
+     - +40.6
+     - +40.1
+     - +8.7
+     - +8.9
+   * - G2, S4
+     - +40.5
+     - +40.4
+     - +9.1
+     - +9.1
+
+Setup is at SS and hold at FF. The largest difference was 1.6 ps for setup and 0.7 ps for hold, and the flow was
+optimistic by at most 0.5 ps and 0.7 ps. With only three layouts behind these figures, we take twice the largest
+difference in either direction and round up to whole picoseconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - margin
+     - reason
+   * - setup slack, both modes, SS and FF
+     - 4 ps
+     - 2 x 1.6 ps
+   * - hold slack, both modes, SS and FF
+     - 2 ps
+     - 2 x 0.7 ps
+   * - slew, left of the limit
+     - 10%
+     - as in the repair on global routes; sign-off reads the same Liberty and SDC limits
+   * - capacitance, left of the limit
+     - 10%
+     - as for slew
+
+The hold margin covers the difference between the flow and sign-off on this block alone. It does not cover the
+chip's own timing of the block's ports, which the integration notes treat.
+
 Size estimate
 =============
 

@@ -3,7 +3,7 @@ source [file dirname [info script]]/corners.tcl
 set out_dir [stage_dir final]
 
 read_corner_libs
-read_db $layout_dir/route/$design.odb
+read_db $layout_dir/eco/$design.odb
 
 # Layout and netlist
 # Extraction drops the router's patches, so the database and DEF are written first.

@@ -17,6 +17,7 @@ PLACE_OUTPUTS := $(PLACE_DB) $(PLACED_DEF) $(addprefix $(LAYOUT_DIR)/place/,$(DE
 PLACE_PICTURE := $(LAYOUT_DIR)/place/$(DESIGN).png
 CTS_DB := $(LAYOUT_DIR)/cts/$(DESIGN).odb
 ROUTE_DB := $(LAYOUT_DIR)/route/$(DESIGN).odb
+ECO_DB := $(LAYOUT_DIR)/eco/$(DESIGN).odb
 FINAL_DB := $(LAYOUT_DIR)/final/$(DESIGN).odb
 FINAL_DEF := $(LAYOUT_DIR)/final/$(DESIGN).def
 FINAL_NETLIST := $(LAYOUT_DIR)/final/$(DESIGN).v
@@ -25,7 +26,7 @@ FINAL_GDS := $(LAYOUT_DIR)/final/$(DESIGN).gds
 FINAL_PICTURE := $(LAYOUT_DIR)/final/$(DESIGN).png
 FINAL_TIMING := $(LAYOUT_DIR)/final/func/timing.txt $(LAYOUT_DIR)/final/shift/timing.txt
 
-.PHONY: floorplan scan pdn place cts route final gds final-picture layout-picture check-floorplan handoff FORCE
+.PHONY: floorplan scan pdn place cts route eco final gds final-picture layout-picture check-floorplan handoff FORCE
 
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
@@ -33,6 +34,7 @@ pdn: $(PDN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB) $(FINAL_TIMING) $(FINAL_GDS) $(FINAL_PICTURE)
 gds: $(FINAL_GDS)
 final-picture: $(FINAL_PICTURE)
@@ -93,9 +95,21 @@ $(eval $(call layout_stage,cts,cts,flow/cts.tcl,$(CTS_DB) $(LAYOUT_DIR)/cts/$(DE
 $(eval $(call layout_stage,route,route,flow/route.tcl,$(ROUTE_DB) $(LAYOUT_DIR)/route/$(DESIGN).def, \
   $(CTS_DB) $(CORNER_SCRIPTS) $(FUNC_SDC_FILES),SDC=$(FUNC_SDC)))
 
+# Post-route repair on the extracted layout, both modes at both corners
+# The margins are derived in the specification's timing budget. A layout that meets them passes unchanged.
+ECO_SETUP_MARGIN ?= 4
+ECO_HOLD_MARGIN ?= 2
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
+ECO_MARGINS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
+
+$(eval $(call layout_stage,eco,eco,flow/eco.tcl,$(ECO_DB),$(ROUTE_DB) $(SETUP_SCRIPTS) $(FUNC_SDC_FILES) \
+  $(SHIFT_SDC_FILES) $(PLATFORM_DIR)/rcx_patterns.rules,FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(ECO_MARGINS)))
+
 # Final database, DEF, netlist without fill and extracted parasitics
 $(eval $(call layout_stage,final,final,flow/final.tcl,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF), \
-  $(ROUTE_DB) $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules))
+  $(ECO_DB) $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules))
 
 # Timing of the extracted layout at both corners, one session for each mode
 $(eval $(call layout_stage,final/func,timing,flow/timing.tcl,$(LAYOUT_DIR)/final/func/timing.txt, \
