@@ -164,22 +164,45 @@ check-floorplan: $(PLACED_DEF)
 HANDOFF_FROM ?= $(LAYOUT_DIR)/final
 HANDOFF_DIR := $(LAYOUT_DIR)/handoff
 HANDOFF_CORNERS := slow fast typical
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef) \
-  $(addprefix $(HANDOFF_DIR)/,$(notdir $(FUNC_SDC) $(SHIFT_SDC)))
+HANDOFF_MODES := func shift
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_LEF := $(HANDOFF_DIR)/$(DESIGN).lef
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
 HANDOFF_ENVIRONMENT := HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR)
 
-handoff: $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_LIBS)
+.PHONY: handoff-timing
+
+handoff: $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_LIBS)
 	@ls -l $^
 
 $(HANDOFF_DIR)/$(DESIGN).%: $(HANDOFF_FROM)/$(DESIGN).%
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(dir $@)
-	cp $< $@
+# Hand-off SDCs
+# The source SDCs read a flow variable and a file of the sign-off installation, so each mode's hand-off SDC is
+# written from its source SDC with the port budgets' reference pins as the routed tree resolves them.
+handoff_source = $(filter %_$1.sdc,$(FUNC_SDC) $(SHIFT_SDC))
+handoff_reference = $(HANDOFF_DIR)/work/$1_reference.txt
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call layout_stage,handoff/work,$(mode)_reference,flow/handoff_sdc.tcl, \
+  $(call handoff_reference,$(mode)),$(HANDOFF_FROM)/$(DESIGN).odb $(HANDOFF_FROM)/$(DESIGN).spef $(CORNER_SCRIPTS) \
+  $(call handoff_source,$(mode)) $(call sdc_sources,$(call handoff_source,$(mode))), \
+  SDC=$(call handoff_source,$(mode)) REFERENCE=$(call handoff_reference,$(mode)) $(HANDOFF_ENVIRONMENT))))
+
+define handoff_sdc_rule
+$(call stamp_rule,$(HANDOFF_DIR)/work/$1_sdc.sha256,$(call handoff_reference,$1) $(call handoff_source,$1) \
+  $(HANDOFF_FROM)/$(DESIGN).odb scripts/handoff_sdc.py,from=$(HANDOFF_FROM))
+
+$(HANDOFF_DIR)/$(DESIGN)_$1.sdc: $(HANDOFF_DIR)/work/$1_sdc.sha256
+	@$$(call set_aside,$$@)
+	python3 scripts/handoff_sdc.py $(call handoff_source,$1) $(call handoff_reference,$1) \
+	  $(HANDOFF_FROM)/$(DESIGN).odb $$@
+	@$$(call keep_unchanged,$$<,$$@)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
 
 $(eval $(call layout_stage,handoff/work,abstract,flow/handoff.tcl,$(HANDOFF_LEF), \
   $(HANDOFF_FROM)/$(DESIGN).odb $(SETUP_SCRIPTS),VIEW=abstract $(HANDOFF_ENVIRONMENT)))
@@ -197,6 +220,31 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call layout_stage,handoff/work,$(co
   $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib,$(HANDOFF_FROM)/$(DESIGN).odb $(HANDOFF_FROM)/$(DESIGN).spef \
   $(SETUP_SCRIPTS) $(MODEL_SDC) $(call sdc_sources,$(FUNC_SDC)), \
   VIEW=$(corner) SDC=$(MODEL_SDC) $(HANDOFF_ENVIRONMENT))))
+
+# Timing of the hand-off views alone
+# A timer session for each mode and corner reads the hand-off netlist, SPEF and SDC with the kit's and the macros'
+# Liberty, and no database, LEF or flow script, as a chip's own timing would. OpenROAD will not link a netlist
+# without LEF, so the sessions run in OpenSTA.
+TIMER ?= sta
+HANDOFF_TIMING_DIR := $(HANDOFF_DIR)/work/timing
+HANDOFF_TIMING_CORNERS := SS TT FF
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS), \
+  $(HANDOFF_TIMING_DIR)/$(mode)_$(corner).txt))
+
+handoff-timing: $(HANDOFF_TIMING)
+	{ printf 'mode\tcorner\tsetup_ps\thold_ps\n'; cat $^; } > $(HANDOFF_TIMING_DIR)/slack.txt
+	@cat $(HANDOFF_TIMING_DIR)/slack.txt
+
+define handoff_timing_rule
+$(HANDOFF_TIMING_DIR)/$1_%.txt: flow/handoff_timing.tcl $(addprefix $(HANDOFF_DIR)/$(DESIGN),.v .spef _$1.sdc)
+	mkdir -p $$(dir $$@)
+	rm -f $$@
+	HANDOFF_DIR=$(HANDOFF_DIR) MODE=$1 CORNER=$$* RESULT=$$@ $(TIMER) -no_splash -exit $$< > $$(basename $$@).log 2>&1 \
+	  || { tail -20 $$(basename $$@).log; exit 1; }
+	test -s $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_timing_rule,$(mode))))
 
 # Project checks beside sign-off
 -include flow/checks.mk
