@@ -104,12 +104,26 @@ ECO_CAP_MARGIN ?= 10
 ECO_MARGINS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
 
-$(eval $(call layout_stage,eco,eco,flow/eco.tcl,$(ECO_DB),$(ROUTE_DB) $(SETUP_SCRIPTS) $(FUNC_SDC_FILES) \
+$(eval $(call layout_stage,eco,eco,flow/eco.tcl,$(ECO_DB),$(ROUTE_DB) $(SETUP_SCRIPTS) flow/extraction.tcl $(FUNC_SDC_FILES) \
   $(SHIFT_SDC_FILES) $(PLATFORM_DIR)/rcx_patterns.rules,FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(ECO_MARGINS)))
 
-# Final database, DEF, netlist without fill and extracted parasitics
-$(eval $(call layout_stage,final,final,flow/final.tcl,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF), \
-  $(ECO_DB) $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules))
+# Final database, DEF and netlist without fill
+$(eval $(call layout_stage,final,final,flow/final.tcl,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST),$(ECO_DB) $(CORNER_SCRIPTS)))
+
+# Final parasitics
+# The router's extraction leaves out the cut layers' resistance, so OpenROAD extracts the final DEF.
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+SPEF_STAMP := $(LAYOUT_DIR)/final/spef.sha256
+SPEF_INPUTS := $(FINAL_DEF) flow/spef.tcl flow/extraction.tcl flow/setup.tcl $(PLATFORM_DIR)/setRC.tcl \
+  $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
+
+$(eval $(call stamp_rule,$(SPEF_STAMP),$(SPEF_INPUTS),extractor=$(OPENROAD) $(OPENROAD_VERSION)))
+
+$(FINAL_SPEF): $(SPEF_STAMP)
+	@$(call set_aside,$@)
+	$(OPENROAD) -no_init -no_splash -exit flow/spef.tcl > $(LAYOUT_DIR)/final/spef.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LAYOUT_DIR)/final/spef.log; exit 1; }
+	@$(call keep_unchanged,$<,$@)
 
 # Timing of the extracted layout at both corners, one session for each mode
 $(eval $(call layout_stage,final/func,timing,flow/timing.tcl,$(LAYOUT_DIR)/final/func/timing.txt, \
