@@ -65,7 +65,7 @@ The last column says only what has been done. A row stays pending until its run 
      - Passed: both runs in the bench check of run S2 (commit ``3632d5e``).
    * - R5
      - medium
-     - With the 16-entry window that the statement of work allows, a pipe sending in every cycle had 24
+     - With the 16-entry window that the specification allows, a pipe sending in every cycle had 24
        lookups in flight, reused a live entry and returned a wrong tag. Gating ready on window credits instead cut
        two bursting pipes to 1.33 lookups per cycle.
      - An entry lives from acceptance to emission, and ``WINDOW_DEPTH`` is at least 24, so the window never holds

@@ -155,7 +155,7 @@ acceptance, so the index of a request accepted in cycle *c* is *c* mod ``WINDOW_
 edge 0 and released when the output register loads it at edge 23, so it lives 24 cycles. The same index comes up
 again ``WINDOW_DEPTH`` cycles after acceptance. A depth of 24 or more therefore never meets a live entry, even
 for a pipe that sends in every cycle, and the window never holds ready low. Throughput does not depend on the
-depth. The statement of work accepts 16 to 48 entries, and we keep the range 24 to 48 because a depth below 24
+depth. The specification accepts 16 to 48 entries, and we keep the range 24 to 48 because a depth below 24
 would reuse a live entry.
 
 The statement of work, Scope, estimates about 50,000 instances. Each extra entry adds about 150 instances over the

@@ -129,7 +129,7 @@ What the run left out
 =====================
 
 Every path that starts or ends at a macro rests on the macros' typical-only timing views, and the macro power on
-the read power that the statement of work estimates, so those slacks, the power and the drop are estimates. The DRC deck ran
+the read power that the specification estimates, so those slacks, the power and the drop are estimates. The DRC deck ran
 on 100 of the die's 496 windows, and 110,798 markers in 13 rules that stock blocks also break were not judged. The
 kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device, and it has
 no antenna rules, so the antenna check does not apply. The final netlist's proof against the RTL is not complete:
