@@ -172,6 +172,18 @@ Layout runs
      - 0, and 0 at sign-off
      - 24,517 (55%)
      - Signed off; VSS drop margin 1.5 mV where S2 had 0.2 mV
+   * - X1
+     - 2026-12-20
+     - ``ad4272a``
+     - 48
+     - post-route repair of S4's routed layout at a 15 ps hold margin, scratch build; five sign-off checks
+     - +40.4
+     - 0
+     - +15.3
+     - 0
+     - 0, and 0 at sign-off
+     - 24,706 (55%)
+     - Repair stage adds 2,449 hold buffers and reroutes clean
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
