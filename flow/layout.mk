@@ -104,7 +104,7 @@ ECO_CAP_MARGIN ?= 10
 ECO_MARGINS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
 
-$(eval $(call layout_stage,eco,eco,flow/eco.tcl,$(ECO_DB),$(ROUTE_DB) $(SETUP_SCRIPTS) flow/extraction.tcl $(FUNC_SDC_FILES) \
+$(eval $(call layout_stage,eco,eco,flow/eco.tcl,$(ECO_DB),$(ROUTE_DB) $(SETUP_SCRIPTS) $(FUNC_SDC_FILES) \
   $(SHIFT_SDC_FILES) $(PLATFORM_DIR)/rcx_patterns.rules,FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(ECO_MARGINS)))
 
 # Final database, DEF and netlist without fill
