@@ -187,8 +187,15 @@ HANDOFF_ENVIRONMENT := HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR)
 
 .PHONY: handoff-timing
 
-handoff: $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_LIBS)
+HANDOFF_CHAINS := $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
+
+handoff: $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_CHAINS)
 	@ls -l $^
+
+# Scan chains in shift order, as the placement stage stitched them
+$(HANDOFF_CHAINS): $(LAYOUT_DIR)/place/scan_chains.txt
+	mkdir -p $(dir $@)
+	cp $< $@
 
 $(HANDOFF_DIR)/$(DESIGN).%: $(HANDOFF_FROM)/$(DESIGN).%
 	mkdir -p $(dir $@)
