@@ -1,0 +1,574 @@
+=============================
+Cetus-URPF integration notes
+=============================
+
+Cetus-URPF is delivered as a flat ASAP7 hard macro, 150.984 um wide and 301.860 um tall. The four pipe ports and
+``core_clk`` sit on the south edge, which faces the chip's central ingress channel, and the APB port, the resets and
+the scan ports sit on the north edge. The block takes its supply from 18 package bumps above it and uses M8 and M9
+for power alone. Chip integration receives the GDS, the final netlist, the constraints and the Cetus-URPF power
+grid note, and ``make handoff`` builds these views and the others that integration needs.
+
+Unless another run is named, every figure here comes from run S4 of the Cetus-URPF runs (``make signoff`` at commit
+``ffae3d1``), from its sign-off report and from the project's checks on its final stage. What the ports do is
+specified in the Cetus-URPF interface.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views into ``build/cetus_urpf/handoff/``. It takes them from the final stage
+(``build/cetus_urpf/final/``, or the folder named by ``HANDOFF_FROM``), and ``make signoff`` runs it at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - file
+     - content
+     - made from
+   * - ``cetus_urpf.gds``
+     - layout, with the cells' layouts merged in from the kit and the SRAM macros as empty cells
+     - the final stage's GDS
+   * - ``cetus_urpf.lef``
+     - abstract: outline, pins and blockages
+     - the routed database
+   * - ``cetus_urpf_slow.lib``, ``cetus_urpf_fast.lib``, ``cetus_urpf_typical.lib``
+     - timing models of the block, one corner each
+     - the routed database and SPEF, with the functional SDC less its driving cells
+   * - ``cetus_urpf.v``
+     - final netlist, with taps and without fill, and no supply ports
+     - the final stage's netlist
+   * - ``cetus_urpf.spef``
+     - extracted parasitics, with the kit's cut resistances
+     - the final DEF, extracted in OpenROAD
+   * - ``cetus_urpf_scan_chains.txt``
+     - each scan chain's flops in shift order
+     - the placement stage's stitching
+   * - ``cetus_urpf_func.sdc``, ``cetus_urpf_shift.sdc``
+     - constraints of the functional and scan shift modes
+     - the source constraints and the routed database
+
+The kit has one set of extraction rules, so one SPEF serves every corner. It is the same extraction that
+sign-off makes of the final DEF, and run H1 found the two files equal but for their date line.
+
+Each hand-off SDC reads alone and sources no other file. Make writes it from the source constraints of its mode
+and the routed database, with every port delay given as a number together with its clock and a resolved
+``-reference_pin``, the clocks propagated, and every timing exception next to its reason as a comment.
+
+Each timing model is written in a session that loads only its own corner's cell libraries, so a fast model never
+takes the slow corner's clock-to-output. The session reads the functional SDC with its ``set_driving_cell`` lines
+removed, because the model would otherwise count the clock port's driver into every arc. The SRAM macros have a
+typical timing view only, which serves all three corners under the SDC's 10% macro derate. There is no model of the
+scan shift mode, which the chip can time from the netlist, the SPEF and ``cetus_urpf_shift.sdc``.
+
+.. list-table:: Timing models (run S4)
+   :header-rows: 1
+
+   * - file
+     - library
+     - corner
+     - voltage, temperature
+   * - ``cetus_urpf_slow.lib``
+     - ``cetus_urpf_slow``
+     - SS
+     - 0.63 V, 100 C
+   * - ``cetus_urpf_fast.lib``
+     - ``cetus_urpf_fast``
+     - FF
+     - 0.77 V, 0 C
+   * - ``cetus_urpf_typical.lib``
+     - ``cetus_urpf_typical``
+     - TT
+     - 0.70 V, 25 C
+
+Pins
+====
+
+Every signal pin is on M5, 0.024 um wide and 0.192 um long, on an M5 track at the die's edge. The pins are spread
+evenly over the core's width less 2 um at each end, 245 on the south edge (mean pitch 0.591 um) and 121 on the north
+edge (1.197 um). The east and west edges have no pins.
+
+On the south edge the pipes stand in the order in which the ingress channel delivers them: pipe 0, pipe 1,
+``core_clk``, pipe 2 and pipe 3 from west to east. Each pipe has its request ports first and then its response
+ports, and each bus runs LSB first from west to east. ``core_clk`` is at x = 75.516 um, in the middle of the edge,
+where the clock tree is rooted.
+
+.. list-table:: South edge, x of the pin centres in um (run S4)
+   :header-rows: 1
+   :widths: 7 17 6 17 17 18 18
+
+   * - order
+     - port
+     - bits
+     - pipe 0
+     - pipe 1
+     - pipe 2
+     - pipe 3
+   * - 1
+     - ``req<p>_valid``
+     - 1
+     - 3.372
+     - 39.420
+     - 76.092
+     - 112.140
+   * - 2
+     - ``req<p>_ready``
+     - 1
+     - 3.948
+     - 40.044
+     - 76.668
+     - 112.716
+   * - 3
+     - ``req<p>_addr``
+     - 32
+     - 4.572 to 22.860
+     - 40.620 to 58.956
+     - 77.244 to 95.580
+     - 113.340 to 131.628
+   * - 4
+     - ``req<p>_port``
+     - 6
+     - 23.484 to 26.412
+     - 59.532 to 62.508
+     - 96.204 to 99.132
+     - 132.252 to 135.180
+   * - 5
+     - ``req<p>_mode``
+     - 2
+     - 27.036 to 27.612
+     - 63.084 to 63.660
+     - 99.708 to 100.332
+     - 135.804 to 136.380
+   * - 6
+     - ``req<p>_tag``
+     - 8
+     - 28.188 to 32.364
+     - 64.284 to 68.412
+     - 100.908 to 105.036
+     - 136.956 to 141.084
+   * - 7
+     - ``rsp<p>_valid``
+     - 1
+     - 32.940
+     - 68.988
+     - 105.660
+     - 141.708
+   * - 8
+     - ``rsp<p>_tag``
+     - 8
+     - 33.516 to 37.644
+     - 69.564 to 73.740
+     - 106.236 to 110.364
+     - 142.284 to 146.412
+   * - 9
+     - ``rsp<p>_pass``
+     - 1
+     - 38.268
+     - 74.316
+     - 110.940
+     - 147.036
+   * - 10
+     - ``rsp<p>_hit``
+     - 1
+     - 38.844
+     - 74.892
+     - 111.564
+     - 147.612
+
+On the north edge the APB group, ``apb_clk`` and the resets stand in the middle, above the update engine. The scan
+pins of each chain sit above the chain's slice of the die, ``scan_in[c]`` just west of ``scan_out[c]``.
+
+.. list-table:: North edge, west to east, x of the pin centres in um (run S4)
+   :header-rows: 1
+   :widths: 50 10 20 20
+
+   * - ports
+     - pins
+     - first
+     - last
+   * - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[6]``, ``scan_out[6]``
+     - 14
+     - 3.660
+     - 19.260
+   * - ``core_rst_n``
+     - 1
+     - 20.412
+     -
+   * - ``scan_en``
+     - 1
+     - 21.612
+     -
+   * - ``apb_clk``
+     - 1
+     - 22.812
+     -
+   * - ``apb_rst_n``
+     - 1
+     - 24.012
+     -
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 3
+     - 25.212
+     - 27.612
+   * - ``apb_paddr[0]`` to ``[11]``
+     - 12
+     - 28.812
+     - 41.964
+   * - ``apb_pwdata[0]`` to ``[31]``
+     - 32
+     - 43.164
+     - 80.268
+   * - ``apb_pstrb[0]`` to ``[3]``
+     - 4
+     - 81.468
+     - 85.068
+   * - ``apb_prdata[0]`` to ``[31]``
+     - 32
+     - 86.268
+     - 123.372
+   * - ``apb_pready``, ``apb_pslverr``
+     - 2
+     - 124.572
+     - 125.772
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 2
+     - 126.972
+     - 128.172
+   * - ``scan_in[7]``, ``scan_out[7]`` to ``scan_in[14]``, ``scan_out[14]``
+     - 16
+     - 129.372
+     - 147.324
+
+As the Cetus-URPF interface, Ports, states, every pipe input feeds a register at the pin and every pipe output comes
+straight from a register. The layout adds a buffer at every port.
+
+Clocks
+======
+
+The two clocks are asynchronous to each other, and every crossing between them is inside the block, so the chip
+need not relate them. Each tree is rooted at its pin. The insertion delay below is the mean arrival of the rising
+edge at the block's registers, counted from the clock pin. The spread is the largest distance of a register on a
+port path from that mean, over the 714 such registers of ``core_clk`` and the 294 of ``apb_clk``.
+
+.. list-table:: Clocks (run S4)
+   :header-rows: 1
+   :widths: 12 18 14 14 21 21
+
+   * - clock
+     - pin
+     - period, functional
+     - period, scan shift
+     - insertion SS, TT, FF (ps)
+     - port register spread SS, TT, FF (ps)
+   * - ``core_clk``
+     - south, x = 75.516
+     - 800 ps
+     - 10 ns
+     - 230.4, 171.9, 138.8
+     - 27.0, 23.8, 22.7
+   * - ``apb_clk``
+     - north, x = 22.812
+     - 10 ns
+     - 10 ns
+     - 176.5, 135.4, 112.0
+     - 4.7, 4.0, 4.2
+
+Sign-off bounds that spread to 40 ps on ``core_clk``. The specification holds the registers on the pipe ports
+alone to 30 ps of their own mean, and the project's clock skew check found them within 6.7 ps at SS and FF. Over all
+of its registers ``core_clk`` has 38.1 ps of skew at SS, and the worst clock slew at a register is 33.5 ps at TT
+(all run S4). The constraints add 25 ps of setup and 8 ps of hold uncertainty to both clocks.
+
+Port timing
+===========
+
+The block was closed to the port budgets of the specification: 420 ps of input delay and 380 ps of output delay on
+the pipe ports, and 4 ns each way on the APB ports, all outside the block. Each budget counts from the block's mean
+clock arrival at its registers, not from the edge at the clock pin. In the hand-off SDCs every port delay names as
+its ``-reference_pin`` the clock pin of a register whose arrival lies near that mean. The minimum delays are 0.
+The constraints drive every input with a ``BUFx4_ASAP7_75t_L`` and load every output with 5 fF.
+
+.. list-table:: Functional mode budgets and what the chip must meet (slack inside the block from run S4)
+   :header-rows: 1
+   :widths: 20 9 11 38 11 11
+
+   * - ports
+     - clock
+     - outside, max and min
+     - the chip must
+     - setup slack, SS
+     - hold slack, FF
+   * - ``req<p>_valid``, ``addr``, ``port``, ``mode``, ``tag``
+     - ``core_clk``
+     - 420 ps, 0
+     - bring each value to the pin within 420 ps of the block's mean clock arrival for the launching edge, and
+       keep it there until the block's mean clock arrival for the edge that captures it
+     - +40.4 ps
+     - +12.3 ps
+   * - ``req<p>_ready``, ``rsp<p>_*``
+     - ``core_clk``
+     - 380 ps, 0
+     - capture within 380 ps of the pin, counted to the block's mean clock arrival for the capturing edge, and
+       meet its own hold with outputs that change no earlier than the block's mean clock arrival
+     - +215.3 ps
+     - +40.6 ps
+   * - ``apb_psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``pstrb``
+     - ``apb_clk``
+     - 4 ns, 0
+     - as for the pipe inputs, with 4 ns
+     - +5,429 ps
+     - +19.2 ps
+   * - ``apb_prdata``, ``pready``, ``pslverr``
+     - ``apb_clk``
+     - 4 ns, 0
+     - as for the pipe outputs, with 4 ns
+     - +1,367 ps
+     - +66.7 ps
+   * - ``scan_in[0]`` to ``[14]``
+     - ``core_clk``
+     - 420 ps, 0
+     - as for the pipe inputs
+     - +98.9 ps
+     - +19.4 ps
+   * - ``scan_out[0]`` to ``[14]``
+     - ``core_clk``
+     - 380 ps, 0
+     - as for the pipe outputs
+     - +173.9 ps
+     - +59.5 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``apb_clk``
+     - 4 ns, 0
+     - as for the APB ports
+     - +5,805 ps
+     - +28.4 ps
+   * - ``core_rst_n``, ``apb_rst_n``
+     - none
+     - 
+     - nothing, since each reset is asynchronous at the pin (see Resets)
+     - +417.8 ps, +564.9 ps
+     - 
+
+For the resets the slack is against a bound of 800 ps from the pin to the first flop of the reset's synchronizer,
+which has no hold check.
+
+Hold at the pipe inputs needs care. An input delay of 0 at minimum means that the block takes new data to
+arrive no earlier than its own mean clock arrival. The chip must therefore hold each pipe input at the pin until
+that arrival after the edge at the ``core_clk`` pin.
+
+.. list-table:: Hold time the chip must give at the block's pins, after the clock edge at the block's clock pin (run S4)
+   :header-rows: 1
+
+   * - inputs
+     - SS
+     - TT
+     - FF
+   * - pipe inputs and ``scan_in`` of chains 0 to 14 (``core_clk``)
+     - 230.4 ps
+     - 171.9 ps
+     - 138.8 ps
+   * - APB inputs and ``scan_in[15]`` (``apb_clk``)
+     - 176.5 ps
+     - 135.4 ps
+     - 112.0 ps
+
+Beyond the 8 ps of hold uncertainty, the pipe inputs kept 12.3 ps of hold slack at FF in run S4. The chip should
+not count on it.
+
+``apb_prdata`` and ``apb_pslverr`` depend in the access phase on ``apb_psel``, ``apb_penable`` and ``apb_paddr``
+through gates only, so a path from the APB master through the block to the master uses both 4 ns budgets. The block's
+part left 1,367 ps of slack at SS in run S4, and the worst such path runs from ``apb_paddr[6]`` to
+``apb_prdata[3]``.
+
+In scan shift every port has 4 ns each way at 10 ns on both clocks. The worst setup slack of that mode is the same
+APB path, +1,367 ps at SS, and the worst hold slack is +9.1 ps at FF, inside the block (run S4).
+
+Resets
+======
+
+``core_rst_n`` and ``apb_rst_n`` are active low and may be asserted at any time, in either order and for any
+length. Each is synchronized in its own clock domain and applied synchronously, since the scan flops have no
+asynchronous reset, so a reset takes effect only while its clock runs. The logic is in reset from the third edge of
+its clock after the pin falls until the third edge after it rises, give or take one edge. A pulse that covers two
+edges of its clock is always seen. The rules below are those of the Cetus-URPF interface, Resets, with its sections
+Core reset, APB reset and First cycle after each reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - reset
+     - clock
+     - while the logic is in reset
+     - first access after the reset
+   * - ``core_rst_n``
+     - ``core_clk``
+     - Every ``req<p>_ready`` and ``rsp<p>_valid`` is low. Lookups in flight are dropped and never answered, a
+       table command in progress ends as aborted, and the tables keep their contents.
+     - In the first ``core_clk`` cycle after the reset every ``req<p>_ready`` is high. A request held valid through
+       the reset is accepted in that cycle and answered 24 cycles later. The core takes no command request that
+       was already high when the reset ended until it has been low.
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - ``apb_pready`` is low and no transfer takes effect. Every register returns to its reset value. Lookups go
+       on, and a command already in the core runs to its end without being reported.
+     - In the first ``apb_clk`` cycle after the reset ``apb_pready`` is high, and a transfer completes with its
+       normal data and error response. A COMMAND write is accepted when busy is 0 and refused with
+       ``apb_pslverr`` while a command from before the reset is still in the core.
+
+Scan
+====
+
+The design is full scan, with 16 chains. Chains 0 to 14 hold the ``core_clk`` flops and chain 15 the ``apb_clk``
+flops, so no chain crosses a clock domain and none needs a lockup latch. Every chain runs from ``scan_in[c]`` to
+``scan_out[c]``. The scan flop has only an inverting output, so each chain inverts at every flop, and a chain of odd
+length delivers at ``scan_out`` the inverse of the bit shifted in that many cycles before.
+
+.. list-table:: Chains (run S4)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 5, 7, 10, 12
+     - ``core_clk``
+     - 367
+     - inverted
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - ``core_clk``
+     - 368
+     - true
+   * - 15
+     - ``apb_clk``
+     - 299
+     - inverted
+
+The chains hold all 5,813 flops. The placement stage lists every chain's flops in shift order, and ``make
+handoff`` copies the list as ``cetus_urpf_scan_chains.txt``.
+
+In the scan shift mode ``scan_en`` is 1 and both clocks run at 10 ns. ``scan_en`` is also the test enable of every
+clock gate, so every gate is open and every flop takes its scan input. In the functional mode ``scan_en`` is 0.
+Both SDCs hold ``scan_en`` constant, so neither times its change between shift and capture, and capture is not a
+mode of its own.
+
+The kit's clock gate (``ICGx1_ASAP7_75t_L``) states its falling clock arc under a condition that ``scan_en`` = 1
+makes true, and OpenSTA then passes no rising edge through a gate held open, so in the scan shift mode the gated
+flops would be untimed. ``make handoff-timing`` reads a run-time copy of the kit's sequential libraries with that
+condition removed, and the chip's own timing of the shift mode needs the same.
+
+The project's scan shift check simulated every chain of S4's final netlist for 770 shift cycles with a walking one
+and an LFSR pattern. Every flop and every ``scan_out`` showed the expected bit, and each chain's first bit came out
+after exactly its length. No test patterns have been generated and fault coverage was not measured.
+
+Supplies
+========
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at SS and 0.77 V at FF). Three columns and six
+rows of bumps are centred on the die at a 50 um pitch, at x = 25.52, 75.52 and 125.52 um and y = 25.92 to 275.92 um
+from the block's lower left corner. A bump is VDD where its row and column numbers add up to an even number, so VDD
+and VSS alternate along every row and column, nine bumps each. The chip's bump array must line up with these sites.
+The pin order assumes that the block stands unrotated, with its south edge towards the ingress channel. Note that a
+north-south flip would swap VDD and VSS at every site.
+
+Each bump lands on two 2 um M9 straps of its own net under its 16 um pad, and these 2 by 16 um landings are the
+supply pins. M8 and M9 carry VDD and VSS only, and no signal is routed above M7. The Cetus-URPF power grid note
+gives the bump table, the straps of every layer, the share of tracks they take and the drop maps.
+
+.. list-table:: Power and static drop (run S4)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power over the workload's measured window, TT
+     - 92.97 mW, of which 75.14 mW in the macros and 1.85 mW leakage
+   * - supply current at 0.7 V, from that power
+     - about 133 mA
+   * - worst static drop at peak power, VDD
+     - 11.5 mV (1.64%), limit 2.4%
+   * - worst static drop at peak power, VSS
+     - 15.3 mV (2.18%), limit 2.4%
+
+The drop was solved with ideal supplies at the bump landings, so the drop in the bumps and the package comes on
+top and is the chip's to budget.
+
+LEF abstract
+============
+
+``cetus_urpf.lef`` holds one ``CLASS BLOCK`` macro, ``cetus_urpf``, of 150.984 by 301.86 um with its origin at the
+die's lower left corner. The routed database is abstracted with every layer that the block uses blocked over the
+whole die, because M1 to M7 carry its signals and M8 and M9 its grid. The chip therefore routes nothing over the
+block and reaches each signal pin from outside the edge on M5.
+
+.. list-table:: Abstract (run S4)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - content
+   * - blockages
+     - M1 to M9, and the threshold voltage layers LVTN, LVTP, SLVTN and SLVTP, each over the whole die
+   * - signal pins
+     - 366 on M5, each 0.024 by 0.192 um and touching the die's edge, at the positions of the pin tables above
+   * - bump landings
+     - 36 pins, ``VDD_bump_<row>_<column>_west`` and ``_east`` and the same for VSS, each a 2 by 16 um M9 shape,
+       ``USE POWER`` or ``USE GROUND``
+   * - ``VDD`` and ``VSS``
+     - the ends of every M9 strap at the north and south edges and of every M8 strap at the east and west edges,
+       each 0.04 um deep
+
+In the routed DEF every landing is a pin of net VDD or VSS. The netlist has no supply ports.
+
+GDS and memories
+================
+
+The GDS's top cell is ``cetus_urpf``, 150.984 by 301.860 um, and the standard cells' layouts are merged in from the
+kit's cell GDS. The kit has no layout for the SRAM macros, only their LEF views and typical Liberty, so the four
+macro masters are empty cells of the same names. Chip integration must merge the memory layouts into these cells
+before the chip's DRC and LVS. Each layout must match the LEF view that the block was placed, routed and checked
+with.
+
+.. list-table:: Memory cells in the GDS (run S4)
+   :header-rows: 1
+
+   * - cell
+     - instances
+     - memories
+   * - ``fakeram7_2048x39``
+     - 2
+     - root, one per lane
+   * - ``fakeram_256x128``
+     - 8
+     - L1 to L4, four per lane
+   * - ``fakeram_256x64``
+     - 2
+     - result, one per lane
+   * - ``fakeram7_128x64``
+     - 2
+     - bitmap, one per lane
+
+The instance names, positions and orientations are those of the routed DEF, and the Cetus-URPF floorplan, Macro
+columns and channels, explains them.
+
+Estimates and what was not checked
+==================================
+
+These points of run S4 are estimates or were not checked, and the chip's own sign-off should cover them.
+
+* The SRAM macros have typical timing views only. Every corner uses them under a 10% derate, so every path that
+  starts or ends at a macro is an estimate. In sign-off's timing no worst path from or to a port starts or ends at
+  a macro, so the models' port arcs do not rest on the macro views.
+* Each macro draws its Liberty power plus the specification's estimate of its read power in every cycle, so the
+  power and the static drop are estimates.
+* Activity for power came from a simulation without cell delays, so glitch power is not counted.
+* Sign-off's DRC deck ran on 100 of the die's 496 windows, and 116,776 markers in 13 rules that stock blocks also
+  break were not judged. The memories were black boxes taken as their LEF pins.
+* The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The
+  memories were black boxes there too.
+* The kit states no antenna rules, so antennas were not checked.
+* The final netlist's proof against the RTL is not complete. 54 of its 19,037 compare points rest on random
+  simulation, the proof holds ``scan_en`` at 0, and ``scan_out`` is covered by the scan shift check alone.
+* The timing models leave out exceptions given with ``-through`` or ``-to``, which may make them tighter than the
+  block. The block's exceptions of that kind lie inside it, on the write-data bus and the clock domain crossings.
+* Sign-off timed the source constraints, not the hand-off SDCs. Run H1 timed the hand-off netlist, SPEF and SDCs
+  alone, one mode and corner a session, and found the same setup and hold slack as sign-off within 0.8 ps in every
+  case but one. At SS the functional setup slack read 2.3 ps higher, because sign-off picks the reference register
+  of the port budgets in each corner's session and the hand-off SDC names one register for all corners.
