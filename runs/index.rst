@@ -184,15 +184,27 @@ Layout runs
      - 0, and 0 at sign-off
      - 24,706 (55%)
      - Repair stage adds 2,449 hold buffers and reroutes clean
+   * - S5
+     - 2026-12-20
+     - ``ad4272a``
+     - 48
+     - ``make signoff`` with the post-route repair stage, under the frozen limits, SIGNOFF PASS
+     - +40.4
+     - 0
+     - +9.1
+     - 0
+     - 0, and 0 at sign-off
+     - 24,517 (55%)
+     - Signed off with the die area goal (45,576 of 45,600 um2); closure by class in ``s5.rst``
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
-the flow's timing of the extracted layout, and R1p, S1 to S4 sign-off's slack check on it (G2's from the flow). Overflow is what the
-global router logged last, and P2's final congestion report shows none. The DRC count is the router's violations
-after detailed routing, and for S1 to S4 also the violations of sign-off's DRC check, which leaves out the markers
-in rules that stock blocks break too. The design area counts cells and macros over the core, taps and fill left
-out. Each run that decided something has a record under its id in lower case (G2 and S4 share ``g2.rst``; S3
-changed nothing and has none).
+the flow's timing of the extracted layout, and R1p, S1 to S5 and X1 sign-off's slack check on it (G2's from the
+flow). Overflow is what the global router logged last, and P2's final congestion report shows none. The DRC count
+is the router's violations after detailed routing, and for S1 to S5 and X1 also the violations of sign-off's
+routing and DRC checks, the latter leaving out the markers in rules that stock blocks break too. The design area
+counts cells and macros over the core, taps and fill left out. Each run that decided something has a record under
+its id in lower case (G2 and S4 share ``g2.rst``; S3 changed nothing and has none).
 
 Verification runs
 =================
@@ -254,3 +266,17 @@ These runs changed nothing in the design and have no record of their own.
        check then passed. SLVT share 0.9% (233 of 25,736 cells), pipe-port registers within 7.2 ps of their mean
        (limit 30 ps), M2 to M7 track share 10.1% over the core and 8.7% in the south band, and bumps 3 by 6 at
        50 um, alternating.
+   * - H1
+     - 2026-12-20
+     - ``07a8b80``
+     - ``make final handoff handoff-timing`` on S5's layout: the final SPEF extracted in OpenROAD, the hand-off
+       SDCs written, and each mode timed at SS, TT and FF from the hand-off netlist, SPEF and SDCs and the
+       Liberty alone
+     - Setup and hold in ps, hand-off session against S5's sign-off: functional SS +42.7 (+40.4) and +23.3
+       (+22.8), TT +133.7 (+133.7) and +14.0 (+14.0), FF +178.9 (+178.1) and +9.1 (+9.1); scan shift SS
+       +1,367.2 (+1,367.2) and +23.3 (+22.8), TT +1,539.8 (+1,539.8) and +14.0 (+14.0), FF +1,635.7 (+1,635.7)
+       and +9.1 (+9.1). Sign-off resolves the port budgets' reference pin in each corner's own session, and the
+       hand-off SDC names one register for every corner, chosen at SS and FF together. With sign-off's SS register
+       named instead, the functional SS session read +40.4 and +22.8, equal to sign-off. With the router's own SPEF, which leaves the vias at zero ohms, the scan shift mode's APB path had
+       read 10.3 ps optimistic. The SDC writer stopped with an error and wrote no file on source SDCs with an
+       unknown variable, an extra ``source``, a ``foreach`` and an empty reference pin.
