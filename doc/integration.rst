@@ -9,8 +9,9 @@ for power alone. Chip integration receives the GDS, the final netlist, the const
 grid note, and ``make handoff`` builds these views and the others that integration needs.
 
 Unless another run is named, every figure here comes from run S4 of the Cetus-URPF runs (``make signoff`` at commit
-``ffae3d1``), from its sign-off report and from the project's checks on its final stage. What the ports do is
-specified in the Cetus-URPF interface.
+``ffae3d1``), from its sign-off report and from the project's checks on its final stage. Release 1.0 (commit
+``42fdc3c``, run S7) rebuilt the same netlist and final DEF from an empty build, and its sign-off figures equal
+those of run S5 on S4's layout. What the ports do is specified in the Cetus-URPF interface.
 
 Hand-off views
 ==============

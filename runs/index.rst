@@ -196,15 +196,39 @@ Layout runs
      - 0, and 0 at sign-off
      - 24,517 (55%)
      - Signed off with the die area goal (45,576 of 45,600 um2); closure by class in ``s5.rst``
+   * - S6
+     - 2026-12-20
+     - ``42fdc3c``
+     - 48
+     - ``signoff run --release`` on the main build, SIGNOFF PASS
+     - +40.4
+     - 0
+     - +9.1
+     - 0
+     - 0, and 0 at sign-off
+     - 24,517 (55%)
+     - Release 1.0: nothing open
+   * - S7
+     - 2026-12-20
+     - ``42fdc3c``
+     - 48
+     - ``make signoff`` from a fresh clone with an empty build, SIGNOFF PASS
+     - +40.4
+     - 0
+     - +9.1
+     - 0
+     - 0, and 0 at sign-off
+     - 24,517 (55%)
+     - Release 1.0: the same DEF and figures as S5, rebuilt from the sources
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
-the flow's timing of the extracted layout, and R1p, S1 to S5 and X1 sign-off's slack check on it (G2's from the
+the flow's timing of the extracted layout, and R1p, S1 to S7 and X1 sign-off's slack check on it (G2's from the
 flow). Overflow is what the global router logged last, and P2's final congestion report shows none. The DRC count
-is the router's violations after detailed routing, and for S1 to S5 and X1 also the violations of sign-off's
+is the router's violations after detailed routing, and for S1 to S7 and X1 also the violations of sign-off's
 routing and DRC checks, the latter leaving out the markers in rules that stock blocks break too. The design area
 counts cells and macros over the core, taps and fill left out. Each run that decided something has a record under
-its id in lower case (G2 and S4 share ``g2.rst``; S3 changed nothing and has none).
+its id in lower case (G2 and S4 share ``g2.rst`` and S6 and S7 share ``s6.rst``; S3 changed nothing and has none).
 
 Verification runs
 =================
