@@ -356,8 +356,12 @@ and L2 stay nearly empty, since the hops there are short and the write-data bus 
 
 The tree stage buffers every port, builds both trees, hangs the macro clock pins on the register tree and repairs
 setup and hold at both corners with a 10 ps hold margin. The route stage routes globally, repairs once more on the
-global routes, then routes in detail with eight threads and fills the rows. The final stage extracts parasitics,
-and both modes are timed at both corners. Setup is at the slow corner (SS) and hold at the fast one (FF).
+global routes, then routes in detail with eight threads and fills the rows. The post-route repair stage extracts
+the routed layout and repairs it only where a figure falls below the margins of the specification's timing budget
+(it found nothing to repair from run S5 on). The final stage writes the database and netlist, OpenROAD extracts
+the final DEF with the kit's cut resistances, and both modes are timed at both corners. Setup is at the slow corner
+(SS) and hold at the fast one (FF). The table below is from run U1, before the repair stage and the OpenROAD
+extraction were added.
 
 .. list-table:: Stage figures (run U1)
    :header-rows: 1
