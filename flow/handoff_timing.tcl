@@ -40,7 +40,15 @@ foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeram7_128x64} 
 # Hand-off netlist, constraints and parasitics
 read_verilog $handoff_dir/$design.v
 link_design $design
-read_sdc $handoff_dir/${design}_$mode.sdc
+
+# The SDC must be the one written for this corner, since its reference pins hold at that corner alone
+set file [open $::env(SDC)]
+set text [read $file 2000]
+close $file
+if {![regexp -line {^# at the (\w+) corner,} $text -> written] || $written ne $corner} {
+  error "$::env(SDC) was not written for the $corner corner"
+}
+read_sdc $::env(SDC)
 read_spef $handoff_dir/$design.spef
 
 # Checks as sign-off runs them
@@ -55,5 +63,5 @@ report_checks -path_delay max -format full_clock_expanded -digits 2
 report_checks -path_delay min -format full_clock_expanded -digits 2
 
 set result [open $::env(RESULT) w]
-puts $result [format "%s\t%s\t%.1f\t%.1f" $mode $corner [worst_slack -max] [worst_slack -min]]
+puts $result [format "%s\t%s\t%.3f\t%.3f" $mode $corner [worst_slack -max] [worst_slack -min]]
 close $result

@@ -180,7 +180,8 @@ HANDOFF_DIR := $(LAYOUT_DIR)/handoff
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES := func shift
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef)
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_LEF := $(HANDOFF_DIR)/$(DESIGN).lef
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
 HANDOFF_ENVIRONMENT := HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR)
@@ -202,30 +203,62 @@ $(HANDOFF_DIR)/$(DESIGN).%: $(HANDOFF_FROM)/$(DESIGN).%
 	cp $< $@
 
 # Hand-off SDCs
-# The source SDCs read a flow variable and a file of the sign-off installation, so each mode's hand-off SDC is
-# written from its source SDC with the port budgets' reference pins as the routed tree resolves them.
+# The source SDCs read a flow variable and a file of the sign-off installation, so each hand-off SDC is written
+# from its mode's source SDC with the port budgets' reference pins as the routed tree resolves them. Sign-off
+# resolves them in each corner's own session, and the register nearest the mean differs from corner to corner, so
+# every mode has an SDC for each corner.
+HANDOFF_PROCESSES := slow:SS typical:TT fast:FF
+handoff_process = $(patsubst $1:%,%,$(filter $1:%,$(HANDOFF_PROCESSES)))
+handoff_corner = $(patsubst %:$1,%,$(filter %:$1,$(HANDOFF_PROCESSES)))
 handoff_source = $(filter %_$1.sdc,$(FUNC_SDC) $(SHIFT_SDC))
-handoff_reference = $(HANDOFF_DIR)/work/$1_reference.txt
+handoff_reference = $(HANDOFF_DIR)/work/$1_$2_reference
+handoff_sdc = $(HANDOFF_DIR)/$(DESIGN)_$1_$2.sdc
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_FROM)/$(DESIGN),.v .spef)
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call layout_stage,handoff/work,$(mode)_reference,flow/handoff_sdc.tcl, \
-  $(call handoff_reference,$(mode)),$(HANDOFF_FROM)/$(DESIGN).odb $(HANDOFF_FROM)/$(DESIGN).spef $(CORNER_SCRIPTS) \
-  $(call handoff_source,$(mode)) $(call sdc_sources,$(call handoff_source,$(mode))), \
-  SDC=$(call handoff_source,$(mode)) REFERENCE=$(call handoff_reference,$(mode)) $(HANDOFF_ENVIRONMENT))))
+# The pins are resolved in OpenROAD, which runs the sign-off helper's own branch as sign-off does. The router's
+# branch of the helper picked other registers at TT and FF.
+define handoff_reference_rule
+$(call stamp_rule,$(call handoff_reference,$1,$2).sha256,flow/handoff_sdc.tcl flow/setup.tcl $(HANDOFF_VIEWS) \
+  $(call handoff_source,$1) $(call sdc_sources,$(call handoff_source,$1)), \
+  timer=$(OPENROAD) $(OPENROAD_VERSION) corner=$(call handoff_process,$2) from=$(HANDOFF_FROM))
 
-define handoff_sdc_rule
-$(call stamp_rule,$(HANDOFF_DIR)/work/$1_sdc.sha256,$(call handoff_reference,$1) $(call handoff_source,$1) \
-  $(HANDOFF_FROM)/$(DESIGN).odb scripts/handoff_sdc.py,from=$(HANDOFF_FROM))
-
-$(HANDOFF_DIR)/$(DESIGN)_$1.sdc: $(HANDOFF_DIR)/work/$1_sdc.sha256
+$(call handoff_reference,$1,$2).txt: $(call handoff_reference,$1,$2).sha256
 	@$$(call set_aside,$$@)
-	python3 scripts/handoff_sdc.py $(call handoff_source,$1) $(call handoff_reference,$1) \
-	  $(HANDOFF_FROM)/$(DESIGN).odb $$@
+	SDC=$(call handoff_source,$1) CORNER=$(call handoff_process,$2) REFERENCE=$$@ $(HANDOFF_ENVIRONMENT) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/handoff_sdc.tcl \
+	  > $(call handoff_reference,$1,$2).log 2>&1 || { rm -f $$@; tail -20 $(call handoff_reference,$1,$2).log; exit 1; }
 	@$$(call keep_unchanged,$$<,$$@)
 endef
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+# A stamp waits only for inputs in the build folder, and the hand-off folder may lie outside it
+define handoff_sdc_rule
+$(call stamp_rule,$(HANDOFF_DIR)/work/$1_$2_sdc.sha256,$(call handoff_reference,$1,$2).txt $(call handoff_source,$1) \
+  $(HANDOFF_VIEWS) scripts/handoff_sdc.py,from=$(HANDOFF_FROM))
+$(HANDOFF_DIR)/work/$1_$2_sdc.sha256: | $(call handoff_reference,$1,$2).txt
 
-$(eval $(call layout_stage,handoff/work,abstract,flow/handoff.tcl,$(HANDOFF_LEF), \
+$(call handoff_sdc,$1,$2): $(HANDOFF_DIR)/work/$1_$2_sdc.sha256
+	@$$(call set_aside,$$@)
+	python3 scripts/handoff_sdc.py --corner $(call handoff_process,$2) --netlist $(HANDOFF_FROM)/$(DESIGN).v \
+	  --spef $(HANDOFF_FROM)/$(DESIGN).spef $(call handoff_source,$1) $(call handoff_reference,$1,$2).txt $$@
+	@$$(call keep_unchanged,$$<,$$@)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_reference_rule,$(mode),$(corner))) $(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+# $(call handoff_stage,NAME,OUTPUTS,INPUTS,ENVIRONMENT) runs one session of flow/handoff.tcl as a layout stage
+# does, with its stamp and log in the hand-off folder's own work folder
+define handoff_stage
+$(call stamp_rule,$(HANDOFF_DIR)/work/$1.sha256,flow/handoff.tcl $3,$(STAGE_TEXT) $4)
+$(HANDOFF_DIR)/work/$1.sha256: | $(filter $(HANDOFF_DIR)/%,$3)
+
+$2 &: $(HANDOFF_DIR)/work/$1.sha256
+	@$$(call set_aside,$2)
+	$4 $$(call run_stage,flow/handoff.tcl,$(HANDOFF_DIR)/work/$1.log)
+	@$$(call keep_unchanged,$$<,$2)
+endef
+
+$(eval $(call handoff_stage,abstract,$(HANDOFF_LEF), \
   $(HANDOFF_FROM)/$(DESIGN).odb $(SETUP_SCRIPTS),VIEW=abstract $(HANDOFF_ENVIRONMENT)))
 
 # Timing models come from the functional SDC without its driving cells, since the model would otherwise count the
@@ -237,7 +270,7 @@ $(MODEL_SDC): $(FUNC_SDC)
 	sed '/^ *set_driving_cell /d' $< > $@
 	if grep -n set_driving_cell $@; then rm -f $@; exit 1; fi
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call layout_stage,handoff/work,$(corner),flow/handoff.tcl, \
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_stage,$(corner), \
   $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib,$(HANDOFF_FROM)/$(DESIGN).odb $(HANDOFF_FROM)/$(DESIGN).spef \
   $(SETUP_SCRIPTS) $(MODEL_SDC) $(call sdc_sources,$(FUNC_SDC)), \
   VIEW=$(corner) SDC=$(MODEL_SDC) $(HANDOFF_ENVIRONMENT))))
@@ -256,16 +289,19 @@ handoff-timing: $(HANDOFF_TIMING)
 	{ printf 'mode\tcorner\tsetup_ps\thold_ps\n'; cat $^; } > $(HANDOFF_TIMING_DIR)/slack.txt
 	@cat $(HANDOFF_TIMING_DIR)/slack.txt
 
+# Each session reads the SDC of its own mode and corner
 define handoff_timing_rule
-$(HANDOFF_TIMING_DIR)/$1_%.txt: flow/handoff_timing.tcl $(addprefix $(HANDOFF_DIR)/$(DESIGN),.v .spef _$1.sdc)
+$(HANDOFF_TIMING_DIR)/$1_$2.txt: flow/handoff_timing.tcl $(addprefix $(HANDOFF_DIR)/$(DESIGN),.v .spef) \
+  $(call handoff_sdc,$1,$(call handoff_corner,$2))
 	mkdir -p $$(dir $$@)
 	rm -f $$@
-	HANDOFF_DIR=$(HANDOFF_DIR) MODE=$1 CORNER=$$* RESULT=$$@ $(TIMER) -no_splash -exit $$< > $$(basename $$@).log 2>&1 \
-	  || { tail -20 $$(basename $$@).log; exit 1; }
+	HANDOFF_DIR=$(HANDOFF_DIR) MODE=$1 CORNER=$2 SDC=$(call handoff_sdc,$1,$(call handoff_corner,$2)) RESULT=$$@ \
+	  $(TIMER) -no_splash -exit $$< > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
 	test -s $$@
 endef
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_timing_rule,$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS), \
+  $(eval $(call handoff_timing_rule,$(mode),$(corner)))))
 
 # Project checks beside sign-off
 -include flow/checks.mk

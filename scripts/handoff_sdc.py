@@ -1,4 +1,5 @@
-"""Write a hand-off SDC that reads alone, from a source SDC and the reference pins chosen on the routed block."""
+"""Write a hand-off SDC for one corner that reads alone, from a source SDC and the reference pins chosen on the routed
+block at that corner."""
 
 import argparse
 import hashlib
@@ -19,6 +20,7 @@ SDC_COMMANDS = {
 COLLECTION = re.compile(r"set (\w+) (\[(get_ports|get_pins|get_cells|get_clocks|get_nets|all_inputs|all_outputs)"
                         r"\b[^$]*\])$")
 EDGE = re.compile(r"set (\w+) \[at_mean_arrival (\w+)\]$")
+CORNERS = ("SS", "TT", "FF")
 
 
 class SdcError(Exception):
@@ -38,23 +40,27 @@ def balanced(text):
     return not any(depth.values())
 
 
-def read_references(path):
+def read_references(path, corner):
     references = {}
     with open(path) as file:
         for number, line in enumerate(file, 1):
             if not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 3:
-                raise SdcError(f"{path}:{number}: expected variable, clock and pin: {line.strip()}")
-            variable, clock, pin = fields
+            if len(fields) != 4:
+                raise SdcError(f"{path}:{number}: expected variable, clock, corner and pin: {line.strip()}")
+            variable, clock, found_corner, pin = fields
+            if found_corner != corner:
+                raise SdcError(f"{path}:{number}: ${variable} was resolved at {found_corner}, not at {corner}")
+            if variable in references:
+                raise SdcError(f"{path}:{number}: ${variable} is given twice")
             references[variable] = (clock, pin)
     return references
 
 
-def edge_words(variable, clock, references):
+def edge_words(variable, clock, references, corner):
     if variable not in references:
-        raise SdcError(f"no reference pin was written for ${variable} ({clock})")
+        raise SdcError(f"no reference pin was written for ${variable} ({clock}) at {corner}")
     found_clock, pin = references[variable]
     if found_clock != clock:
         raise SdcError(f"${variable} is an edge of {clock} in the SDC, but of {found_clock} on the layout")
@@ -65,7 +71,7 @@ def edge_words(variable, clock, references):
     return f"-clock {clock} -reference_pin [get_pins {{{pin}}}]"
 
 
-def convert(source_path, lines, references):
+def convert(source_path, lines, references, corner):
     collections = {}
     edges = {}
     output = []
@@ -95,12 +101,12 @@ def convert(source_path, lines, references):
 
         # Variables
         if text == f"source {ARRIVAL_HELPER}":
-            output.append("# Each clock's reference pin is the register clock pin nearest that mean on the routed tree, "
-                          "at the slow and fast corners")
+            output.append(f"# Each clock's reference pin is the register clock pin nearest that mean on the routed "
+                          f"tree at {corner}, so this file serves the {corner} corner alone")
             continue
         match = EDGE.match(text)
         if match:
-            edges[match.group(1)] = edge_words(match.group(1), match.group(2), references)
+            edges[match.group(1)] = edge_words(match.group(1), match.group(2), references, corner)
             continue
         match = COLLECTION.match(text)
         if match:
@@ -141,9 +147,11 @@ def convert(source_path, lines, references):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--corner", required=True, choices=CORNERS, help="corner the reference pins were resolved at")
+    parser.add_argument("--netlist", required=True, help="netlist the pins were resolved on")
+    parser.add_argument("--spef", required=True, help="parasitics the pins were resolved with")
     parser.add_argument("source", help="source SDC")
-    parser.add_argument("references", help="variable, clock and reference pin, a line each, tab separated")
-    parser.add_argument("database", help="routed database the pins were chosen on")
+    parser.add_argument("references", help="variable, clock, corner and reference pin, a line each, tab separated")
     parser.add_argument("output", help="hand-off SDC")
     args = parser.parse_args()
 
@@ -152,16 +160,18 @@ def main():
     try:
         with open(args.source) as file:
             lines = file.readlines()
-        body = convert(args.source, lines, read_references(args.references))
-        with open(args.database, "rb") as file:
-            digest = hashlib.file_digest(file, "sha256").hexdigest()
+        body = convert(args.source, lines, read_references(args.references, args.corner), args.corner)
+        digests = []
+        for path in (args.netlist, args.spef):
+            with open(path, "rb") as file:
+                digests.append(f"{path} (sha256 {hashlib.file_digest(file, 'sha256').hexdigest()[:16]})")
     except (OSError, SdcError) as error:
         sys.exit(f"handoff_sdc: {error}")
 
-    header = (f"# Generated by make handoff with flow/handoff_sdc.tcl and scripts/handoff_sdc.py from {args.source} "
-              f"and the routed database {args.database} (sha256 {digest[:16]})")
+    header = [f"# Generated by make handoff with flow/handoff_sdc.tcl and scripts/handoff_sdc.py from {args.source}",
+              f"# at the {args.corner} corner, on {' and '.join(digests)}"]
     with open(args.output + ".new", "w") as file:
-        file.write("\n".join([header] + body) + "\n")
+        file.write("\n".join(header + body) + "\n")
     os.replace(args.output + ".new", args.output)
 
 
