@@ -5,7 +5,8 @@ Cetus-URPF design review
 The architecture plan was reviewed before any design work by reviewers who had no part in writing it and who had
 only the statement of work and the plan. They worked concrete cases through it by hand and ran nothing. Each
 finding was checked against the plan and the kit's views, and the plan was changed as shown. Findings R1 to R11
-come from that review, and S1 and S2 from a second review of the specification.
+come from that review, and S1 and S2 from a second review of the specification. C1 to C3, under Review of change 1,
+come from the review of release 1.1.
 
 The last column says only what has been done. A row stays pending until its run has passed.
 
@@ -151,3 +152,53 @@ Smaller points were taken into the plan without a row. The four macro types have
 is tied off and the macro models have none. Chain 15, on ``apb_clk``, is shorter than the core chains. No scan
 chain ends on the first flop of a synchronizer. The port budgets were recomputed with clock to output, port skew
 and derate taken off, which leaves less inside each pipe port than the first estimate did.
+
+Review of change 1
+==================
+
+Change 1 is release 1.1: mode 3 becomes the loose check without the default route, target 7 names a default-route
+register in each lane, and the change is built as a functional ECO on release 1.0's routed database. The plan of
+the change was reviewed independently. The review read the plan alone and ran nothing. Its findings and the fixes
+taken into the plan are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 26 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - C1
+     - high
+     - The plan put the copies on the result stage's gated clock, which runs only while a lookup is in the stage.
+       A token never is, so a target 7 write with no traffic, as at bring-up, never loaded. STATUS still returned
+       done, a read returned the old value, and mode-3 lookups whose best leaf was *D* passed.
+     - The copies are clocked from the lane's ungated clock and load through an enable at the result stage's token
+       offset. No clock gate is added.
+     - ``+test=default_route``: target 7 write and read-back of each lane with no traffic and in mid-traffic, and
+       mode-3 lookups with the best leaf equal to *D* and not, with the enable on and off. ``+test=default_order``:
+       a write in mid-traffic, with lookups entering just before and just after its token.
+     - Pending: neither run has been recorded on the release 1.1 sources.
+   * - C2
+     - medium
+     - The plan cleared the copies on a core reset. Mode 3 then passed sources that match only the default route
+       after every core reset, for as long as software took to see STATUS.core_reset and write target 7 again,
+       which is at least about 50 cycles.
+     - The copies have no reset. Bring-up, and the four-state reset check, write target 7 before the first mode-3
+       lookup.
+     - ``+test=default_reset``: a core reset alone and an APB reset alone in mid-traffic with the register set. A
+       mode-3 lookup in the first cycle after each reset still fails a source that matches only the default route,
+       and a target 7 command is the first access after each reset.
+     - Pending: the run has not been recorded on the release 1.1 sources.
+   * - C3
+     - low
+     - Keeping the upper 8 bits of best adds a load to each of the 16 nets by which the L4 adds drive the result
+       memories' addresses, which are node-step paths.
+     - The new flops are placed beside the result memory's address pins, and the setup and hold of those paths are
+       reported before and after the ECO.
+     - The ECO stage's run record, with the slack of the paths from the L4 add to the result memory's address at
+       SS and FF, before and after.
+     - Pending: the ECO stage has no run record yet.

@@ -13,6 +13,26 @@ Unless another run is named, every figure here comes from run S4 of the Cetus-UR
 ``42fdc3c``, run S7) rebuilt the same netlist and final DEF from an empty build, and its sign-off figures equal
 those of run S5 on S4's layout. What the ports do is specified in the Cetus-URPF interface.
 
+Release 1.1
+===========
+
+Release 1.1 changes what mode 3 checks and adds one register. A request in mode 3 now passes when its result is
+valid, unless its walk ended on the default route's leaf while the default-route register is enabled. This is the
+loose check that does not count the default route. Release 1.0 checked mode 3 as strict, so traffic sent in mode 3
+can get different verdicts. Modes 0 to 2, ``rsp<p>_hit``, the latency and the throughput are unchanged.
+
+The register is table target 7. Software gives the default route a leaf index of its own and writes that index,
+with the enable, to target 7. One write command sets the copies in both lanes, and a read command returns the
+copy of the lane named in TARGET[8], so each lane is read back on its own. The Cetus-URPF interface, Registers,
+gives the layout and the commands.
+
+The register has no reset and is unknown after power-up, like the tables. Bring-up must write target 7, with the
+rest of the table, before the first request in mode 3. A core reset and an APB reset both leave the register as it
+is, so software need not write it again after either reset.
+
+Release 1.1 is built as an ECO on release 1.0's routed layout, as the Cetus-URPF specification, Release 1.1 build,
+describes. The figures in these notes are still those of release 1.0.
+
 Hand-off views
 ==============
 
@@ -403,14 +423,16 @@ Core reset, APB reset and First cycle after each reset.
    * - ``core_rst_n``
      - ``core_clk``
      - Every ``req<p>_ready`` and ``rsp<p>_valid`` is low. Lookups in flight are dropped and never answered, a
-       table command in progress ends as aborted, and the tables keep their contents.
+       table command in progress ends as aborted, and the tables and the default-route register keep their
+       contents.
      - In the first ``core_clk`` cycle after the reset every ``req<p>_ready`` is high. A request held valid through
        the reset is accepted in that cycle and answered 24 cycles later. The core takes no command request that
        was already high when the reset ended until it has been low.
    * - ``apb_rst_n``
      - ``apb_clk``
-     - ``apb_pready`` is low and no transfer takes effect. Every register returns to its reset value. Lookups go
-       on, and a command already in the core runs to its end without being reported.
+     - ``apb_pready`` is low and no transfer takes effect. Every APB register returns to its reset value, and the
+       tables and the default-route register are kept. Lookups go on, and a command already in the core runs to
+       its end without being reported.
      - In the first ``apb_clk`` cycle after the reset ``apb_pready`` is high, and a transfer completes with its
        normal data and error response. A COMMAND write is accepted when busy is 0 and refused with
        ``apb_pslverr`` while a command from before the reset is still in the core.
@@ -444,7 +466,8 @@ length delivers at ``scan_out`` the inverse of the bit shifted in that many cycl
      - inverted
 
 The chains hold all 5,813 flops. The placement stage lists every chain's flops in shift order, and ``make
-handoff`` copies the list as ``cetus_urpf_scan_chains.txt``.
+handoff`` copies the list as ``cetus_urpf_scan_chains.txt``. Release 1.1 adds 46 flops to the ``core_clk``
+chains, 23 in the chains of each lane, so its chain lengths differ from the table above.
 
 In the scan shift mode ``scan_en`` is 1 and both clocks run at 10 ns. ``scan_en`` is also the test enable of every
 clock gate, so every gate is open and every flop takes its scan input. In the functional mode ``scan_en`` is 0.

@@ -70,7 +70,7 @@ order of the table below), then the APB ports and the scan ports.
      - in
      - 2
      - ``core_clk``
-     - check mode (0 no check, 1 loose, 2 strict, 3 reserved and checked as strict)
+     - check mode (0 no check, 1 loose, 2 strict, 3 loose without the default route)
    * - ``req<p>_tag``
      - in
      - 8
@@ -194,12 +194,14 @@ and 128, whatever the other pipes do.
      - result valid and the port's bit in the bitmap
      - result valid
    * - 3
-     - reserved
-     - as mode 2
+     - loose without the default route
+     - result valid, unless the enable is set and the best leaf is *D*
      - result valid
 
 The result valid bit, the bitmap and the walk that finds them are defined in the Cetus-URPF specification, Table
-format and walk. A request in mode 0 still walks the table and reports its hit.
+format and walk. A request in mode 0 still walks the table and reports its hit. In mode 3, *D* and the enable
+come from the default-route register (Registers, Default route), and a lookup that matched only the default route
+fails. Release 1.0 reserved mode 3 and checked it as strict.
 
 Registers
 =========
@@ -246,7 +248,7 @@ honour ``apb_pstrb``, one bit per byte lane. Unused bits read 0 and ignore write
    * - 0x030 to 0x03C
      - READ0 to READ3
      - R
-     - word of the last completed read command, in the same order. Bits beyond the memory's width read 0.
+     - word of the last completed read command, in the same order. Bits beyond the target's width read 0.
        Reset 0.
 
 Every reset value above is taken on an APB reset. A core reset changes no register except through the status
@@ -282,10 +284,38 @@ bits.
      - 64
      - DATA bits 63:0
    * - 7
-     - none
-     - 
-     - 
-     - refused at COMMAND
+     - default-route register
+     - 0 to 0
+     - 12
+     - DATA bits 11:0
+
+Release 1.0 had no target 7 and refused it at COMMAND.
+
+Default route
+-------------
+
+Software gives the default route (0.0.0.0/0) a leaf index *D* of its own, which no other leaf may use. Its leaf
+pushing then puts *D* into the default leaf of every root entry that no longer prefix covers, so a walk whose best
+leaf is *D* has matched the default route alone. Software writes *D* to target 7 with the enable set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - [10:0]
+     - *D*, the default route's leaf index
+   * - [11]
+     - enable. At 0, mode 3 checks as mode 1.
+
+Each lane has its own copy. A write or a fill of target 7 writes DATA0[11:0] into both copies in the same core
+cycle. A read returns the copy of the lane in TARGET[8] in READ0[11:0], and every other READ bit is 0.
+
+The register has no reset. A core reset and an APB reset leave it as it is, and after power-up it is unknown until
+written, as the tables are. Bring-up must therefore write target 7 with the rest of the table before the first
+request in mode 3. One write command sets both lanes, and a read of each lane shows what it holds. Until the first
+write, a mode-3 verdict is unknown.
 
 Status
 ------
@@ -324,8 +354,8 @@ Commands
      - Reads target[INDEX] from the lane in TARGET[8] into READ0 to READ3.
 
 A COMMAND write starts nothing, leaves every register as it was and gets ``apb_pslverr`` when any of these holds:
-busy is 1, ``apb_pstrb[0]`` is 0, op is 0, target is 7, INDEX is beyond the target's range, or, for a fill, LAST
-is beyond the range or below INDEX. LAST is ignored by write and read.
+busy is 1, ``apb_pstrb[0]`` is 0, op is 0, INDEX is beyond the target's range, or, for a fill, LAST is beyond the
+range or below INDEX. LAST is ignored by write and read.
 
 Software runs a command as follows:
 
@@ -422,6 +452,9 @@ returned done.
 In-place writes, such as a change to a result byte or to a bitmap, take effect without a publish. A lookup in
 flight reads the old or the new word by the rule above.
 
+A write of target 7 follows the same rule as any table write, and both lanes change at the same edge. A mode-3
+lookup accepted while the order is free is checked against either the old or the new *D* and enable.
+
 A command while busy
 --------------------
 
@@ -449,7 +482,7 @@ Core reset
 
 While the core logic is in reset, every ``req<p>_ready`` and ``rsp<p>_valid`` is low in every cycle. Every lookup
 that is still unanswered when the core logic enters reset is dropped and never answered, even one whose response
-would have fallen after the reset. The tables keep their contents.
+would have fallen after the reset. The tables and the default-route register keep their contents.
 
 A command in progress ends as aborted, and core_reset is set. This holds for a core reset of any length that the
 core sees, even one so short that no ``apb_clk`` edge falls inside it, because the core raises an event level that
@@ -470,17 +503,18 @@ APB reset
 ---------
 
 An APB reset has no effect on lookups. It holds ``apb_pready`` low in every cycle in which the APB logic is in
-reset, and no transfer takes effect then. It returns every register to its reset value. A command that the core had
-already taken runs to its end there, but its outcome is not reported. The done and aborted bits stay 0, and READ0 to
-READ3 stay 0. The busy bit stays 1 after the APB reset until the core's acknowledge and busy are both low. A command
-written just before the APB reset takes effect may or may not run, and software should stage it again.
+reset, and no transfer takes effect then. It returns every APB register to its reset value and leaves the tables
+and the default-route register as they are. A command that the core had already taken runs to its end there, but
+its outcome is not reported. The done and aborted bits stay 0, and READ0 to READ3 stay 0. The busy bit stays 1
+after the APB reset until the core's acknowledge and busy are both low. A command written just before the APB reset
+takes effect may or may not run, and software should stage it again.
 
 First cycle after each reset
 ----------------------------
 
 In the first ``core_clk`` cycle after the core reset ends, every ``req<p>_ready`` is high, since the queues are
 empty. A request whose valid was held high through the reset is accepted in that cycle and answered 24 cycles
-later.
+later. A mode-3 request accepted then is checked against the default-route register as it was before the reset.
 
 In the first ``apb_clk`` cycle after the APB reset ends, ``apb_pready`` is high and a transfer whose access phase
 falls in that cycle completes with its normal data and error response. A COMMAND write as that first access is

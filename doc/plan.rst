@@ -3,8 +3,9 @@ Cetus-URPF specification
 =========================
 
 Cetus-URPF checks the IPv4 source address of every packet from the four pipes of the router against one shared
-prefix table. For each request it returns a strict or loose unicast reverse-path-forwarding verdict, 24 cycles
-after the request was accepted. The block is flat, built in ASAP7 and clocked at 1.25 GHz.
+prefix table. For each request it returns a unicast reverse-path-forwarding verdict, strict, loose, or loose
+without the default route, 24 cycles after the request was accepted. The block is flat, built in ASAP7 and clocked
+at 1.25 GHz.
 
 The table is a multibit trie. A root table indexed by the top 11 address bits is followed by four node levels of
 5, 5, 5 and 6 bits, each node a pair of bitmaps with base pointers, so a child or leaf is found by counting the ones
@@ -15,9 +16,10 @@ from an APB4 port and writes both copies at once.
 
 Every lookup takes the same path through a lane, whatever the depth of its prefix, and the lane reads one macro
 every two cycles. The walk therefore has a fixed length, and a small window per pipe puts the verdicts back in
-acceptance order and releases each one at the fixed latency. This document is the specification of record. The
-ports and registers are specified in the Cetus-URPF interface, macro and pin positions and the power grid in the
-Cetus-URPF floorplan, and the findings of the design review in the Cetus-URPF design review.
+acceptance order and releases each one at the fixed latency. This document is the specification of record for
+release 1.1, which gives mode 3 its own check and adds the default-route register. The ports and registers are
+specified in the Cetus-URPF interface, macro and pin positions and the power grid in the Cetus-URPF floorplan, and
+the findings of the design review in the Cetus-URPF design review.
 
 Units
 =====
@@ -39,8 +41,8 @@ Units
        second to lane 1, and none in the reserved cycle.
    * - lane (``urpf_lane``)
      - 2
-     - Root stage, four node stages (``urpf_node_stage``), result stage, bitmap stage and verdict register, with
-       seven macros behind their wrappers.
+     - Root stage, four node stages (``urpf_node_stage``), result stage with the default-route register, bitmap
+       stage and verdict register, with seven macros behind their wrappers.
    * - response crossbar (``urpf_rsp_xbar``)
      - 1
      - Routes each lane's verdict to the window of its pipe, on a separate write port for each lane.
@@ -93,13 +95,14 @@ Edge *k* is the edge that ends cycle *c + k*. The request waits *w* cycles in th
    * - 11 + *w*
      - L4 count register.
    * - 12 + *w*
-     - Result macro samples ``best[10:3]``.
+     - Result macro samples ``best[10:3]``. All 11 bits of best are registered at the same edge.
    * - 13 + *w*
-     - Result byte selected and registered.
+     - Result byte selected and registered. Best compared with the lane's default-route register, and the match
+       registered.
    * - 14 + *w*
-     - Bitmap macro samples the bitmap index (result bits 6:0).
+     - Bitmap macro samples the bitmap index (result bits 6:0). Hit and match move on.
    * - 15 + *w*
-     - Ingress port's bit selected and registered.
+     - Ingress port's bit selected and registered. Hit and match move on.
    * - 16 + *w*
      - Verdict register at the lane output.
    * - 17 + *w*
@@ -111,6 +114,12 @@ The response is at the pins in cycle *c* + 24. We count the latency from the acc
 cycle, so both port registers are inside the 24 cycles (edges 0 to 23). Note that the output register does not
 depend on *w*. It is loaded by an emit counter that runs 23 entries behind the accept counter, and the window
 absorbs the queue wait.
+
+The default-route match of mode 3 is made in the result read cycle, from the register that takes best at the edge
+at which the result macro samples its address. It then travels to the verdict register as a flag beside the hit,
+and the verdict takes it as one more term. The match adds no stage, so the latency above and the throughput below
+hold for every mode. Release 1.0 used only the byte select of that register, and synthesis removed its upper 8
+bits.
 
 The slot bits of every level are known at lane entry, so the mask of each level is decoded a stage ahead. The
 first cycle of a node stage reads the macro, masks both bitmaps below the slot and counts the ones in the low and
@@ -191,7 +200,8 @@ the crossbar is work-conserving.
 Table format and walk
 =====================
 
-Each lane holds one copy of the table. The macros have no write mask, so every write replaces a whole word.
+Each lane holds one copy of the table and of the default-route register. The macros have no write mask, so every
+write replaces a whole word.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +232,10 @@ Each lane holds one copy of the table. The macros have no write mask, so every w
      - 6
      - ``fakeram7_128x64``
      - bit *q* is set when ingress port *q* is allowed
+   * - default route
+     - 7
+     - 12 flops
+     - [10:0] leaf index *D* of the default route, [11] enable
 
 The address splits into the root index ``a[31:21]`` and the slots L1 = ``a[20:16]``, L2 = ``a[15:11]``,
 L3 = ``a[10:6]`` (5 bits each) and L4 = ``a[5:0]`` (6 bits). In the walk below, ``bm[v-1:0]`` is the part of a
@@ -246,10 +260,17 @@ bitmap below slot *v* (empty when *v* is 0, with a count of 0), and every add wr
    result = byte best[2:0] of RESULT[best[10:3]]
    hit    = result[7]
    bit    = bit port of BITMAP[result[6:0]]
-   pass   = 1 if mode == 0, hit if mode == 1, hit and bit if mode is 2 or 3
+   dflt   = DEFAULT.enable and best == DEFAULT.leaf
+   pass   = 1 if mode == 0, hit if mode == 1, hit and bit if mode == 2, hit and not dflt if mode == 3
 
 The result and bitmap memories are read for every lookup. A node level is read only while the walk is still
 active, and a walk that stops early carries its leaf through the remaining stages.
+
+Mode 3 is the loose check without the default route. Software gives the default route (0.0.0.0/0) a leaf index
+*D* of its own, and the leaf pushing puts *D* into the default leaf field of every root entry that no longer
+prefix covers. As long as no other leaf uses *D*, a walk whose best leaf is *D* has matched the default route
+alone, and mode 3 fails it. With the enable at 0, mode 3 gives the verdict of mode 1. Release 1.0 reserved mode 3
+and checked it as strict.
 
 Example
 -------
@@ -285,6 +306,11 @@ The response carries ``hit`` = 1 and ``pass`` = 1. The same request from port 13
 clear, would get ``pass`` = 0 in strict mode and ``pass`` = 1 in loose mode. The lookup of the reference model
 returns these three verdicts for the words above.
 
+For mode 3, let the default route be leaf 7 and the default-route register hold ``0x807`` (enable set, *D* = 7).
+The request above ends on leaf 6 and passes in mode 3 from either port. The source 192.0.2.1 has root index 1536.
+If root[1536] holds default leaf 7 with no child and byte 7 of RESULT[0] is valid, that walk ends on leaf 7 with
+``hit`` = 1. It passes in loose mode and fails in mode 3.
+
 Table updates
 =============
 
@@ -306,10 +332,11 @@ LAST, one per reserved cycle. A token is only sent from a command register that 
 Every macro is accessed at a fixed offset from lane entry: root at +1, L1 at +3, L2 at +5, L3 at +7, L4 at +9,
 result at +11 and bitmap at +13 edges. At its target's offset the token writes the macro (chip enable and write
 enable high, the token's index as address, the write-data bus as data) or reads it, in both lanes in the same
-cycle. A lookup never reaches the same macro at the same edge, because the token holds the lane entry that a
-lookup would have used. A read token's word is taken from the lane named in TARGET, zero-extended to 128 bits,
-into the readback register. The acknowledge rises 16 cycles after the last token has entered the lanes, and for a
-read only once the readback register holds the word. By then every write of the command has landed in both lanes.
+cycle. A target 7 token does the same to the default-route register, at the result memory's offset. A lookup never
+reaches the same macro at the same edge, because the token holds the lane entry that a lookup would have used. A
+read token's word is taken from the lane named in TARGET, zero-extended to 128 bits, into the readback register.
+The acknowledge rises 16 cycles after the last token has entered the lanes, and for a read only once the readback
+register holds the word. By then every write of the command has landed in both lanes.
 
 Visibility
 ----------
@@ -318,6 +345,10 @@ A lookup sees exactly the writes whose token entered its lane before it. A token
 *t* and *l* reach each macro at *t* + *k* and *l* + *k*, and *t* never equals *l*, so the order of lane entry
 decides every read against every write. Both lanes take the token at the same edge, which makes the rule the same
 for either lane.
+
+The default-route register follows the same rule. It loads at *t* + 11, and a lookup samples its match at
+*l* + 12 from the value the register held after *l* + 11. For *t* < *l* the write is at or before *l* + 10 and is
+seen, and for *t* > *l* it comes at *l* + 12 or later and is not.
 
 An in-place write therefore takes effect for lookups by lane entry, not by root read. A lookup that entered
 earlier reads the old word even when the new word lands in a level that it reaches later. A fill can be seen half
@@ -335,14 +366,23 @@ meet.
 Write-data bus
 --------------
 
-A 128-bit bus runs from the command register to the write-data pins of all 14 macros, each macro taking the low
-bits it needs (39 for the root, 128 for the nodes, 64 for result and bitmap). The command register is loaded only
-when a command is taken, and a token is sent only once it is two cycles old. The bus therefore holds its value from
-at least two cycles before the first write token enters a lane until the command ends, and the earliest write,
-at the root, follows lane entry by one more edge. We time the bus as a two-cycle path, with a setup multiplier of 2
-and the hold check kept at the launch edge. Assertions in ``urpf_update_core`` check the window in every cycle: no
-write token enters a lane within two cycles of a command load, and the command register is never loaded while a
-command is active.
+A 128-bit bus runs from the command register to the write-data pins of all 14 macros and to both default-route
+registers, each taking the low bits it needs (39 for the root, 128 for the nodes, 64 for result and bitmap, 12 for
+the register). The command register is loaded only when a command is taken, and a token is sent only once it is two
+cycles old. The bus therefore holds its value from at least two cycles before the first write token enters a lane
+until the command ends, and the earliest write, at the root, follows lane entry by one more edge. We time the bus
+as a two-cycle path, with a setup multiplier of 2 and the hold check kept at the launch edge. The exception names
+the default-route registers' data inputs beside the macros' write-data pins. Assertions in ``urpf_update_core``
+check the window in every cycle: no write token enters a lane within two cycles of a command load, and the command
+register is never loaded while a command is active.
+
+Default-route register
+----------------------
+
+Each lane keeps its own copy of the register next to its result stage. The copies are clocked from the lane's
+ungated ``core_clk``, the clock of the token and lookup valid bits, and load through an enable. The result stage's
+gated clock runs only while a lookup is in the stage, and a token never is, so a copy on that clock would miss a
+write made with no traffic, as at bring-up. No clock gate is added.
 
 Clocks, resets and test
 =======================
@@ -408,15 +448,20 @@ this cycle) and ``rst_next`` (it will be in reset in the next). Registers that d
 ``apb_pready`` use ``rst_next``, so those outputs are low in every cycle in which their logic is in reset and
 high again in the first cycle after it.
 
-A core reset clears the queues, the lane valid bits, the accepted bits of the windows, the command state, the
-slot counter and the tokens, so every lookup in flight is dropped. It keeps the tables. The core's ``armed`` flag
-is reset to 0, is set in every cycle in which the synchronized request is low and is cleared when a command is
-taken. A command is only taken while it is set, so a request that was already high when the core reset ended is
-not taken until it has been low.
+A core reset clears the queues, the lane valid bits, the accepted bits of the windows, the command state, the slot
+counter and the tokens, so every lookup in flight is dropped. It keeps the tables and the default-route registers.
+The core's ``armed`` flag is reset to 0, is set in every cycle in which the synchronized request is low and is
+cleared when a command is taken. A command is only taken while it is set, so a request that was already high when
+the core reset ended is not taken until it has been low.
 
 An APB reset clears the staging registers, the request, the status and READ0..READ3. It does not reach the core, so
 a command that the core has taken finishes there. The APB side reads busy until the core's acknowledge and busy
 have both returned low, and the next command cannot meet the acknowledge of the last one.
+
+The default-route registers have no reset, like the macros, so neither reset changes them. After power-up they
+are unknown until written, as the tables are, and bring-up writes target 7 with the rest of the table. Clearing
+them on a core reset was considered and rejected. Mode 3 would then pass sources that match only the default route
+for as long as software takes to see STATUS.core_reset and write the register again.
 
 What each reset and the first cycle after it look like at the ports, and the rule that the ``armed`` flag applies
 to the command handshake only, are stated in the Cetus-URPF interface, Resets.
@@ -448,8 +493,9 @@ the first flop of a synchronizer. The scan ports are in the RTL with ``scan_out`
 
 Clock gates are placed only through ``urpf_clock_gate``, which wraps ``ICGx1_ASAP7_75t_L`` with its test enable
 on ``scan_en``. We gate the window entry data, the lane data registers while their stage is idle and the staging
-registers. Where a gated register has a reset, the synchronized reset is part of the gate's enable, so that
-four-state simulation sees it reset.
+registers. The default-route registers are the one exception in the lane data, for the reason given under
+Default-route register. Where a gated register has a reset, the synchronized reset is part of the gate's enable,
+so that four-state simulation sees it reset.
 
 Timing budget
 =============
@@ -652,6 +698,10 @@ requires done in every STATUS read whose access edge comes after that edge and i
 lane entry is not checked by the bench. It rests on the fixed macro offsets and on the ``urpf_lane`` assertion that
 a token and a lookup never enter together.
 
+The statuses below are those of release 1.0. For release 1.1 the bench runs on the patched sources, checks mode 3
+by its new rule in every run and adds the last three runs of the table. No release 1.1 bench run has been recorded
+yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 54 20
@@ -702,6 +752,20 @@ a token and a lookup never enter together.
    * - ``+test=apb_map``
      - Register map, byte strobes, unmapped offsets and every refused command.
      - passed in the bench check of run S2 (commit ``3632d5e``), and on the synthesized and final netlists
+   * - ``+test=default_route``
+     - In each lane, mode-3 lookups whose best leaf is *D* and is not, with the enable on and off and the result
+       valid and not, and modes 0 to 2 on the same table. Target 7 write, fill and read-back of each lane with no
+       traffic, as the first command after reset, and in mid-traffic. INDEX 1 and LAST 1 are refused.
+     - pending (release 1.1)
+   * - ``+test=default_order``
+     - A target 7 write in mid-traffic, with mode-3 lookups entering the lane just before and just after its token.
+       Each verdict must come from the old or the new register as Visibility gives it.
+     - pending (release 1.1)
+   * - ``+test=default_reset``
+     - A core reset alone and an APB reset alone in mid-traffic with the register set. A mode-3 lookup accepted in
+       the first cycle after each reset still fails a source that matches only the default route, and a target 7
+       command is the first access after each reset.
+     - pending (release 1.1)
 
 The RTL carries assertions that every bench run checks. ``urpf_window`` checks at every emission that the verdict
 has arrived, and that the two lanes never write one window in the same cycle. ``urpf_update_core`` checks the
@@ -712,7 +776,8 @@ The project's own checks cover what sign-off does not measure: a scan shift simu
 short four-state simulation in which no control output is unknown after reset, the floorplan and scan targets
 (utilization, keep-outs, pin sides, macro orientation, chains, routing layers) in CI, the SLVT share, clock skew
 and insertion, and the figures of the grid note. The project's checks chapter lists them with the runs that gave their figures. All
-five passed on the final stage of run S2 (run C2 of the Cetus-URPF runs).
+five passed on the final stage of run S2 (run C2 of the Cetus-URPF runs). Since the default-route registers have no
+reset, the four-state simulation of release 1.1 writes target 7 before its first mode-3 lookup.
 
 The second review of this specification added two cases. A core reset of 4 ns during a table command, which no
 ``apb_clk`` edge samples, is the first case of ``+test=core_reset_command``. A request held valid through a core
@@ -727,4 +792,22 @@ The block was signed off on it in run S2 of the Cetus-URPF runs. From here on, a
 report, a review or a failing test, and its commit message names that reason. Coverage runs in CI beside the bench
 and the mutants, so every landing shows the line and branch coverage with the mutant score (lines 100%, branches
 154 of 155 and mutants 30 of 30 and 20 of 20 in S2). The one untaken branch is a finished drain whose read has not
-been captured, in ``urpf_update_core``.
+been captured, in ``urpf_update_core``. Release 1.1 leaves ``rtl/`` at that commit and carries its RTL change in
+the ECO patch.
+
+Release 1.1 build
+=================
+
+Release 1.1 is built as a functional ECO on the routed database of release 1.0 (commit ``42fdc3c``). The change
+is kept as a patch in ``eco/``, with its RTL, testbench, model and constraints, and make applies it to a copy of
+the sources. Release 1.0's RTL, constraints and flow stay as they are, so make still rebuilds release 1.0's
+database byte for byte. An ECO stage then makes the change on the routed database.
+
+The change adds 23 flops to each lane: the upper 8 bits of best at the L4 stage, the 12 bits of the default-route
+register and the three match flags. They are scan flops, stitched into the core chains of their lane, and they
+take their clocks from the existing clock branches of their stage. They are placed beside the result memory's
+address pins, because the restored bits of best add a load to each net by which the L4 add drives those pins, 16
+nets over the two lanes (the Cetus-URPF design review, finding C3).
+
+The ECO is signed off with its own configuration, ``signoff/cetus_urpf_eco1.toml``. It keeps the specification's
+limits and has its own targets, and its frozen table names what must be unchanged from release 1.0's database.
