@@ -15,7 +15,7 @@ $(error FLOW_HOME must name the OpenROAD flow scripts, whose asap7 platform hold
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv early bench signoff signoff-config bump-sources check-bump-sources print-placed-def clean
+.PHONY: all synth equiv early bench signoff signoff-base signoff-config bump-sources check-bump-sources print-placed-def clean
 
 all: synth
 
@@ -54,6 +54,9 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 -include flow/layout.mk
 PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 
+# Release 1.1 as a functional ECO
+include eco/eco1.mk
+
 print-placed-def:
 	@echo $(PLACED_DEF)
 
@@ -77,21 +80,30 @@ bench:
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_LOG := $(BUILD)/signoff.log
 
-signoff: signoff-config check-bump-sources final
+# $(call signoff_verdict,LOG,CHECKS_DIR) prints the verdict of a sign-off run and the project's checks beside it,
+# and fails unless both passed or every miss is on the pending list
+signoff_verdict = last=$$(tail -n 1 $1 2>/dev/null); failed=; \
+	for check in $(OWN_CHECKS); do \
+	  [ "$$(tail -n 1 $2/$$check.txt 2>/dev/null)" = "PASS $$check" ] || failed="$$failed $$check"; \
+	done; \
+	case "$$(echo "$$last" | cut -d ' ' -f 1-2)" in \
+	  "SIGNOFF PASS") echo "sign-off of $1: SIGNOFF PASS, signed off" ;; \
+	  "SIGNOFF OPEN") echo "sign-off of $1: SIGNOFF OPEN, done but NOT signed off: every miss is pending" ;; \
+	  *) echo "sign-off of $1: failed, the run's last line is '$$last'"; failed="$$failed signoff" ;; \
+	esac; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Release 1.0, then the ECO of release 1.1 on its routed database
+signoff:
+	+$(MAKE) --no-print-directory signoff-base
+	+$(MAKE) --no-print-directory signoff-eco1
+
+signoff-base: signoff-config check-bump-sources final
 	rm -f $(SIGNOFF_LOG) $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/$(check).txt)
 	-signoff run $(CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)
 	-$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
 	$(MAKE) --no-print-directory handoff
-	@last=$$(tail -n 1 $(SIGNOFF_LOG) 2>/dev/null); failed=; \
-	for check in $(OWN_CHECKS); do \
-	  [ "$$(tail -n 1 $(CHECKS_DIR)/$$check.txt 2>/dev/null)" = "PASS $$check" ] || failed="$$failed $$check"; \
-	done; \
-	case "$$(echo "$$last" | cut -d ' ' -f 1-2)" in \
-	  "SIGNOFF PASS") echo "sign-off: SIGNOFF PASS, signed off" ;; \
-	  "SIGNOFF OPEN") echo "sign-off: SIGNOFF OPEN, done but NOT signed off: every miss is on the pending list" ;; \
-	  *) echo "sign-off: failed, the run's last line is '$$last'"; failed="$$failed signoff" ;; \
-	esac; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	@$(call signoff_verdict,$(SIGNOFF_LOG),$(CHECKS_DIR))
 
 # The configuration names the layout's files, so they must lie in this build
 signoff-config:

@@ -29,9 +29,10 @@ CHECK_scan_shift = python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --cha
 
 # Known control outputs after both resets, from an unknown start
 RESET_RTL_FILES ?= $(RTL_FILES)
+RESET_TB ?= tb/reset_x_tb.sv
 
 CHECK_reset_x = python3 scripts/reset_x.py --simulator "$(SIM_TOP)" --work $(CHECKS_DIR)/work/reset_x \
-  tb/reset_x_tb.sv tb/cells/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) $(RESET_RTL_FILES)
+  $(RESET_TB) tb/cells/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) $(RESET_RTL_FILES)
 
 # SLVT share of the stage's netlist, starting utilization and outline of the floorplan
 AREA_NETLIST ?= $(CHECK_STAGE_DIR)/$(DESIGN).v
