@@ -19,7 +19,8 @@ ECO1_SHIFT_SDC := $(ECO1_SRC)/constraints/$(DESIGN)_shift.sdc
 ECO1_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(ECO1_DESIGN))
 
-.PHONY: eco1-sources eco1-synth eco1-functional eco1-final eco1-handoff eco1-checks eco1-equiv eco1-frozen \
+.PHONY: eco1-sources eco1-synth eco1-functional eco1-final eco1-handoff eco1-handoff-timing eco1-checks eco1-equiv \
+  eco1-frozen \
   check-eco1-frozen signoff-eco1
 
 # The ECO's own stages run in this make file with the copy's sources and the ECO's build folder. Its routed
@@ -104,6 +105,9 @@ eco1-handoff: eco1-final
 
 eco1-checks: eco1-final
 	+@$(ECO1_MAKE) own-checks CHECK_STAGE=final
+
+eco1-handoff-timing: eco1-handoff
+	+@$(ECO1_MAKE) handoff-timing
 
 # Equivalence of the functional stage's netlist with the patched RTL, scan held off
 ECO1_NETLIST := $(ECO1_WORK)/$(DESIGN).def

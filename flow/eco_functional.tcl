@@ -47,7 +47,29 @@ proc net_pins {} {
 remove_fillers
 set start_cells {}
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] 1
+  dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Start cells stay where they are. Timing repair can nudge a dont_touch cell by a site while it places a buffer
+# beside it, so every step that may move cells is followed by this check, which puts such cells back before the
+# new cells are legalized around them.
+proc moved_start_cells {step} {
+  global start_cells
+  set moved {}
+  dict for {name place} $start_cells {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} continue
+    set now [list {*}[$inst getLocation] [$inst getOrient]]
+    if {$now ne $place} {
+      lappend moved $name
+      $inst setOrient [lindex $place 2]
+      $inst setLocation [lindex $place 0] [lindex $place 1]
+    }
+  }
+  if {[llength $moved]} {
+    puts "ECO: after $step, [llength $moved] start cells put back: [lrange $moved 0 9]"
+  }
+  return $moved
 }
 set pins_before [net_pins]
 global_route -start_incremental
@@ -345,6 +367,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+moved_start_cells "the first legalization"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -463,6 +486,7 @@ proc route_changes {pins_before} {
 }
 
 route_changes $pins_before
+moved_start_cells "the first route"
 puts "ECO: [llength $new_insts] cells added for the change"
 
 # Repair of what the change broke
@@ -529,8 +553,11 @@ for {set round 1} {1} {incr round} {
     $inst setDoNotTouch 1
   }
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  moved_start_cells "repair_design"
   repair_timing -setup -setup_margin $setup_margin
+  moved_start_cells "setup repair"
   repair_timing -hold -hold_margin $hold_margin
+  moved_start_cells "hold repair"
   foreach inst $kept_cells {
     $inst setDoNotTouch 0
   }
@@ -543,6 +570,7 @@ for {set round 1} {1} {incr round} {
     }
   }
   detailed_placement
+  moved_start_cells "legalization in round $round"
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -564,6 +592,10 @@ global_connect
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+if {[llength [moved_start_cells "the ECO"]]} {
+  error "start cells moved"
+}
 
 # Records for sign-off's frozen table and the run record
 set record [open $out_dir/changes.txt w]
