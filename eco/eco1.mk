@@ -20,7 +20,7 @@ ECO1_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(
   $(ECO1_DESIGN))
 
 .PHONY: eco1-sources eco1-synth eco1-functional eco1-final eco1-handoff eco1-handoff-timing eco1-checks eco1-equiv \
-  eco1-frozen \
+  eco1-paths eco1-frozen \
   check-eco1-frozen signoff-eco1
 
 # The ECO's own stages run in this make file with the copy's sources and the ECO's build folder. Its routed
@@ -108,6 +108,21 @@ eco1-checks: eco1-final
 
 eco1-handoff-timing: eco1-handoff
 	+@$(ECO1_MAKE) handoff-timing
+
+# Slack of the L4-to-result-address paths and of the restored best registers, before and after the ECO
+ECO1_PATHS := $(ECO1_DIR)/paths/release_1_0.txt $(ECO1_DIR)/paths/release_1_1.txt
+
+eco1-paths: $(ECO1_PATHS)
+	@for file in $^; do echo "$$file"; cat $$file; done
+
+$(ECO1_DIR)/paths/release_1_0.txt: flow/eco_paths.tcl $(FINAL_DB) $(FINAL_SPEF) $(FUNC_SDC)
+	mkdir -p $(dir $@)
+	DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) OUT=$@ $(call run_stage,$<,$(basename $@).log)
+
+$(ECO1_DIR)/paths/release_1_1.txt: flow/eco_paths.tcl eco1-final
+	mkdir -p $(dir $@)
+	DB=$(ECO1_DIR)/final/$(DESIGN).odb SPEF=$(ECO1_DIR)/final/$(DESIGN).spef SDC=$(ECO1_FUNC_SDC) OUT=$@ \
+	  $(call run_stage,$<,$(basename $@).log)
 
 # Equivalence of the functional stage's netlist with the patched RTL, scan held off
 ECO1_NETLIST := $(ECO1_WORK)/$(DESIGN).def
