@@ -11,7 +11,9 @@ line it cannot parse, a tool that exits with an error or a run that times out.
 
 ``make own-checks`` runs them all, goes on past a failure, prints each verdict and fails if any check failed. The
 checks never build a layout stage, so they must run after the stage they read. ``CHECK_STAGE`` names the stage
-whose netlist or database they read (``place`` by default, ``final`` once the routed design exists).
+whose netlist or database they read (``place`` by default, ``final`` once the routed design exists). ``make
+signoff`` runs them on both final stages, release 1.0's after its sign-off run and then the ECO's of release 1.1
+after the ECO's sign-off run (see Release 1.1 ECO).
 
 .. list-table:: Checks
    :header-rows: 1
@@ -138,6 +140,73 @@ drop in mV over the same drop in percent, and the script fails unless the worst 
 run's figure within 0.01 mV. It also fails on a missing file, an unexpected header or a line it cannot parse.
 ``make doc-drop-maps`` copies both maps, reduced to 64 colours, to ``doc/grid_vdd.png`` and ``doc/grid_vss.png``.
 
+Release 1.1 ECO
+===============
+
+The five checks run on the final stage of the release 1.1 ECO as they do on release 1.0's, with the ECO's build
+folder in place of ``build/cetus_urpf``. ``make eco1-checks`` runs them alone and writes the reports to
+``build/cetus_urpf_eco1/checks/``. Their inputs are the ECO's own where it has them:
+
+.. list-table:: Inputs of the checks on the ECO
+   :header-rows: 1
+   :widths: 16 84
+
+   * - check
+     - reads
+   * - scan shift
+     - the ECO's final netlist and the chain list that the functional ECO stage writes
+   * - reset
+     - the patched copy's RTL and its copy of the bench (``RESET_TB``,
+       ``build/cetus_urpf_eco1/src/tb/reset_x_tb.sv``)
+   * - area
+     - the ECO's final netlist, and release 1.0's floorplan DEF, since the ECO keeps release 1.0's outline
+   * - clock skew
+     - the ECO's final database and SPEF with the patched functional SDC
+   * - grid
+     - the ECO's final database (``GRID_DB``), since the ECO has no power grid stage of its own
+
+A change to the reset bench for release 1.1 therefore goes into the patches. At commit ``4ab359e`` they leave the
+bench as it is.
+
+Guards of the ECO
+-----------------
+
+The ECO's own steps stop make when their input or result is wrong. They write no report of their own.
+
+The plan (``scripts/eco_cones.py``) ends with ``FAIL eco plan:`` and the reason, and writes no plan, when it cannot
+parse a netlist or a cell's Liberty function or does not know a cell, when the change removes a register, clock
+gate or macro or adds a clock gate or macro, when a register's clock changes, when the layout lacks a register,
+clock gate or macro of release 1.0's netlist, or when an equivalence proof does not run.
+
+The functional ECO stage (``flow/eco_functional.tcl``) fails with ``start cells moved`` when a start cell is still
+off its place at the end of the stage. It fails when routing or antenna violations are left, and then keeps its
+database only as ``cetus_urpf.failed.odb``. It also fails when three rounds of repair leave a figure below its
+margin.
+
+``make check-eco1-frozen`` writes the frozen table afresh from the stage's list of removed cells and added
+registers (``changes.txt``) and release 1.0's final DEF, and refuses the committed
+``signoff/cetus_urpf_eco1.frozen.toml`` when the two differ. ``make signoff`` runs it before the ECO's sign-off
+run. The writer itself fails on a line of the list that it cannot parse, a list without added registers, and a
+removed cell that the DEF does not hold.
+
+.. list-table:: Guards of the ECO and whether they have been seen to fail
+   :header-rows: 1
+   :widths: 30 70
+
+   * - guard
+     - seen to fail
+   * - plan, unknown cell
+     - yes, during development, with ``unknown cell`` for the kit's ``BUFx12f`` buffer, whose name the plan did
+       not then parse
+   * - plan, every other refusal
+     - no
+   * - stage, ``start cells moved``
+     - yes, on two start cells that timing repair had nudged, before the stage put moved start cells back
+   * - stage, routing or antenna violations left, repair not closed
+     - no
+   * - frozen table against the ECO's changes
+     - no, it has not yet been seen to fail
+
 Results
 =======
 
@@ -239,6 +308,28 @@ grid before that change (run S1) the check had passed with 7.3% over the core an
 The farthest pipe-port register is ``u_ingress0.entry_port[1][5]``, 6.7 ps late of the mean at the slow corner and
 7.2 ps on the early arrival.
 
+On the final stage of the ECO, all five checks passed in the development run of the ECO on commit ``4ab359e``.
+
+.. list-table:: Results on the ECO's final stage (development run of the ECO on commit ``4ab359e``)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - 16 chains of the ECO's final netlist, 299 to 375 flops, every flop and output as predicted, chains of odd
+       length inverted
+   * - reset
+     - no unknown control output in 675 core cycles (575 after reset) and 54 APB cycles, STATUS read 0x8
+   * - area
+     - 363 SLVT cells of 26,524 (1.4%), and release 1.0's starting utilization (53.01%) and die (1.9993)
+   * - clock skew
+     - every pipe-port register within 9.5 ps of its group's mean (limit 30 ps), the farthest again
+       ``u_ingress0.entry_port[1][5]``. At the slow corner the late arrivals of the 5,560 ``core_clk`` flops span
+       61.1 ps, and the latest are the best registers of the L4 stage (the Cetus-URPF floorplan, Release 1.1 ECO).
+   * - grid
+     - the same bumps, straps and track shares as release 1.0's power grid stage gave in run S5, read from the
+       ECO's final database
+
 Tests of the checks
 ===================
 
@@ -300,3 +391,6 @@ Each check was run once on a deliberately bad input and failed as shown. The bad
    * - drop map
      - a run folder that holds ``report.json`` but no voltage files (``DROP_SIGNOFF``)
      - ``drop map failed: missing build/grid_dev/bad/signoff_noir/ir/VDD.voltage.csv``
+
+The ECO's guards have had no deliberate bad input yet. Release 1.1 ECO, Guards of the ECO, gives which of them
+failed during development.

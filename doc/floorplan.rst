@@ -361,7 +361,9 @@ the routed layout and repairs it only where a figure falls below the margins of 
 (it found nothing to repair from run S5 on). The final stage writes the database and netlist, OpenROAD extracts
 the final DEF with the kit's cut resistances, and both modes are timed at both corners. Setup is at the slow corner
 (SS) and hold at the fast one (FF). The table below is from run U1, before the repair stage and the OpenROAD
-extraction were added.
+extraction were added. Release 1.1 does not run the stages up to routing. Its functional ECO stage (see Release 1.1
+ECO below) starts from release 1.0's final database, and the post-route repair and final stages then run on its
+result.
 
 .. list-table:: Stage figures (run U1)
    :header-rows: 1
@@ -436,6 +438,92 @@ setup +35.3 ps at SS, hold +8.4 ps at FF (``req3_tag[7]`` to ``u_ingress3.entry_
 against its 40 ps limit, 0 router violations, and 55.0% utilization (cells, taps and macros) over a core of
 44,603 um2. The kit states no antenna rules, so the antenna check does not apply. Hold at FF stays above 5 ps, so
 no hold repair is run after detailed routing.
+
+Release 1.1 ECO
+===============
+
+Release 1.1 is built into release 1.0's routed layout instead of being placed and routed anew. The functional ECO
+stage (``flow/eco_functional.tcl``, ``make eco1-functional``) opens release 1.0's final database, carries out the
+plan of the change and writes its result to ``build/cetus_urpf_eco1/functional``. The Cetus-URPF specification,
+Release 1.1 build, derives the plan and the ECO's targets. Figures in this section come from the development run
+of the ECO on commit ``4ab359e``.
+
+Every cell of release 1.0's database is a start cell. The stage takes out the fill (it fills the rows again at the
+end), records the place and orientation of every start cell, and locks the start cells whenever it legalizes, so
+legalization moves only new cells. The outline, pins, macros and clock tree stay as they are, and the ECO's frozen
+table holds them and the placement to release 1.0's final DEF. The plan adds 595 cells, 549 of logic and the 46 new
+registers. The restored best registers of each lane are placed at the result memory's address pins, which their
+data nets reach through one gate of the token multiplexer. Every other new cell starts at the mean position of the
+cells it connects to, recomputed over eight passes so that new cells also pull on each other. Legalization then
+finds each new cell a free site among the locked ones. It moved ``u_lane0.default_q[1]`` farthest, 13.2 um.
+
+No clock gate or tree buffer is added. Each new register joins the clock leaf net of the nearest register of its
+own module on the same clock branch, and takes that register's scan enable net. The added load makes such a leaf
+later. In release 1.0 the leaf of ``out_best[0]`` to ``out_best[2]`` drove just those three registers, and in each
+lane it now also drives the eight restored best registers at the result memory. At SS its arrival moved from
+242.9 ps in run S5 to 294.5 ps in lane 0, and from 248.4 ps to 294.9 ps in lane 1 (the clock skew checks of both
+runs). The restored registers, at 297.1 to 299.7 ps, are the latest ``core_clk`` sinks of the ECO. Repair met its
+margins with the tree as it is.
+
+Each new register is stitched into a ``core_clk`` chain right after a nearby register of its module. Among the
+eight nearest such places, the chain that has taken the fewest new registers so far gets it. The 46 registers went
+into nine chains (23 into chains 1 to 4 of lane 0 and 23 into chains 9 to 13 of lane 1), and no chain took more
+than seven. Chains 0 to 14 then hold 367 to 375 flops, 2.2% apart, within the 5% that the floorplan check allows
+between them. That check reads release 1.0's placed design and never sees these chains, but the scan shift check
+traces them on the ECO's final netlist. The stage writes the new chain list, which the ECO's checks and hand-off
+read in place of the placement stage's.
+
+Once the changed endpoints are connected to their new cones, logic that drives nothing any more is removed,
+working back from the old nets (27 cells). Registers, clock gates, macros, port buffers and dont_touch cells
+always stay. Only the nets whose pins changed lose their wires, and they are routed incrementally, first globally
+and then in detail, around the routes of all other nets. The first route took 1,428 nets, and detailed routing
+cleared its 855 first-pass violations in six passes.
+
+Repair then runs in rounds. Each round extracts the routed layout and times both modes at SS and FF, as the
+post-route repair stage does. It repairs wherever setup falls below 5 ps, hold below 3 ps, or slew or capacitance
+comes within 12% of its limit, a little above that stage's 4 ps, 2 ps and 10%. The start cells are dont_touch
+during the repair and locked while the new buffers are legalized, so only new cells are sized and new buffers go
+on the nets around them. The changed nets are routed again after each round. The stage fails if three rounds of
+repair leave a figure below its margin.
+
+.. list-table:: Repair rounds (development run of the ECO on commit ``4ab359e``)
+   :header-rows: 1
+   :widths: 8 14 14 14 14 36
+
+   * - round
+     - setup (ps)
+     - hold (ps)
+     - slew left
+     - capacitance left
+     - repair
+   * - 1
+     - -284.6
+     - -43.9
+     - -26.8%
+     - 21.2%
+     - 5 buffers and 4 cells sized for slew, 63 cells sized for setup, 155 hold buffers
+   * - 2
+     - -33.8
+     - +9.4
+     - 13.4%
+     - 87.9%
+     - 54 buffers and 12 cells sized for setup, 12 hold buffers
+   * - 3
+     - +22.1
+     - +9.4
+     - 13.4%
+     - 87.9%
+     - none
+
+Setup and hold are the worst of both modes at both corners. Even as dont_touch, a start cell can be nudged by a
+site when repair puts a buffer beside it. The setup repair of round 2 did this to ``_29127_`` and
+``rebuffer1066``. After every step that may move cells, the stage compares each start cell with its recorded place
+and puts back any that moved, before the new cells are legalized around them. At its end the stage fails if a
+start cell is still moved.
+
+The post-route repair stage then ran on the ECO's database as on release 1.0's. It found every figure within its
+margins (setup +22.2 ps at SS, hold +9.4 ps at FF, 13.8% of the slew limit and 87.9% of the capacitance limit left)
+and kept the database as it is. The final stage, the extraction and the hand-off views follow as in release 1.0.
 
 Checks
 ======

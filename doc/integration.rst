@@ -31,13 +31,17 @@ rest of the table, before the first request in mode 3. A core reset and an APB r
 is, so software need not write it again after either reset.
 
 Release 1.1 is built as an ECO on release 1.0's routed layout, as the Cetus-URPF specification, Release 1.1 build,
-describes. The figures in these notes are still those of release 1.0.
+describes. Its hand-off views therefore come from the ECO's own final stage, while those of release 1.0 still
+come from release 1.0's (see Hand-off views). The figures in these notes are still those of release 1.0.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/cetus_urpf/handoff/``. It takes them from the final stage
-(``build/cetus_urpf/final/``, or the folder named by ``HANDOFF_FROM``), and ``make signoff`` runs it at the end.
+``make handoff`` writes the views of release 1.0 into ``build/cetus_urpf/handoff/``. It takes them from the final
+stage (``build/cetus_urpf/final/``, or the folder named by ``HANDOFF_FROM``). ``make eco1-handoff`` writes the
+views of release 1.1 into ``build/cetus_urpf_eco1/handoff/`` from the ECO's final stage
+(``build/cetus_urpf_eco1/final/``), and ``make eco1-handoff-timing`` times them alone. Both folders hold the same
+files, named as below. ``make signoff`` writes both sets, each after the sign-off of its release.
 
 .. list-table::
    :header-rows: 1
@@ -63,23 +67,54 @@ Hand-off views
      - the final DEF, extracted in OpenROAD
    * - ``cetus_urpf_scan_chains.txt``
      - each scan chain's flops in shift order
-     - the placement stage's stitching
-   * - ``cetus_urpf_func.sdc``, ``cetus_urpf_shift.sdc``
-     - constraints of the functional and scan shift modes
-     - the source constraints and the routed database
+     - the placement stage's stitching, and for release 1.1 the ECO stage's
+   * - ``cetus_urpf_func_slow.sdc``, ``_typical.sdc``, ``_fast.sdc`` and ``cetus_urpf_shift_slow.sdc``,
+       ``_typical.sdc``, ``_fast.sdc``
+     - constraints of the functional and scan shift modes, one file for each corner
+     - the source constraints, the final netlist and the SPEF
 
 The kit has one set of extraction rules, so one SPEF serves every corner. It is the same extraction that
 sign-off makes of the final DEF, and run H1 found the two files equal but for their date line.
 
-Each hand-off SDC reads alone and sources no other file. Make writes it from the source constraints of its mode
-and the routed database, with every port delay given as a number together with its clock and a resolved
-``-reference_pin``, the clocks propagated, and every timing exception next to its reason as a comment.
+Each hand-off SDC reads alone and sources no other file. Make writes one for each mode and corner from the source
+constraints of its mode. Every port delay is given as a number together with its clock and a resolved
+``-reference_pin``, the clocks are propagated, and every timing exception stands next to its reason as a comment.
+The reference pin is the clock pin of the register whose clock arrival lies nearest the block's mean arrival at
+that corner, and make finds it on the hand-off netlist and SPEF in the same way as sign-off. The nearest register
+is a different one at each corner, so an SDC must be used only at its own corner, with that corner's cell
+libraries and timing model. The port budgets are the same in the three SDCs of a mode.
+
+.. list-table:: Hand-off SDCs and timing models by corner
+   :header-rows: 1
+
+   * - corner
+     - voltage, temperature
+     - timing model
+     - functional mode
+     - scan shift mode
+   * - SS
+     - 0.63 V, 100 C
+     - ``cetus_urpf_slow.lib``
+     - ``cetus_urpf_func_slow.sdc``
+     - ``cetus_urpf_shift_slow.sdc``
+   * - TT
+     - 0.70 V, 25 C
+     - ``cetus_urpf_typical.lib``
+     - ``cetus_urpf_func_typical.sdc``
+     - ``cetus_urpf_shift_typical.sdc``
+   * - FF
+     - 0.77 V, 0 C
+     - ``cetus_urpf_fast.lib``
+     - ``cetus_urpf_func_fast.sdc``
+     - ``cetus_urpf_shift_fast.sdc``
+
+The netlist ``cetus_urpf.v`` and the SPEF ``cetus_urpf.spef`` serve all three corners.
 
 Each timing model is written in a session that loads only its own corner's cell libraries, so a fast model never
 takes the slow corner's clock-to-output. The session reads the functional SDC with its ``set_driving_cell`` lines
 removed, because the model would otherwise count the clock port's driver into every arc. The SRAM macros have a
 typical timing view only, which serves all three corners under the SDC's 10% macro derate. There is no model of the
-scan shift mode, which the chip can time from the netlist, the SPEF and ``cetus_urpf_shift.sdc``.
+scan shift mode, which the chip can time from the netlist, the SPEF and the scan shift SDC of each corner.
 
 .. list-table:: Timing models (run S4)
    :header-rows: 1
@@ -467,7 +502,8 @@ length delivers at ``scan_out`` the inverse of the bit shifted in that many cycl
 
 The chains hold all 5,813 flops. The placement stage lists every chain's flops in shift order, and ``make
 handoff`` copies the list as ``cetus_urpf_scan_chains.txt``. Release 1.1 adds 46 flops to the ``core_clk``
-chains, 23 in the chains of each lane, so its chain lengths differ from the table above.
+chains, 23 in the chains of each lane, so its chain lengths differ from the table above. Its list is written by
+the ECO stage, which stitches the new flops in, and ``make eco1-handoff`` copies that one.
 
 In the scan shift mode ``scan_en`` is 1 and both clocks run at 10 ns. ``scan_en`` is also the test enable of every
 clock gate, so every gate is open and every flop takes its scan input. In the functional mode ``scan_en`` is 0.
@@ -592,7 +628,6 @@ These points of run S4 are estimates or were not checked, and the chip's own sig
   simulation, the proof holds ``scan_en`` at 0, and ``scan_out`` is covered by the scan shift check alone.
 * The timing models leave out exceptions given with ``-through`` or ``-to``, which may make them tighter than the
   block. The block's exceptions of that kind lie inside it, on the write-data bus and the clock domain crossings.
-* Sign-off timed the source constraints, not the hand-off SDCs. Run H1 timed the hand-off netlist, SPEF and SDCs
-  alone, one mode and corner a session, and found the same setup and hold slack as sign-off within 0.8 ps in every
-  case but one. At SS the functional setup slack read 2.3 ps higher, because sign-off picks the reference register
-  of the port budgets in each corner's session and the hand-off SDC names one register for all corners.
+* Sign-off timed the source constraints, not the hand-off SDCs. Run H2 timed the hand-off netlist, SPEF and SDCs
+  of release 1.0 alone, one mode and corner a session, each with the SDC of its own corner. It read the same worst
+  setup and hold slack as sign-off to 0.001 ps in all twelve cases.
