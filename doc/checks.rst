@@ -205,7 +205,8 @@ removed cell that the DEF does not hold.
    * - stage, routing or antenna violations left, repair not closed
      - no
    * - frozen table against the ECO's changes
-     - no, it has not yet been seen to fail
+     - yes, on a copy of the committed table with one removed cell renamed (``signoff/cetus_urpf_eco1.frozen.toml
+       is not the ECO's: run make eco1-frozen``), and it passed again on the table as committed
 
 Results
 =======
