@@ -272,9 +272,10 @@ while {[llength $work]} {
 puts "ECO: [llength $removed] cells removed, as they drive nothing after the change"
 
 # Places of the new cells
-# A new register whose data also reaches a macro pin through one gate sits at that pin, which puts the restored
-# best registers beside the result memory's address pins. Every other new cell starts at the mean of the cells
-# it connects to, and legalization then finds it a site among the locked start cells.
+# A new register on a clock gate that clocks only a few registers sits among them, since the gate drives them
+# all on one leaf net and must meet the clock slew limit there. This puts the restored best registers beside the
+# L4 stage's own best registers. Every other new cell starts at the mean of the cells it connects to, and
+# legalization then finds it a site among the locked start cells.
 proc iterm_point {iterm} {
   lassign [$iterm getAvgXY] ok x y
   if {!$ok} {
@@ -284,23 +285,7 @@ proc iterm_point {iterm} {
   return [list $x $y]
 }
 
-proc macro_pin_beyond {flop} {
-  set net [[$flop findITerm D] getNet]
-  foreach load [$net getITerms] {
-    set gate [$load getInst]
-    if {$gate eq $flop || ![$load isInputSignal]} continue
-    foreach output [$gate getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach pin [[$output getNet] getITerms] {
-        if {[[[$pin getInst] getMaster] getType] eq "BLOCK"} {
-          return $pin
-        }
-      }
-    }
-  }
-  return ""
-}
-
+set small_branch 16
 set new_insts [lmap name [concat [dict keys $new_flops] [lmap cell $eco_cells { lindex $cell 0 }]] { find_inst $name }]
 foreach inst [$block getInsts] {
   if {[string match eco1_tie_* [$inst getName]]} {
@@ -308,12 +293,17 @@ foreach inst [$block getInsts] {
   }
 }
 set anchored {}
-foreach name [dict keys $new_flops] {
-  set flop [find_inst $name]
-  set pin [macro_pin_beyond $flop]
-  if {$pin ne ""} {
-    dict set anchored $name [iterm_point $pin]
+dict for {name siblings} $new_flops {
+  if {[llength $siblings] > $small_branch} continue
+  set xs {}
+  set ys {}
+  foreach sibling $siblings {
+    set box [[find_inst $sibling] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
+  dict set anchored $name [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
 set points {}
