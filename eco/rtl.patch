@@ -1,5 +1,5 @@
 diff --git a/rtl/urpf_lane.sv b/rtl/urpf_lane.sv
-index 39d9a65..6917502 100644
+index 39d9a65..7df11ff 100644
 --- a/rtl/urpf_lane.sv
 +++ b/rtl/urpf_lane.sv
 @@ -2,7 +2,8 @@
@@ -107,6 +107,18 @@ index 39d9a65..6917502 100644
        default: rb_word = 128'(bitmap_rdata);
      endcase
    end
+@@ -432,6 +463,11 @@ module urpf_lane #(
+     end
+   end
+ 
++  // The default-route register takes the write-data bus under its two-cycle path
++  assert property (@(posedge clk) disable iff (rst)
++    (token_default && tok_write_q) |-> $stable(wdata[DEFAULT_WIDTH-1:0]) && $past($stable(wdata[DEFAULT_WIDTH-1:0])))
++    else $error("default-route register loads from a write-data bus that changed within two cycles");
++
+   // Tokens enter only in the reserved cycle, alone and at least 32 cycles apart
+   always_ff @(posedge clk) begin
+     if (!rst) begin
 diff --git a/rtl/urpf_pkg.sv b/rtl/urpf_pkg.sv
 index f444742..76164bb 100644
 --- a/rtl/urpf_pkg.sv

@@ -304,3 +304,14 @@ These runs changed nothing in the design and have no record of their own.
        named instead, the functional SS session read +40.4 and +22.8, equal to sign-off. With the router's own SPEF, which leaves the vias at zero ohms, the scan shift mode's APB path had
        read 10.3 ps optimistic. The SDC writer stopped with an error and wrote no file on source SDCs with an
        unknown variable, an extra ``source``, a ``foreach`` and an empty reference pin.
+   * - H2
+     - 2026-12-20
+     - ``20aeb75``
+     - ``make handoff handoff-timing HANDOFF_DIR=build/hs_dev/handoff`` on S5's layout, with one hand-off SDC for
+       each mode and corner
+     - Every mode and corner equals S5's sign-off to 0.001 ps, setup and hold: functional SS +40.440 and +22.835,
+       TT +133.657 and +14.040, FF +178.083 and +9.123; scan shift SS +1,367.208 and +22.835, TT +1,539.778 and
+       +14.040, FF +1,635.739 and +9.123. The reference pins are resolved for each corner in OpenROAD on the
+       hand-off netlist, SPEF and LEF, which found sign-off's registers in all six sessions. The writer stopped on a
+       missing corner's reference, a reference resolved at another corner, an old three-field reference line and an
+       unknown corner, and the timing session on an SDC written for another corner.
