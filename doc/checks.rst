@@ -165,8 +165,9 @@ folder in place of ``build/cetus_urpf``. ``make eco1-checks`` runs them alone an
    * - grid
      - the ECO's final database (``GRID_DB``), since the ECO has no power grid stage of its own
 
-A change to the reset bench for release 1.1 therefore goes into the patches. At commit ``4ab359e`` they leave the
-bench as it is.
+A change to the reset bench for release 1.1 would therefore go into the patches. The reset bench makes no
+lookups and judges only the control outputs, so release 1.1 leaves it as it is: with no mode-3 lookup there is no
+lookup before which it must write target 7.
 
 Guards of the ECO
 -----------------
@@ -207,6 +208,11 @@ removed cell that the DEF does not hold.
    * - frozen table against the ECO's changes
      - yes, on a copy of the committed table with one removed cell renamed (``signoff/cetus_urpf_eco1.frozen.toml
        is not the ECO's: run make eco1-frozen``), and it passed again on the table as committed
+   * - the lanes' assertion that the write-data bus held still for two cycles before the default-route register
+       loads (the proof of that two-cycle path)
+     - yes, in the bench's ``default_route`` run on a copy of the patched RTL whose write-data bus toggled its
+       lowest bit every cycle (``default-route register loads from a write-data bus that changed within two
+       cycles``); the same run passed on the patched RTL
 
 Results
 =======
@@ -309,24 +315,24 @@ grid before that change (run S1) the check had passed with 7.3% over the core an
 The farthest pipe-port register is ``u_ingress0.entry_port[1][5]``, 6.7 ps late of the mean at the slow corner and
 7.2 ps on the early arrival.
 
-On the final stage of the ECO, all five checks passed in the development run of the ECO on commit ``4ab359e``.
+On the final stage of the ECO, all five checks passed in run D1 (commit ``04378e3``).
 
-.. list-table:: Results on the ECO's final stage (development run of the ECO on commit ``4ab359e``)
+.. list-table:: Results on the ECO's final stage (run D1)
    :header-rows: 1
 
    * - check
      - result
    * - scan shift
-     - 16 chains of the ECO's final netlist, 299 to 375 flops, every flop and output as predicted, chains of odd
+     - 16 chains of the ECO's final netlist, 299 to 376 flops, every flop and output as predicted, chains of odd
        length inverted
    * - reset
      - no unknown control output in 675 core cycles (575 after reset) and 54 APB cycles, STATUS read 0x8
    * - area
-     - 363 SLVT cells of 26,524 (1.4%), and release 1.0's starting utilization (53.01%) and die (1.9993)
+     - 571 SLVT cells of 26,492 (2.2%), and release 1.0's starting utilization (53.01%) and die (1.9993)
    * - clock skew
-     - every pipe-port register within 9.5 ps of its group's mean (limit 30 ps), the farthest again
+     - every pipe-port register within 9.3 ps of its group's mean (limit 30 ps), the farthest again
        ``u_ingress0.entry_port[1][5]``. At the slow corner the late arrivals of the 5,560 ``core_clk`` flops span
-       61.1 ps, and the latest are the best registers of the L4 stage (the Cetus-URPF floorplan, Release 1.1 ECO).
+       42.2 ps.
    * - grid
      - the same bumps, straps and track shares as release 1.0's power grid stage gave in run S5, read from the
        ECO's final database

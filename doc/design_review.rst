@@ -180,25 +180,31 @@ taken into the plan are below.
        offset. No clock gate is added.
      - ``+test=default_route``: target 7 write and read-back of each lane with no traffic and in mid-traffic, and
        mode-3 lookups with the best leaf equal to *D* and not, with the enable on and off. ``+test=default_order``:
-       a write in mid-traffic, with lookups entering just before and just after its token.
-     - Pending: neither run has been recorded on the release 1.1 sources.
+       a write in mid-traffic, with lookups entering just before and just after its token, each checked exactly
+       against the old or the new value.
+     - Closed: both runs pass on the patched copy in the ECO's sign-off (run D1). The bench's ``default_order``
+       and ``default_reset`` share one run, since sign-off allows twelve.
    * - C2
      - medium
      - The plan cleared the copies on a core reset. Mode 3 then passed sources that match only the default route
        after every core reset, for as long as software took to see STATUS.core_reset and write target 7 again,
        which is at least about 50 cycles.
-     - The copies have no reset. Bring-up, and the four-state reset check, write target 7 before the first mode-3
-       lookup.
+     - The copies have no reset. Bring-up writes target 7 before the first mode-3 lookup. The four-state reset
+       check makes no lookups, so it has none to precede.
      - ``+test=default_reset``: a core reset alone and an APB reset alone in mid-traffic with the register set. A
        mode-3 lookup in the first cycle after each reset still fails a source that matches only the default route,
-       and a target 7 command is the first access after each reset.
-     - Pending: the run has not been recorded on the release 1.1 sources.
+       and a target 7 command is the first command after each reset (after an APB reset, TARGET is written first,
+       since the reset clears it).
+     - Closed: the run passes on the patched copy in the ECO's sign-off (run D1).
    * - C3
      - low
      - Keeping the upper 8 bits of best adds a load to each of the 16 nets by which the L4 adds drive the result
        memories' addresses, which are node-step paths.
      - The new flops are placed beside the result memory's address pins, and the setup and hold of those paths are
-       reported before and after the ECO.
-     - The ECO stage's run record, with the slack of the paths from the L4 add to the result memory's address at
-       SS and FF, before and after.
-     - Pending: the ECO stage has no run record yet.
+       reported before and after the ECO. As built, they sit among the L4 stage's own best registers instead,
+       because one clock gate drives them all on one leaf and that leaf broke the clock slew limit (93.3 ps at TT
+       against 60 ps) with the new flops at far pins.
+     - Run D1: the slack of the paths from the L4 add to the result memory's address at SS and FF, before and
+       after (``make eco1-paths``).
+     - Closed: setup at SS falls from +59.2 to +31.8 ps in lane 0 and from +48.6 to +31.0 ps in lane 1, and hold at
+       FF stays above +26 ps.

@@ -445,39 +445,45 @@ Release 1.1 ECO
 Release 1.1 is built into release 1.0's routed layout instead of being placed and routed anew. The functional ECO
 stage (``flow/eco_functional.tcl``, ``make eco1-functional``) opens release 1.0's final database, carries out the
 plan of the change and writes its result to ``build/cetus_urpf_eco1/functional``. The Cetus-URPF specification,
-Release 1.1 build, derives the plan and the ECO's targets. Figures in this section come from the development run
-of the ECO on commit ``4ab359e``.
+Release 1.1 build, derives the plan and the ECO's targets. Figures in this section come from run D1, the ECO
+built with ``make eco1-final`` on commit ``04378e3``.
 
 Every cell of release 1.0's database is a start cell. The stage takes out the fill (it fills the rows again at the
 end), records the place and orientation of every start cell, and locks the start cells whenever it legalizes, so
 legalization moves only new cells. The outline, pins, macros and clock tree stay as they are, and the ECO's frozen
 table holds them and the placement to release 1.0's final DEF. The plan adds 595 cells, 549 of logic and the 46 new
-registers. The restored best registers of each lane are placed at the result memory's address pins, which their
-data nets reach through one gate of the token multiplexer. Every other new cell starts at the mean position of the
-cells it connects to, recomputed over eight passes so that new cells also pull on each other. Legalization then
-finds each new cell a free site among the locked ones. It moved ``u_lane0.default_q[1]`` farthest, 13.2 um.
+registers. A new register on a clock gate that clocks at most 16 registers starts at the centre of those
+registers, because the gate drives them all on one leaf net, which must stay within the clock slew limit. This
+puts the restored best registers of each lane among the L4 stage's own three best registers. Every other new cell
+starts at the mean position of the cells it connects to, recomputed over eight passes so that new cells also pull
+on each other. Legalization then finds each new cell a free site among the locked ones. It moved
+``u_lane0.default_match12_q`` farthest, 13.5 um.
+
+The plan had placed the restored best registers beside the result memory's address pins (design review, finding
+C3). In an earlier build of this stage they went 11 to 22 um from the L4 stage's clock gate, whose one leaf net
+then reached eleven sinks, and sign-off's clock check read 93.3 ps of slew at TT on
+``u_lane0.u_l4.out_best[9]/CLK`` against the 60 ps limit, on 22 pins in both lanes. Placed among their
+neighbours on that leaf, they meet the limit. Finding C3's concern, the load on the L4 add's nets to the result
+memory's address, is covered by the before-and-after report of those paths in run D1.
 
 No clock gate or tree buffer is added. Each new register joins the clock leaf net of the nearest register of its
-own module on the same clock branch, and takes that register's scan enable net. The added load makes such a leaf
-later. In release 1.0 the leaf of ``out_best[0]`` to ``out_best[2]`` drove just those three registers, and in each
-lane it now also drives the eight restored best registers at the result memory. At SS its arrival moved from
-242.9 ps in run S5 to 294.5 ps in lane 0, and from 248.4 ps to 294.9 ps in lane 1 (the clock skew checks of both
-runs). The restored registers, at 297.1 to 299.7 ps, are the latest ``core_clk`` sinks of the ECO. Repair met its
-margins with the tree as it is.
+own module on the same clock branch, and takes that register's scan enable net. In release 1.0 the leaf of
+``out_best[0]`` to ``out_best[2]`` drove just those three registers, and in each lane it now also drives the eight
+restored best registers beside them. Repair met its margins with the tree as it is.
 
 Each new register is stitched into a ``core_clk`` chain right after a nearby register of its module. Among the
 eight nearest such places, the chain that has taken the fewest new registers so far gets it. The 46 registers went
-into nine chains (23 into chains 1 to 4 of lane 0 and 23 into chains 9 to 13 of lane 1), and no chain took more
-than seven. Chains 0 to 14 then hold 367 to 375 flops, 2.2% apart, within the 5% that the floorplan check allows
-between them. That check reads release 1.0's placed design and never sees these chains, but the scan shift check
+into nine chains (23 into chains 0 to 4 of lane 0 and 23 into chains 9 to 13 of lane 1), at most eight into one.
+Chains 0 to 14 then hold 367 to 376 flops, 2.4% apart, within the 5% that the floorplan check allows between
+them. That check reads release 1.0's placed design and never sees these chains, but the scan shift check
 traces them on the ECO's final netlist. The stage writes the new chain list, which the ECO's checks and hand-off
 read in place of the placement stage's.
 
 Once the changed endpoints are connected to their new cones, logic that drives nothing any more is removed,
 working back from the old nets (27 cells). Registers, clock gates, macros, port buffers and dont_touch cells
 always stay. Only the nets whose pins changed lose their wires, and they are routed incrementally, first globally
-and then in detail, around the routes of all other nets. The first route took 1,428 nets, and detailed routing
-cleared its 855 first-pass violations in six passes.
+and then in detail, around the routes of all other nets. The first route took 1,426 nets, and detailed routing
+cleared its 753 first-pass violations in eight passes.
 
 Repair then runs in rounds. Each round extracts the routed layout and times both modes at SS and FF, as the
 post-route repair stage does. It repairs wherever setup falls below 5 ps, hold below 3 ps, or slew or capacitance
@@ -486,7 +492,7 @@ during the repair and locked while the new buffers are legalized, so only new ce
 on the nets around them. The changed nets are routed again after each round. The stage fails if three rounds of
 repair leave a figure below its margin.
 
-.. list-table:: Repair rounds (development run of the ECO on commit ``4ab359e``)
+.. list-table:: Repair rounds (run D1)
    :header-rows: 1
    :widths: 8 14 14 14 14 36
 
@@ -497,32 +503,32 @@ repair leave a figure below its margin.
      - capacitance left
      - repair
    * - 1
-     - -284.6
-     - -43.9
-     - -26.8%
-     - 21.2%
-     - 5 buffers and 4 cells sized for slew, 63 cells sized for setup, 155 hold buffers
-   * - 2
-     - -33.8
-     - +9.4
-     - 13.4%
+     - -295.1
+     - -22.8
+     - -26.3%
      - 87.9%
-     - 54 buffers and 12 cells sized for setup, 12 hold buffers
-   * - 3
-     - +22.1
+     - 5 buffers and 4 cells sized for slew, 112 cells sized for setup, 98 hold buffers and 4 cells sized for hold
+   * - 2
+     - -14.6
      - +9.4
-     - 13.4%
+     - 21.8%
+     - 87.9%
+     - 71 buffers and 6 cells sized for setup, 20 hold buffers
+   * - 3
+     - +29.3
+     - +9.4
+     - 17.0%
      - 87.9%
      - none
 
 Setup and hold are the worst of both modes at both corners. Even as dont_touch, a start cell can be nudged by a
-site when repair puts a buffer beside it. The setup repair of round 2 did this to ``_29127_`` and
-``rebuffer1066``. After every step that may move cells, the stage compares each start cell with its recorded place
+site when repair puts a buffer beside it. In an earlier build the setup repair of round 2 did this to ``_29127_``
+and ``rebuffer1066``, and sign-off's frozen check failed on them. In run D1 it moved ``hold5857``. After every step that may move cells, the stage compares each start cell with its recorded place
 and puts back any that moved, before the new cells are legalized around them. At its end the stage fails if a
 start cell is still moved.
 
 The post-route repair stage then ran on the ECO's database as on release 1.0's. It found every figure within its
-margins (setup +22.2 ps at SS, hold +9.4 ps at FF, 13.8% of the slew limit and 87.9% of the capacitance limit left)
+margins (setup +26.7 ps at SS, hold +9.4 ps at FF, 22.0% of the slew limit and 87.9% of the capacitance limit left)
 and kept the database as it is. The final stage, the extraction and the hand-off views follow as in release 1.0.
 
 Checks

@@ -756,28 +756,33 @@ yet.
      - In each lane, mode-3 lookups whose best leaf is *D* and is not, with the enable on and off and the result
        valid and not, and modes 0 to 2 on the same table. Target 7 write, fill and read-back of each lane with no
        traffic, as the first command after reset, and in mid-traffic. INDEX 1 and LAST 1 are refused.
-     - pending (release 1.1)
+     - passed in the ECO's sign-off (run D1, commit ``04378e3``), on the patched RTL and on the synthesized and
+       final netlists
    * - ``+test=default_order``
      - A target 7 write in mid-traffic, with mode-3 lookups entering the lane just before and just after its token.
-       Each verdict must come from the old or the new register as Visibility gives it.
-     - pending (release 1.1)
+       Each verdict must come from the old or the new register as Visibility gives it, checked exactly for the
+       lookups entering just before and just after the token.
+     - passed in run D1 as above, in one bench run with ``default_reset`` (``+test=default_order,default_reset``),
+       since sign-off allows twelve runs
    * - ``+test=default_reset``
      - A core reset alone and an APB reset alone in mid-traffic with the register set. A mode-3 lookup accepted in
        the first cycle after each reset still fails a source that matches only the default route, and a target 7
-       command is the first access after each reset.
-     - pending (release 1.1)
+       command is the first command after each reset.
+     - passed in run D1 as above
 
 The RTL carries assertions that every bench run checks. ``urpf_window`` checks at every emission that the verdict
 has arrived, and that the two lanes never write one window in the same cycle. ``urpf_update_core`` checks the
 write-data window and that tokens enter only in the reserved cycle. ``urpf_lane`` checks that a token and a
-lookup never enter together.
+lookup never enter together and, from release 1.1, that the write-data bus has held still for two cycles when the
+default-route register loads.
 
 The project's own checks cover what sign-off does not measure: a scan shift simulation through every chain, a
 short four-state simulation in which no control output is unknown after reset, the floorplan and scan targets
 (utilization, keep-outs, pin sides, macro orientation, chains, routing layers) in CI, the SLVT share, clock skew
 and insertion, and the figures of the grid note. The project's checks chapter lists them with the runs that gave their figures. All
-five passed on the final stage of run S2 (run C2 of the Cetus-URPF runs). Since the default-route registers have no
-reset, the four-state simulation of release 1.1 writes target 7 before its first mode-3 lookup.
+five passed on the final stage of run S2 (run C2 of the Cetus-URPF runs), and on the ECO's final stage in run D1.
+The four-state simulation makes no lookups, so the default-route registers, which have no reset, do not reach its
+outputs, and release 1.1 leaves it as it is.
 
 The second review of this specification added two cases. A core reset of 4 ns during a table command, which no
 ``apb_clk`` edge samples, is the first case of ``+test=core_reset_command``. A request held valid through a core
@@ -819,11 +824,14 @@ cells otherwise. A layout net that more than two new cells read drives them thro
 paths see a single new load. The plan comes to 549 cells and the 46 registers.
 
 The ECO stage carries the plan out on the routed database with every start cell locked. The restored best
-registers are placed at the result memory's address pins, which their data nets reach through the token
-multiplexer (finding C3), and every other new cell at the mean of the cells it connects to, then legalized. Each
-new register takes the clock leaf net and scan enable of the nearest register of its module on the same clock
-branch, so no clock gate or tree buffer is added. It is stitched into a core chain right after a nearby register
-of its lane, spread over the chains so that no chain takes more than seven. Logic that drives nothing after the
+registers are placed among the L4 stage's own best registers, since one clock gate drives them all on one leaf
+net, and every other new cell at the mean of the cells it connects to, then legalized. The review's fix for
+finding C3 had put them beside the result memory's address pins, but on that one leaf the clock slew then broke
+its limit (the Cetus-URPF floorplan, Release 1.1 ECO). The paths from the L4 add to the result memory's address
+are reported before and after the change instead, and keep their setup slack (run D1). Each new register takes
+the clock leaf net and scan enable of the nearest register of its module on the same clock branch, so no clock
+gate or tree buffer is added. It is stitched into a core chain right after a nearby register of its lane, spread
+over the chains to keep their lengths within 5% of each other. Logic that drives nothing after the
 change is removed (27 cells). The changed nets are then routed. Repair follows in rounds on the extracted layout,
 both modes at both corners, with start cells dont_touch and locked, until setup, hold, slew and capacitance meet
 5 ps, 3 ps and 12% of the limit, a little above the post-route repair stage's margins, so that that stage finds

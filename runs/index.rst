@@ -4,7 +4,7 @@ Cetus-URPF runs
 
 Cetus-URPF is laid out flat, from the synthesized netlist through floorplan, scan, power grid, placement, clock
 tree and routing. This folder keeps the runs that decided something about that layout, failed ones included, with
-a record of each under its id. All runs were made on 2026-12-20, on the commit given. Setup is timed at the slow
+a record of each under its id. All runs were made on 2026-12-20 and 2026-12-21, on the commit given. Setup is timed at the slow
 corner (SS) with 5% OCV and 25 ps of uncertainty, hold at the fast corner (FF) with 8 ps. The macros have typical
 timing views only, so every figure on a path that starts or ends at a macro is an estimate, under the constraints'
 10% macro derate.
@@ -220,12 +220,25 @@ Layout runs
      - 0, and 0 at sign-off
      - 24,517 (55%)
      - Release 1.0: the same DEF and figures as S5, rebuilt from the sources
+   * - D1
+     - 2026-12-21
+     - ``04378e3``
+     - 48
+     - release 1.1: functional ECO on S7's final layout, post-route repair (nothing to do) and final stage;
+       ``signoff run --record`` on the ECO's configuration, SIGNOFF PASS
+     - +31.0
+     - 0
+     - +9.2
+     - 31 after the first incremental pass, which rerouted around it
+     - 0, and 0 at sign-off
+     - 24,615 (55%)
+     - ECO of 789 cells added and 27 removed, 1,996 nets rerouted, start cells unmoved
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
-the flow's timing of the extracted layout, and R1p, S1 to S7 and X1 sign-off's slack check on it (G2's from the
-flow). Overflow is what the global router logged last, and P2's final congestion report shows none. The DRC count
-is the router's violations after detailed routing, and for S1 to S7 and X1 also the violations of sign-off's
+the flow's timing of the extracted layout, and R1p, S1 to S7, X1 and D1 sign-off's slack check on it (G2's from
+the flow). Overflow is what the global router logged last, and P2's final congestion report shows none. The DRC count
+is the router's violations after detailed routing, and for S1 to S7, X1 and D1 also the violations of sign-off's
 routing and DRC checks, the latter leaving out the markers in rules that stock blocks break too. The design area
 counts cells and macros over the core, taps and fill left out. Each run that decided something has a record under
 its id in lower case (G2 and S4 share ``g2.rst`` and S6 and S7 share ``s6.rst``; S3 changed nothing and has none).

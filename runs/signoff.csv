@@ -18,3 +18,22 @@ cetus_urpf,setup_slack_ns,0.040069
 cetus_urpf,synth_cells,19628
 cetus_urpf,timed_endpoints,26992
 cetus_urpf,wire_length_um,385544
+cetus_urpf_eco1,bench_latency_cycles,24
+cetus_urpf_eco1,bench_lookups_per_cycle,2
+cetus_urpf_eco1,bench_window_end_ns,112862
+cetus_urpf_eco1,bench_window_start_ns,106308
+cetus_urpf_eco1,bench_writes_per_reserved_cycle,0.996
+cetus_urpf_eco1,cell_area_um2,4287.83
+cetus_urpf_eco1,core_area_um2,44602.6
+cetus_urpf_eco1,die_area_um2,45576
+cetus_urpf_eco1,excepted_endpoints,3928
+cetus_urpf_eco1,exceptions,30
+cetus_urpf_eco1,hold_slack_ns,0.009199
+cetus_urpf_eco1,max_delays_ns,10.8
+cetus_urpf_eco1,multicycles,3
+cetus_urpf_eco1,period_ns,0.8
+cetus_urpf_eco1,power_mw,93.4967
+cetus_urpf_eco1,setup_slack_ns,0.031031
+cetus_urpf_eco1,synth_cells,19796
+cetus_urpf_eco1,timed_endpoints,27176
+cetus_urpf_eco1,wire_length_um,410764
