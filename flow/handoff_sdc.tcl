@@ -9,9 +9,9 @@ if {$corner ni {SS TT FF}} {
 }
 
 # Libraries of this corner alone
-# Sign-off times each corner in a session of its own, where the helper picks the register nearest that corner's
-# mean arrival. The sequential libraries are read from copies without the clock gates' conditional falling arc, as
-# sign-off reads them, or the gated flops drop out of the scan shift mode's mean.
+# Sign-off times each corner in a session of its own, where its arrival procedure picks the register nearest that
+# corner's mean arrival. The sequential libraries are read from copies without the clock gates' conditional falling
+# arc, as sign-off reads them, or the gated flops drop out of the scan shift mode's mean.
 proc read_mended_liberty {path copy} {
   set file [open $path]
   set text [read $file]
@@ -40,8 +40,8 @@ foreach macro $macro_masters {
 }
 
 # Routed netlist and parasitics
-# The LEF lets OpenROAD link the netlist and tells the helper which instances are macros, which are no sinks of the
-# tree.
+# The LEF lets OpenROAD link the netlist and tells the arrival procedure which instances are macros, which are no
+# sinks of the tree.
 read_kit_lefs
 read_verilog $source_dir/$design.v
 link_design $design

@@ -215,8 +215,8 @@ handoff_reference = $(HANDOFF_DIR)/work/$1_$2_reference
 handoff_sdc = $(HANDOFF_DIR)/$(DESIGN)_$1_$2.sdc
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_FROM)/$(DESIGN),.v .spef)
 
-# The pins are resolved in OpenROAD, which runs the sign-off helper's own branch as sign-off does. The router's
-# branch of the helper picked other registers at TT and FF.
+# The pins are resolved in OpenROAD, which takes the same branch of sign-off's arrival procedure as sign-off
+# does. The router's branch of that procedure picked other registers at TT and FF.
 define handoff_reference_rule
 $(call stamp_rule,$(call handoff_reference,$1,$2).sha256,flow/handoff_sdc.tcl flow/setup.tcl $(HANDOFF_VIEWS) \
   $(call handoff_source,$1) $(call sdc_sources,$(call handoff_source,$1)), \

@@ -328,3 +328,11 @@ These runs changed nothing in the design and have no record of their own.
        hand-off netlist, SPEF and LEF, which found sign-off's registers in all six sessions. The writer stopped on a
        missing corner's reference, a reference resolved at another corner, an old three-field reference line and an
        unknown corner, and the timing session on an SDC written for another corner.
+   * - H3
+     - 2026-12-21
+     - ``eb85ab3``
+     - ``make eco1-handoff-timing``: release 1.1's hand-off views from the ECO's final stage, each mode timed at
+       SS, TT and FF from the hand-off netlist, SPEF and the SDC of its corner alone
+     - Every mode and corner equals D1's sign-off to 0.001 ps, setup and hold: functional SS +31.031 and +27.015,
+       TT +132.657 and +15.754, FF +178.354 and +9.199; scan shift SS +1,353.544 and +27.015, TT +1,529.972 and
+       +15.754, FF +1,628.524 and +9.199. No hand-off session reads more slack than sign-off.
