@@ -8,10 +8,9 @@ the scan ports sit on the north edge. The block takes its supply from 18 package
 for power alone. Chip integration receives the GDS, the final netlist, the constraints and the Cetus-URPF power
 grid note, and ``make handoff`` builds these views and the others that integration needs.
 
-Unless another run is named, every figure here comes from run S4 of the Cetus-URPF runs (``make signoff`` at commit
-``ffae3d1``), from its sign-off report and from the project's checks on its final stage. Release 1.0 (commit
-``42fdc3c``, run S7) rebuilt the same netlist and final DEF from an empty build, and its sign-off figures equal
-those of run S5 on S4's layout. What the ports do is specified in the Cetus-URPF interface.
+Release 1.0 (commit ``42fdc3c``, run S7) has the netlist and final DEF of run S4 of the Cetus-URPF runs (``make
+signoff`` at commit ``ffae3d1``), rebuilt from an empty build, and its sign-off figures equal those of run S5 on
+S4's layout. Release 1.1 is built on that layout. What the ports do is specified in the Cetus-URPF interface.
 
 Release 1.1
 ===========
@@ -32,7 +31,9 @@ is, so software need not write it again after either reset.
 
 Release 1.1 is built as an ECO on release 1.0's routed layout, as the Cetus-URPF specification, Release 1.1 build,
 describes. Its hand-off views therefore come from the ECO's own final stage, while those of release 1.0 still
-come from release 1.0's (see Hand-off views). The figures in these notes are still those of release 1.0.
+come from release 1.0's (see Hand-off views). Unless another run is named, the figures in these notes are those
+of release 1.1 from run D1, which signed off the ECO at commit ``04378e3``, and from the project's checks on the
+ECO's final stage.
 
 Hand-off views
 ==============
@@ -74,7 +75,7 @@ files, named as below. ``make signoff`` writes both sets, each after the sign-of
      - the source constraints, the final netlist and the SPEF
 
 The kit has one set of extraction rules, so one SPEF serves every corner. It is the same extraction that
-sign-off makes of the final DEF, and run H1 found the two files equal but for their date line.
+sign-off makes of the final DEF, and for release 1.0 run H1 found the two files equal but for their date line.
 
 Each hand-off SDC reads alone and sources no other file. Make writes one for each mode and corner from the source
 constraints of its mode. Every port delay is given as a number together with its clock and a resolved
@@ -116,7 +117,7 @@ removed, because the model would otherwise count the clock port's driver into ev
 typical timing view only, which serves all three corners under the SDC's 10% macro derate. There is no model of the
 scan shift mode, which the chip can time from the netlist, the SPEF and the scan shift SDC of each corner.
 
-.. list-table:: Timing models (run S4)
+.. list-table:: Timing models (run S4 for release 1.0, run H3 for release 1.1)
    :header-rows: 1
 
    * - file
@@ -141,7 +142,8 @@ Pins
 
 Every signal pin is on M5, 0.024 um wide and 0.192 um long, on an M5 track at the die's edge. The pins are spread
 evenly over the core's width less 2 um at each end, 245 on the south edge (mean pitch 0.591 um) and 121 on the north
-edge (1.197 um). The east and west edges have no pins.
+edge (1.197 um). The east and west edges have no pins. The positions were measured in run S4, and run D1's frozen
+check found release 1.1's ports, pin shapes and pin order unchanged.
 
 On the south edge the pipes stand in the order in which the ingress channel delivers them: pipe 0, pipe 1,
 ``core_clk``, pipe 2 and pipe 3 from west to east. Each pipe has its request ports first and then its response
@@ -305,7 +307,7 @@ need not relate them. Each tree is rooted at its pin. The insertion delay below 
 edge at the block's registers, counted from the clock pin. The spread is the largest distance of a register on a
 port path from that mean, over the 714 such registers of ``core_clk`` and the 294 of ``apb_clk``.
 
-.. list-table:: Clocks (run S4)
+.. list-table:: Clocks (run D1)
    :header-rows: 1
    :widths: 12 18 14 14 21 21
 
@@ -319,19 +321,20 @@ port path from that mean, over the 714 such registers of ``core_clk`` and the 29
      - south, x = 75.516
      - 800 ps
      - 10 ns
-     - 230.4, 171.9, 138.8
-     - 27.0, 23.8, 22.7
+     - 230.9, 172.2, 139.1
+     - 26.3, 23.7, 22.6
    * - ``apb_clk``
      - north, x = 22.812
      - 10 ns
      - 10 ns
-     - 176.5, 135.4, 112.0
-     - 4.7, 4.0, 4.2
+     - 176.4, 135.3, 112.0
+     - 5.1, 4.4, 4.5
 
 Sign-off bounds that spread to 40 ps on ``core_clk``. The specification holds the registers on the pipe ports
-alone to 30 ps of their own mean, and the project's clock skew check found them within 6.7 ps at SS and FF. Over all
-of its registers ``core_clk`` has 38.1 ps of skew at SS, and the worst clock slew at a register is 33.5 ps at TT
-(all run S4). The constraints add 25 ps of setup and 8 ps of hold uncertainty to both clocks.
+alone to 30 ps of their own mean, and the project's clock skew check found them within 9.3 ps at SS and FF. Over all
+of its registers ``core_clk`` has 40.3 ps of skew at SS, and the worst clock slew at a register is 58.7 ps at TT,
+against sign-off's limit of 60 ps. The constraints add 25 ps of setup and 8 ps of hold uncertainty to both
+clocks.
 
 Port timing
 ===========
@@ -342,7 +345,7 @@ clock arrival at its registers, not from the edge at the clock pin. In the hand-
 its ``-reference_pin`` the clock pin of a register whose arrival lies near that mean. The minimum delays are 0.
 The constraints drive every input with a ``BUFx4_ASAP7_75t_L`` and load every output with 5 fF.
 
-.. list-table:: Functional mode budgets and what the chip must meet (slack inside the block from run S4)
+.. list-table:: Functional mode budgets and what the chip must meet (slack inside the block, run D1)
    :header-rows: 1
    :widths: 20 9 11 38 11 11
 
@@ -357,60 +360,61 @@ The constraints drive every input with a ``BUFx4_ASAP7_75t_L`` and load every ou
      - 420 ps, 0
      - bring each value to the pin within 420 ps of the block's mean clock arrival for the launching edge, and
        keep it there until the block's mean clock arrival for the edge that captures it
-     - +40.4 ps
-     - +12.3 ps
+     - +41.4 ps
+     - +16.9 ps
    * - ``req<p>_ready``, ``rsp<p>_*``
      - ``core_clk``
      - 380 ps, 0
      - capture within 380 ps of the pin, counted to the block's mean clock arrival for the capturing edge, and
        meet its own hold with outputs that change no earlier than the block's mean clock arrival
-     - +215.3 ps
-     - +40.6 ps
+     - +210.5 ps
+     - +39.7 ps
    * - ``apb_psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``pstrb``
      - ``apb_clk``
      - 4 ns, 0
      - as for the pipe inputs, with 4 ns
-     - +5,429 ps
+     - +5,391 ps
      - +19.2 ps
    * - ``apb_prdata``, ``pready``, ``pslverr``
      - ``apb_clk``
      - 4 ns, 0
      - as for the pipe outputs, with 4 ns
-     - +1,367 ps
-     - +66.7 ps
+     - +1,354 ps
+     - +79.3 ps
    * - ``scan_in[0]`` to ``[14]``
      - ``core_clk``
      - 420 ps, 0
      - as for the pipe inputs
-     - +98.9 ps
-     - +19.4 ps
+     - +99.8 ps
+     - +32.2 ps
    * - ``scan_out[0]`` to ``[14]``
      - ``core_clk``
      - 380 ps, 0
      - as for the pipe outputs
-     - +173.9 ps
-     - +59.5 ps
+     - +172.6 ps
+     - +58.8 ps
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``apb_clk``
      - 4 ns, 0
      - as for the APB ports
-     - +5,805 ps
-     - +28.4 ps
+     - +5,802 ps
+     - +30.5 ps
    * - ``core_rst_n``, ``apb_rst_n``
      - none
      - 
      - nothing, since each reset is asynchronous at the pin (see Resets)
-     - +417.8 ps, +564.9 ps
+     - +419.0 ps, +565.0 ps
      - 
 
-For the resets the slack is against a bound of 800 ps from the pin to the first flop of the reset's synchronizer,
-which has no hold check.
+Each slack is the worst over the group's ports in sign-off's own timing of run D1 (its per-endpoint slack
+tables at SS and FF). For the resets the slack is against a bound of 800 ps from the pin to the first flop of the
+reset's synchronizer, which has no hold check.
 
 Hold at the pipe inputs needs care. An input delay of 0 at minimum means that the block takes new data to
 arrive no earlier than its own mean clock arrival. The chip must therefore hold each pipe input at the pin until
 that arrival after the edge at the ``core_clk`` pin.
 
-.. list-table:: Hold time the chip must give at the block's pins, after the clock edge at the block's clock pin (run S4)
+.. list-table:: Hold time the chip must give at the block's pins, after the clock edge at the block's clock pin (run D1)
    :header-rows: 1
 
    * - inputs
@@ -418,24 +422,24 @@ that arrival after the edge at the ``core_clk`` pin.
      - TT
      - FF
    * - pipe inputs and ``scan_in`` of chains 0 to 14 (``core_clk``)
-     - 230.4 ps
-     - 171.9 ps
-     - 138.8 ps
+     - 230.9 ps
+     - 172.2 ps
+     - 139.1 ps
    * - APB inputs and ``scan_in[15]`` (``apb_clk``)
-     - 176.5 ps
-     - 135.4 ps
+     - 176.4 ps
+     - 135.3 ps
      - 112.0 ps
 
-Beyond the 8 ps of hold uncertainty, the pipe inputs kept 12.3 ps of hold slack at FF in run S4. The chip should
-not count on it.
+Beyond the 8 ps of hold uncertainty, the pipe inputs kept 16.9 ps of hold slack at FF in run D1 (12.3 ps on release
+1.0's layout). The chip should not count on it.
 
 ``apb_prdata`` and ``apb_pslverr`` depend in the access phase on ``apb_psel``, ``apb_penable`` and ``apb_paddr``
 through gates only, so a path from the APB master through the block to the master uses both 4 ns budgets. The block's
-part left 1,367 ps of slack at SS in run S4, and the worst such path runs from ``apb_paddr[6]`` to
+part left 1,354 ps of slack at SS, and the worst such path runs from ``apb_paddr[6]`` to
 ``apb_prdata[3]``.
 
 In scan shift every port has 4 ns each way at 10 ns on both clocks. The worst setup slack of that mode is the same
-APB path, +1,367 ps at SS, and the worst hold slack is +9.1 ps at FF, inside the block (run S4).
+APB path, +1,354 ps at SS, and the worst hold slack is +9.2 ps at FF, inside the block.
 
 Resets
 ======
@@ -480,30 +484,54 @@ flops, so no chain crosses a clock domain and none needs a lockup latch. Every c
 ``scan_out[c]``. The scan flop has only an inverting output, so each chain inverts at every flop, and a chain of odd
 length delivers at ``scan_out`` the inverse of the bit shifted in that many cycles before.
 
-.. list-table:: Chains (run S4)
+.. list-table:: Chains (run D1)
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 5, 7, 10, 12
+   * - 5, 7
      - ``core_clk``
      - 367
      - inverted
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+   * - 6, 8, 14
      - ``core_clk``
      - 368
+     - true
+   * - 0, 9
+     - ``core_clk``
+     - 369
+     - inverted
+   * - 2, 12
+     - ``core_clk``
+     - 370
+     - true
+   * - 1
+     - ``core_clk``
+     - 372
+     - true
+   * - 10, 11
+     - ``core_clk``
+     - 373
+     - inverted
+   * - 3, 4
+     - ``core_clk``
+     - 375
+     - inverted
+   * - 13
+     - ``core_clk``
+     - 376
      - true
    * - 15
      - ``apb_clk``
      - 299
      - inverted
 
-The chains hold all 5,813 flops. The placement stage lists every chain's flops in shift order, and ``make
-handoff`` copies the list as ``cetus_urpf_scan_chains.txt``. Release 1.1 adds 46 flops to the ``core_clk``
-chains, 23 in the chains of each lane, so its chain lengths differ from the table above. Its list is written by
-the ECO stage, which stitches the new flops in, and ``make eco1-handoff`` copies that one.
+The chains hold all 5,859 flops. Release 1.1 adds 46 flops to the ``core_clk`` chains, 23 in the chains of each
+lane, and the ECO stage stitches them in and writes the list of every chain's flops in shift order, which ``make
+eco1-handoff`` copies as ``cetus_urpf_scan_chains.txt``. In release 1.0 each ``core_clk`` chain had 367 or 368
+flops, 5,813 flops in all (run S4), and ``make handoff`` copies the placement stage's list.
 
 In the scan shift mode ``scan_en`` is 1 and both clocks run at 10 ns. ``scan_en`` is also the test enable of every
 clock gate, so every gate is open and every flop takes its scan input. In the functional mode ``scan_en`` is 0.
@@ -515,9 +543,9 @@ makes true, and OpenSTA then passes no rising edge through a gate held open, so 
 flops would be untimed. ``make handoff-timing`` reads a run-time copy of the kit's sequential libraries with that
 condition removed, and the chip's own timing of the shift mode needs the same.
 
-The project's scan shift check simulated every chain of S4's final netlist for 770 shift cycles with a walking one
-and an LFSR pattern. Every flop and every ``scan_out`` showed the expected bit, and each chain's first bit came out
-after exactly its length. No test patterns have been generated and fault coverage was not measured.
+The project's scan shift check simulated every chain of the ECO's final netlist for 786 shift cycles with a walking
+one and an LFSR pattern. Every flop and every ``scan_out`` showed the expected bit, and each chain's first bit came
+out after exactly its length. No test patterns have been generated and fault coverage was not measured.
 
 Supplies
 ========
@@ -533,19 +561,19 @@ Each bump lands on two 2 um M9 straps of its own net under its 16 um pad, and th
 supply pins. M8 and M9 carry VDD and VSS only, and no signal is routed above M7. The Cetus-URPF power grid note
 gives the bump table, the straps of every layer, the share of tracks they take and the drop maps.
 
-.. list-table:: Power and static drop (run S4)
+.. list-table:: Power and static drop (run D1)
    :header-rows: 1
 
    * - figure
      - value
    * - power over the workload's measured window, TT
-     - 92.97 mW, of which 75.14 mW in the macros and 1.85 mW leakage
+     - 93.50 mW, of which 75.29 mW in the macros and 1.85 mW leakage
    * - supply current at 0.7 V, from that power
-     - about 133 mA
+     - about 134 mA
    * - worst static drop at peak power, VDD
-     - 11.5 mV (1.64%), limit 2.4%
+     - 11.6 mV (1.65%), limit 2.4%
    * - worst static drop at peak power, VSS
-     - 15.3 mV (2.18%), limit 2.4%
+     - 15.4 mV (2.20%), limit 2.4%
 
 The drop was solved with ideal supplies at the bump landings, so the drop in the bumps and the package comes on
 top and is the chip's to budget.
@@ -556,7 +584,8 @@ LEF abstract
 ``cetus_urpf.lef`` holds one ``CLASS BLOCK`` macro, ``cetus_urpf``, of 150.984 by 301.86 um with its origin at the
 die's lower left corner. The routed database is abstracted with every layer that the block uses blocked over the
 whole die, because M1 to M7 carry its signals and M8 and M9 its grid. The chip therefore routes nothing over the
-block and reaches each signal pin from outside the edge on M5.
+block and reaches each signal pin from outside the edge on M5. Run D1's frozen check found the outline and the pins
+of release 1.1 unchanged from release 1.0's.
 
 .. list-table:: Abstract (run S4)
    :header-rows: 1
@@ -611,7 +640,7 @@ columns and channels, explains them.
 Estimates and what was not checked
 ==================================
 
-These points of run S4 are estimates or were not checked, and the chip's own sign-off should cover them.
+These points of run D1 are estimates or were not checked, and the chip's own sign-off should cover them.
 
 * The SRAM macros have typical timing views only. Every corner uses them under a 10% derate, so every path that
   starts or ends at a macro is an estimate. In sign-off's timing no worst path from or to a port starts or ends at
@@ -619,15 +648,16 @@ These points of run S4 are estimates or were not checked, and the chip's own sig
 * Each macro draws its Liberty power plus the specification's estimate of its read power in every cycle, so the
   power and the static drop are estimates.
 * Activity for power came from a simulation without cell delays, so glitch power is not counted.
-* Sign-off's DRC deck ran on 100 of the die's 496 windows, and 116,776 markers in 13 rules that stock blocks also
+* Sign-off's DRC deck ran on 100 of the die's 496 windows, and 117,894 markers in 13 rules that stock blocks also
   break were not judged. The memories were black boxes taken as their LEF pins.
 * The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The
   memories were black boxes there too.
 * The kit states no antenna rules, so antennas were not checked.
-* The final netlist's proof against the RTL is not complete. 54 of its 19,037 compare points rest on random
+* The final netlist's proof against the RTL is not complete. 56 of its 19,175 compare points rest on random
   simulation, the proof holds ``scan_en`` at 0, and ``scan_out`` is covered by the scan shift check alone.
 * The timing models leave out exceptions given with ``-through`` or ``-to``, which may make them tighter than the
   block. The block's exceptions of that kind lie inside it, on the write-data bus and the clock domain crossings.
 * Sign-off timed the source constraints, not the hand-off SDCs. Run H2 timed the hand-off netlist, SPEF and SDCs
   of release 1.0 alone, one mode and corner a session, each with the SDC of its own corner. It read the same worst
-  setup and hold slack as sign-off to 0.001 ps in all twelve cases.
+  setup and hold slack as sign-off to 0.001 ps in all twelve cases. Run H3 timed release 1.1's hand-off views alone
+  in the same way and read the same setup and hold slack as D1's sign-off to 0.001 ps in every mode and corner.

@@ -798,7 +798,15 @@ report, a review or a failing test, and its commit message names that reason. Co
 and the mutants, so every landing shows the line and branch coverage with the mutant score (lines 100%, branches
 154 of 155 and mutants 30 of 30 and 20 of 20 in S2). The one untaken branch is a finished drain whose read has not
 been captured, in ``urpf_update_core``. Release 1.1 leaves ``rtl/`` at that commit and carries its RTL change in
-the ECO patch.
+the ECO patch. On the patched copy the bench scores lines 100% (426 of 426), branches 158 of 159 (the same untaken
+branch) and mutants 30 of 30 and 20 of 20 in run D1.
+
+Two further draws of mutants on the patched copy were made outside sign-off. One caught every mutant. The other
+left two survivors in release 1.0's control logic, and neither has a test yet. In ``urpf_update_apb`` the term
+``write`` stuck at 1 in ``write && sel_stage`` turns a read of a staging register into a write with its strobes,
+which APB4 keeps low on reads, so only a read that breaks the protocol shows it. In ``urpf_update_core`` the term
+``!event_done`` stuck at 1 shows only for a second core reset that falls between the first event's fall and the
+fall of the APB acknowledge, with STATUS cleared between the two events, a window that the ports cannot place.
 
 Release 1.1 build
 =================
