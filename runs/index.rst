@@ -233,15 +233,40 @@ Layout runs
      - 0, and 0 at sign-off
      - 24,615 (55%)
      - ECO of 789 cells added and 27 removed, 1,996 nets rerouted, start cells unmoved
+   * - S8
+     - 2026-12-21
+     - ``eb85ab3``
+     - 48
+     - ``make signoff`` from a fresh clone with an empty build: release 1.0, then the ECO, both SIGNOFF PASS
+     - +31.0
+     - 0
+     - +9.2
+     - as D1
+     - 0, and 0 at sign-off
+     - 24,615 (55%)
+     - Release 1.1: both releases rebuilt byte for byte, every figure equal to S7's and D1's
+   * - S9
+     - 2026-12-21
+     - ``90fa77f``
+     - 48
+     - ``signoff run --release`` on the ECO's configuration, main build
+     - +31.0
+     - 0
+     - +9.2
+     - as D1
+     - 0, and 0 at sign-off
+     - 24,615 (55%)
+     - Release 1.1: nothing open
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
-the flow's timing of the extracted layout, and R1p, S1 to S7, X1 and D1 sign-off's slack check on it (G2's from
+the flow's timing of the extracted layout, and R1p, S1 to S9, X1 and D1 sign-off's slack check on it (G2's from
 the flow). Overflow is what the global router logged last, and P2's final congestion report shows none. The DRC count
-is the router's violations after detailed routing, and for S1 to S7, X1 and D1 also the violations of sign-off's
+is the router's violations after detailed routing, and for S1 to S9, X1 and D1 also the violations of sign-off's
 routing and DRC checks, the latter leaving out the markers in rules that stock blocks break too. The design area
 counts cells and macros over the core, taps and fill left out. Each run that decided something has a record under
-its id in lower case (G2 and S4 share ``g2.rst`` and S6 and S7 share ``s6.rst``; S3 changed nothing and has none).
+its id in lower case (G2 and S4 share ``g2.rst``, S6 and S7 share ``s6.rst``, and S8 and S9 share ``s8.rst``; S3
+changed nothing and has none).
 
 Verification runs
 =================
