@@ -521,11 +521,11 @@ repair leave a figure below its margin.
      - 87.9%
      - none
 
-Setup and hold are the worst of both modes at both corners. Even as dont_touch, a start cell can be nudged by a
-site when repair puts a buffer beside it. In an earlier build the setup repair of round 2 did this to ``_29127_``
-and ``rebuffer1066``, and sign-off's frozen check failed on them. In run D1 it moved ``hold5857``. After every step that may move cells, the stage compares each start cell with its recorded place
-and puts back any that moved, before the new cells are legalized around them. At its end the stage fails if a
-start cell is still moved.
+Setup and hold are the worst of both modes at both corners. Even as dont_touch, a start cell can be nudged by a site
+when repair puts a buffer beside it. In an earlier build the setup repair of round 2 did this to ``_29127_`` and
+``rebuffer1066``, and sign-off's frozen check failed on them. In run D1 it moved ``hold5857``. After every step that
+may move cells, the stage compares each start cell with its recorded place and puts back any that moved, before the
+new cells are legalized around them. At its end the stage fails if a start cell is still moved.
 
 The post-route repair stage then ran on the ECO's database as on release 1.0's. It found every figure within its
 margins (setup +26.7 ps at SS, hold +9.4 ps at FF, 22.0% of the slew limit and 87.9% of the capacitance limit left)

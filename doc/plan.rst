@@ -776,13 +776,13 @@ write-data window and that tokens enter only in the reserved cycle. ``urpf_lane`
 lookup never enter together and, from release 1.1, that the write-data bus has held still for two cycles when the
 default-route register loads.
 
-The project's own checks cover what sign-off does not measure: a scan shift simulation through every chain, a
-short four-state simulation in which no control output is unknown after reset, the floorplan and scan targets
-(utilization, keep-outs, pin sides, macro orientation, chains, routing layers) in CI, the SLVT share, clock skew
-and insertion, and the figures of the grid note. The project's checks chapter lists them with the runs that gave their figures. All
-five passed on the final stage of run S2 (run C2 of the Cetus-URPF runs), and on the ECO's final stage in run D1.
-The four-state simulation makes no lookups, so the default-route registers, which have no reset, do not reach its
-outputs, and release 1.1 leaves it as it is.
+The project's own checks cover what sign-off does not measure: a scan shift simulation through every chain, a short
+four-state simulation in which no control output is unknown after reset, the floorplan and scan targets
+(utilization, keep-outs, pin sides, macro orientation, chains, routing layers) in CI, the SLVT share, clock skew and
+insertion, and the figures of the grid note. The project's checks chapter lists them with the runs that gave their
+figures. All five passed on the final stage of run S2 (run C2 of the Cetus-URPF runs), and on the ECO's final stage
+in run D1. The four-state simulation makes no lookups, so the default-route registers, which have no reset, do not
+reach its outputs, and release 1.1 leaves it as it is.
 
 The second review of this specification added two cases. A core reset of 4 ns during a table command, which no
 ``apb_clk`` edge samples, is the first case of ``+test=core_reset_command``. A request held valid through a core

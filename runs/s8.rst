@@ -3,11 +3,11 @@ Runs S8 and S9: release 1.1
 =========================================
 
 Run S8 is ``make signoff`` from a fresh clone of commit ``eb85ab3`` with an empty build folder, on the build
-machine, in 51.7 minutes. It built release 1.0 from the sources to GDS and signed it off, then built the patched copy of
-the sources, its synthesis and the ECO on release 1.0's final database, and signed that off under
+machine, in 51.7 minutes. It built release 1.0 from the sources to GDS and signed it off, then built the patched
+copy of the sources, its synthesis and the ECO on release 1.0's final database, and signed that off under
 ``signoff/cetus_urpf_eco1.toml``. The project's checks passed on both final stages, and both releases' hand-off
-views were written. The clone had no lock folder beside it, so sign-off's lock check did not apply there. It
-passed in runs D1 and S9.
+views were written. The clone had no lock folder beside it, so sign-off's lock check did not apply there. It passed
+in runs D1 and S9.
 
 .. code-block:: text
 
