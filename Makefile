@@ -54,8 +54,9 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 -include flow/layout.mk
 PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 
-# Release 1.1 as a functional ECO
+# Release 1.1 as a functional ECO, and release 1.2 as a timing ECO on it
 include eco/eco1.mk
+include eco/eco2.mk
 
 print-placed-def:
 	@echo $(PLACED_DEF)
@@ -80,23 +81,28 @@ bench:
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_LOG := $(BUILD)/signoff.log
 
-# $(call signoff_verdict,LOG,CHECKS_DIR) prints the verdict of a sign-off run and the project's checks beside it,
-# and fails unless both passed or every miss is on the pending list
-signoff_verdict = last=$$(tail -n 1 $1 2>/dev/null); failed=; \
-	for check in $(OWN_CHECKS); do \
-	  [ "$$(tail -n 1 $2/$$check.txt 2>/dev/null)" = "PASS $$check" ] || failed="$$failed $$check"; \
+# $(call signoff_verdict,LOG,CHECKS_DIR,MORE_CHECKS) prints the verdict of a sign-off run and the project's checks
+# beside it, and fails unless both passed or every miss is on the pending list, where a project check stands
+# under its own name
+signoff_verdict = last=$$(tail -n 1 $1 2>/dev/null); failed=; pending=; \
+	for check in $(OWN_CHECKS) $3; do \
+	  if [ "$$(tail -n 1 $2/$$check.txt 2>/dev/null)" = "PASS $$check" ]; then :; \
+	  elif grep -q "^$$check[[:space:]]" signoff/pending; then pending="$$pending $$check"; \
+	  else failed="$$failed $$check"; fi; \
 	done; \
 	case "$$(echo "$$last" | cut -d ' ' -f 1-2)" in \
 	  "SIGNOFF PASS") echo "sign-off of $1: SIGNOFF PASS, signed off" ;; \
 	  "SIGNOFF OPEN") echo "sign-off of $1: SIGNOFF OPEN, done but NOT signed off: every miss is pending" ;; \
 	  *) echo "sign-off of $1: failed, the run's last line is '$$last'"; failed="$$failed signoff" ;; \
 	esac; \
+	if [ -n "$$pending" ]; then echo "project checks missed and pending, so their aims are NOT met:$$pending"; fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Release 1.0, then the ECO of release 1.1 on its routed database
+# Release 1.0, then the ECO of release 1.1 on its routed database, then the ECO of release 1.2 on release 1.1's
 signoff:
 	+$(MAKE) --no-print-directory signoff-base
 	+$(MAKE) --no-print-directory signoff-eco1
+	+$(MAKE) --no-print-directory signoff-eco2
 
 signoff-base: signoff-config check-bump-sources final
 	rm -f $(SIGNOFF_LOG) $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/$(check).txt)

@@ -6,8 +6,8 @@
 
 ECO1_DIR := build/$(DESIGN)_eco1
 
-# The ECO's own stages run this make file again with the ECO's folder as BUILD, where these rules stay out
-ifneq ($(BUILD),$(ECO1_DIR))
+# The ECOs' own stages run this make file again with an ECO's folder as BUILD, where these rules stay out
+ifeq ($(filter $(BUILD),$(ECO1_DIR) build/$(DESIGN)_eco2),)
 
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
