@@ -6,7 +6,8 @@
 CHECKS_DIR := $(BUILD)/checks
 CHECK_STAGE ?= place
 CHECK_STAGE_DIR := $(LAYOUT_DIR)/$(CHECK_STAGE)
-OWN_CHECKS := scan_shift reset_x area clock_skew grid
+EXTRA_CHECKS ?=
+OWN_CHECKS := scan_shift reset_x area clock_skew grid $(EXTRA_CHECKS)
 
 .PHONY: own-checks $(addprefix check-,$(subst _,-,$(OWN_CHECKS))) drop-map doc-drop-maps
 
@@ -53,6 +54,10 @@ CHECK_clock_skew = python3 scripts/clock_skew.py --pnr "$(PNR)" --db $(SKEW_DB) 
 GRID_DB ?= $(PDN_DB)
 
 CHECK_grid = python3 scripts/grid_figures.py --pnr "$(PNR)" --db $(GRID_DB) --work $(CHECKS_DIR)/work/grid
+
+# Release 1.2's aims on the L4 stage: address setup per lane, the L4 output leaves' slew and the block's hold
+CHECK_l4_aims = python3 scripts/l4_aims.py --pnr "$(PNR)" --db $(SKEW_DB) --spef $(SKEW_SPEF) --func-sdc $(FUNC_SDC) \
+  --shift-sdc $(SHIFT_SDC) --work $(CHECKS_DIR)/work/l4_aims
 
 # One target a check, and every check in one run that goes on past a failure
 $(foreach check,$(OWN_CHECKS),$(eval check-$(subst _,-,$(check)): ; @$$(call run_check,$(check),$$(CHECK_$(check)))))
