@@ -209,7 +209,9 @@ Registers
 The APB port is an APB4 slave with 32-bit registers at byte offsets ``apb_paddr[11:0]``, of which bits 1:0 are
 ignored. There are no wait states. A transfer completes in its first access cycle, a write takes effect at the
 edge that ends the access phase, and ``apb_prdata`` and ``apb_pslverr`` are valid in the access cycle. Writes
-honour ``apb_pstrb``, one bit per byte lane. Unused bits read 0 and ignore writes.
+honour ``apb_pstrb``, one bit per byte lane. Unused bits read 0 and ignore writes. Reads ignore ``apb_pwdata``
+and ``apb_pstrb``. APB4 keeps the strobes low in a read, and a read that sets them anyway writes nothing and
+returns the register with the same response as any other read.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 2122983..049014f 100644
+index 2122983..437035a 100644
 --- a/design.json
 +++ b/design.json
 @@ -33,7 +33,7 @@
@@ -7,12 +7,12 @@ index 2122983..049014f 100644
      "seconds": 40,
      "timescale": "1ns/1ps",
 -    "plusargs": ["+test=workload", "+test=rates", "+test=update", "+test=staging", "+test=apb_reset_fill", "+test=core_reset_command", "+test=first_access", "+test=ready_reset", "+test=reset_alone", "+test=apb_map"]
-+    "plusargs": ["+test=workload", "+test=rates", "+test=update", "+test=staging", "+test=apb_reset_fill", "+test=core_reset_command", "+test=first_access", "+test=ready_reset", "+test=reset_alone", "+test=apb_map", "+test=default_route", "+test=default_order,default_reset"]
++    "plusargs": ["+test=workload", "+test=rates", "+test=update", "+test=staging", "+test=apb_reset_fill", "+test=core_reset_command", "+test=first_access", "+test=ready_reset", "+test=reset_alone", "+test=apb_map,read_strobes,core_reset_twice", "+test=default_route", "+test=default_order,default_reset"]
    },
    "spec": "doc/plan.rst",
    "model": "model/urpf_model.py",
 diff --git a/tb/cetus_urpf_tb.sv b/tb/cetus_urpf_tb.sv
-index fcd7388..f73c12f 100644
+index fcd7388..55081ce 100644
 --- a/tb/cetus_urpf_tb.sv
 +++ b/tb/cetus_urpf_tb.sv
 @@ -1,4 +1,4 @@
@@ -374,7 +374,26 @@ index fcd7388..f73c12f 100644
              granted++;
              last = q;
            end
-@@ -740,6 +903,11 @@ module cetus_urpf_tb;
+@@ -702,6 +865,7 @@ module cetus_urpf_tb;
+   logic [11:0] xfer_addr;
+   logic [31:0] xfer_wdata;
+   logic [3:0]  xfer_strb;
++  bit          xfer_read_strobes = 0;
+   logic [31:0] xfer_rdata;
+   bit          xfer_error;
+ 
+@@ -714,8 +878,8 @@ module cetus_urpf_tb;
+       apb_penable = 0;
+       apb_pwrite = xfer_write;
+       apb_paddr = xfer_addr;
+-      apb_pwdata = xfer_write ? xfer_wdata : 32'd0;
+-      apb_pstrb = xfer_write ? xfer_strb : 4'd0;
++      apb_pwdata = xfer_write || xfer_read_strobes ? xfer_wdata : 32'd0;
++      apb_pstrb = xfer_write || xfer_read_strobes ? xfer_strb : 4'd0;
+       @(negedge apb_clk);
+       apb_penable = 1;
+       waits = 0;
+@@ -740,6 +904,11 @@ module cetus_urpf_tb;
          fail($sformatf("apb_prdata unknown for %h", xfer_addr));
        if (xfer_write && xfer_addr[11:2] == COMMAND[11:2] && pend_arm) begin
          pend_start_time = last_edge_time;
@@ -386,7 +405,22 @@ index fcd7388..f73c12f 100644
          pend_arm = 0;
        end
        @(negedge apb_clk);
-@@ -905,22 +1073,27 @@ module cetus_urpf_tb;
+@@ -764,6 +933,14 @@ module cetus_urpf_tb;
+     error = xfer_error;
+   endtask
+ 
++  // A read that drives PWDATA and PSTRB as a write does, which APB4 does not allow
++  task automatic apb_read_strobed(input logic [11:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
++                                  output logic [31:0] rdata, output bit error);
++    xfer_read_strobes = 1;
++    apb_xfer(0, addr, wdata, strb, rdata, error);
++    xfer_read_strobes = 0;
++  endtask
++
+   // Register model
+   logic [31:0] model_target;
+   logic [31:0] model_index;
+@@ -905,22 +1082,27 @@ module cetus_urpf_tb;
    // The core copies the command at the third core edge after the access edge, and its first token enters at
    // the end of the first reserved cycle that starts two cycles after the copy. The acknowledge rises 16 edges
    // after the last token, and done is set at the third APB edge after that.
@@ -421,7 +455,7 @@ index fcd7388..f73c12f 100644
      timing_command = command_count;
      timing_resets = reset_count;
      done_edge = done_set_edge(command_time, op == OP_FILL ? int'(model_last) - int'(model_index) + 1 : 1);
-@@ -956,7 +1129,11 @@ module cetus_urpf_tb;
+@@ -956,7 +1138,11 @@ module cetus_urpf_tb;
        pend_last = last;
        pend_word = word;
        pend_start_time = 1.0e12;
@@ -433,7 +467,7 @@ index fcd7388..f73c12f 100644
      end
      pend_owner = command_count + 1;
    endfunction
-@@ -1040,8 +1217,10 @@ module cetus_urpf_tb;
+@@ -1040,8 +1226,10 @@ module cetus_urpf_tb;
      logic [127:0] word;
      logic [127:0] old_word;
      logic [127:0] new_word;
@@ -446,7 +480,7 @@ index fcd7388..f73c12f 100644
      new_word = table_word(target, index, 1);
      if (word !== old_word && word !== new_word)
        fail($sformatf("%s: %0d[%0d] reads %h, expected %h", what, target, index, word, new_word));
-@@ -1257,9 +1436,13 @@ module cetus_urpf_tb;
+@@ -1257,9 +1445,13 @@ module cetus_urpf_tb;
    endtask
  
    // Fills every word that a lookup below root_limit can read
@@ -461,7 +495,7 @@ index fcd7388..f73c12f 100644
      for (int level = 1; level <= 4; level++)
        for (int s = 0; s < (node_limit == 240 ? 256 : node_limit) / 32; s++)
          table_fill(level, 32 * s, 32 * s + 31, random_word(level));
-@@ -1279,6 +1462,13 @@ module cetus_urpf_tb;
+@@ -1279,6 +1471,13 @@ module cetus_urpf_tb;
        else
          table_write(6, rnd(128), random_word(6));
      end
@@ -475,7 +509,7 @@ index fcd7388..f73c12f 100644
    endtask
  
    // A random address whose walk reads at least the given depth
-@@ -1294,35 +1484,10 @@ module cetus_urpf_tb;
+@@ -1294,35 +1493,10 @@ module cetus_urpf_tb;
      return addr;
    endfunction
  
@@ -514,7 +548,7 @@ index fcd7388..f73c12f 100644
    endfunction
  
    // ---------------------------------------------------------------------------
-@@ -1381,6 +1546,9 @@ module cetus_urpf_tb;
+@@ -1381,6 +1555,9 @@ module cetus_urpf_tb;
      $display("walk depth 0..4: %0d %0d %0d %0d %0d", depth_count[0], depth_count[1], depth_count[2],
               depth_count[3], depth_count[4]);
      $display("fill of %0d words took %0d reserved cycles from its access edge to done", fill_count, reserved_during);
@@ -524,7 +558,7 @@ index fcd7388..f73c12f 100644
      $display("FIGURE window_start_ns %0.1f", window_start_time);
      $display("FIGURE window_end_ns %0.1f", window_end_time);
      $display("FIGURE lookups_per_cycle %0.3f", rate);
-@@ -1399,6 +1567,9 @@ module cetus_urpf_tb;
+@@ -1399,6 +1576,9 @@ module cetus_urpf_tb;
        fail($sformatf("fill of %0d words needed %0d reserved cycles", fill_count, reserved_during));
      if (depth_count[4] == 0 || depth_count[0] == 0)
        fail("workload lacked walks to L4 or walks that stop at the root");
@@ -534,7 +568,62 @@ index fcd7388..f73c12f 100644
    endtask
  
    // Staging writes while a command is pending or a fill runs
-@@ -2040,7 +2211,7 @@ module cetus_urpf_tb;
+@@ -2033,6 +2213,54 @@ module cetus_urpf_tb;
+     drain();
+   endtask
+ 
++  // A second core reset that starts after the first event has fallen but before its acknowledge has, with STATUS
++  // cleared between the two events. The second event may only rise once that acknowledge has fallen, and the APB
++  // side must then see it and set core_reset again.
++  task automatic test_core_reset_twice();
++    logic [31:0] status;
++    int polls;
++
++    power_on();
++
++    // First reset, held until the APB side has seen its event and the core the acknowledge
++    apb_align();
++    #(0.6);
++    core_rst_n = 0;
++    polls = 0;
++    do begin
++      status_read(status);
++      polls++;
++    end while (status[3] !== 1'b1 && polls < 20);
++    if (status !== 32'h9)
++      fail($sformatf("STATUS during a held core reset is %h, expected 9 (busy, core_reset)", status));
++    reg_write(STATUS, 32'h8, 4'h1, 0, "STATUS clear during core reset");
++    reg_expect(STATUS, 32'h1, "STATUS after the clear, first event still up");
++
++    // Release for two core edges, just after an APB edge. The first event falls at the fourth core edge after
++    // the release and the second reset acts from the sixth, both within 5 ns of that APB edge, so no APB edge
++    // would sample the event low if it rose again at once. The acknowledge falls two or three APB edges later.
++    @(posedge apb_clk);
++    @(negedge core_clk);
++    #(0.13);
++    core_rst_n = 1;
++    #(2.0 * core_period);
++    core_rst_n = 0;
++
++    // By now the first acknowledge has fallen and the second event has been seen
++    #(100.0);
++    status_read(status);
++    if (status !== 32'h9)
++      fail($sformatf("STATUS %h in a second core reset that began before the first acknowledge fell, expected 9 (busy, core_reset)",
++                     status));
++    core_rst_n = 1;
++    wait_idle(2000.0, "second core-reset event", status);
++    if (status !== 32'h8)
++      fail($sformatf("STATUS after the second core-reset event is %h, expected 8 (core_reset)", status));
++    reg_write(STATUS, 32'h8, 4'h1, 0, "STATUS clear");
++    table_write(5, 3, random_word(5));
++    table_check(5, 3, "write after the two core resets");
++  endtask
++
+   // Register map, byte strobes and command refusals
+   task automatic test_apb_map();
+     logic [31:0] status;
+@@ -2040,7 +2268,7 @@ module cetus_urpf_tb;
      logic [127:0] word;
      logic [11:0] unmapped [8];
      logic [31:0] command_before;
@@ -543,7 +632,7 @@ index fcd7388..f73c12f 100644
  
      power_on();
  
-@@ -2077,12 +2248,14 @@ module cetus_urpf_tb;
+@@ -2077,12 +2305,14 @@ module cetus_urpf_tb;
      // refused commands leave STATUS and COMMAND alone
      bad[0] = '{1, 0, 0, 32'h0};     // pstrb[0] low
      bad[1] = '{0, 0, 0, 32'hF};     // op 0
@@ -559,7 +648,7 @@ index fcd7388..f73c12f 100644
      reg_write(STATUS, 32'h8, 4'h1, 0, "STATUS clear");
      foreach (bad[i]) begin
        reg_write(TARGET, 32'(bad[i][1]), 4'hF, 0, "TARGET");
-@@ -2095,9 +2268,9 @@ module cetus_urpf_tb;
+@@ -2095,9 +2325,9 @@ module cetus_urpf_tb;
      end
  
      // every target read back from both lanes, each read after one of another word
@@ -571,10 +660,62 @@ index fcd7388..f73c12f 100644
        table_write(t, index, rnd128());
        table_read(t, index, 0, word);
        if (word !== shadow_word(t, index))
-@@ -2141,6 +2314,335 @@ module cetus_urpf_tb;
+@@ -2141,6 +2371,387 @@ module cetus_urpf_tb;
      reg_expect(STATUS, 32'h2, "STATUS after clearing core_reset");
    endtask
  
++  // Reads with PSTRB set and PWDATA driven write nothing, and the fill staged before them runs as staged
++  task automatic test_read_strobes();
++    logic [31:0]  status;
++    logic [31:0]  value;
++    logic [31:0]  expected;
++    logic [127:0] word;
++    logic [11:0]  addr;
++    bit           error;
++
++    power_on();
++    word = random_word(4);
++    stage(4, 0, 250, 253, word);
++
++    // each staging register, with PWDATA the inverse of its value
++    for (int r = 0; r < 7; r++) begin
++      case (r)
++        0: begin addr = TARGET; expected = model_target; end
++        1: begin addr = INDEX; expected = model_index; end
++        2: begin addr = LAST; expected = model_last; end
++        default: begin addr = DATA0 + 12'(4 * (r - 3)); expected = model_data[r - 3]; end
++      endcase
++      apb_read_strobed(addr, ~expected, 4'hF, value, error);
++      if (error !== 1'b0 || value !== expected)
++        fail($sformatf("read of %h with pstrb 1111 and pwdata %h: pslverr %0d, data %h, expected %h",
++                       addr, ~expected, error, value, expected));
++    end
++    check_staging("after reads with pstrb set");
++
++    // STATUS keeps core_reset and COMMAND starts nothing
++    core_reset_pulse(4.0);
++    core_cycles(10);
++    apb_align();
++    wait_idle(2000.0, "core reset", status);
++    if (status !== 32'h8)
++      fail($sformatf("STATUS after an idle core reset is %h, expected 8", status));
++    apb_read_strobed(STATUS, 32'h8, 4'hF, value, error);
++    if (error !== 1'b0 || value !== 32'h8)
++      fail($sformatf("STATUS read with pstrb 1111 and pwdata 8: pslverr %0d, data %h, expected 8", error, value));
++    apb_read_strobed(COMMAND, 32'(OP_FILL), 4'hF, value, error);
++    if (error !== 1'b0 || value !== model_command)
++      fail($sformatf("COMMAND read with pstrb 1111 and pwdata 2: pslverr %0d, data %h, expected %h",
++                     error, value, model_command));
++    reg_expect(STATUS, 32'h8, "STATUS after reads of STATUS and COMMAND with pstrb set");
++    reg_expect(COMMAND, model_command, "COMMAND after a read with pstrb set");
++    reg_write(STATUS, 32'h8, 4'h1, 0, "STATUS clear");
++
++    // The fill restages nothing, so it runs on the registers as the reads left them
++    table_fill(4, 250, 253, word);
++    table_check(4, 250, "first node of the fill staged before the reads");
++    table_check(4, 253, "last node of the fill staged before the reads");
++  endtask
++
 +  // ---------------------------------------------------------------------------
 +  // Default route
 +
@@ -907,7 +1048,7 @@ index fcd7388..f73c12f 100644
    // The specification's worked example: 10.1.2.3 from port 12, strict
    function automatic void walk_example();
      logic [4:0] result;
-@@ -2226,6 +2728,8 @@ module cetus_urpf_tb;
+@@ -2226,6 +2837,8 @@ module cetus_urpf_tb;
      end
      for (int d = 0; d < 5; d++)
        depth_count[d] = 0;
@@ -916,7 +1057,7 @@ index fcd7388..f73c12f 100644
      model_reset();
  
      walk_example();
-@@ -2237,19 +2741,34 @@ module cetus_urpf_tb;
+@@ -2237,19 +2850,36 @@ module cetus_urpf_tb;
        test_name = "workload";
      $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
  
@@ -955,6 +1096,8 @@ index fcd7388..f73c12f 100644
 +          "ready_reset": test_ready_reset();
 +          "reset_alone": test_reset_alone();
 +          "apb_map": test_apb_map();
++          "read_strobes": test_read_strobes();
++          "core_reset_twice": test_core_reset_twice();
 +          "default_route": test_default_route();
 +          "default_order": test_default_order();
 +          "default_reset": test_default_reset();
