@@ -42,6 +42,13 @@ EQUIV_DEF=$def EQUIV_NETLIST=in/placed.v laypnr -threads "$threads" -no_splash -
   || { tail -20 netlist.log; exit 1; }
 python3 "$tools/equiv_netlist.py" in/placed.v in/net.v cetus_urpf scan_out
 
+# Copies of registers and clock gates that a timing ECO adds (EQUIV_COPIES, a pattern of their names) are merged
+# into the cells they copy, since eqcheck finds no partner for them
+if [[ -n ${EQUIV_COPIES:-} ]]; then
+  python3 "$tools/merge_copies.py" in/net.v in/merged.v "$EQUIV_COPIES"
+  mv in/merged.v in/net.v
+fi
+
 # Reference from the RTL, and the synthesis stages as hints
 lib_args=()
 for file in "${liberty[@]}"; do
