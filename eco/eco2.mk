@@ -37,11 +37,15 @@ $(ECO2_BASE_CELLS): $(FINAL_DEF)
 # Slack of every register that starts a path into a result memory's address pins in release 1.1, from which the
 # stage picks the launch registers that get a copy of their own
 ECO2_LAUNCH := $(ECO2_WORK)/launch.txt
+ECO2_LAUNCH_STAMP := $(ECO2_WORK)/launch.sha256
+$(eval $(call stamp_rule,$(ECO2_LAUNCH_STAMP),$(ECO1_FINAL_DB) $(ECO1_DIR)/final/$(DESIGN).spef flow/eco_launch.tcl \
+  $(CORNER_SCRIPTS) $(ECO1_FUNC_SDC),$(STAGE_TEXT)))
+$(ECO2_LAUNCH_STAMP): | $(ECO1_FINAL_DB)
 
-$(ECO2_LAUNCH): flow/eco_launch.tcl flow/corners.tcl $(ECO1_FINAL_DB) $(ECO1_DIR)/final/$(DESIGN).spef
+$(ECO2_LAUNCH): $(ECO2_LAUNCH_STAMP)
 	mkdir -p $(dir $@)
 	DB=$(ECO1_FINAL_DB) SPEF=$(ECO1_DIR)/final/$(DESIGN).spef SDC=$(ECO1_FUNC_SDC) OUT=$@ \
-	  $(call run_stage,$<,$(basename $@).log)
+	  $(call run_stage,flow/eco_launch.tcl,$(basename $@).log)
 
 # Timing ECO
 ECO2_TIMING := $(ECO2_WORK)/$(DESIGN).odb $(ECO2_WORK)/changes.txt
@@ -88,7 +92,7 @@ eco2-paths: $(ECO2_PATHS)
 $(ECO2_DIR)/paths/release_1_2.txt: flow/eco_paths.tcl eco2-final
 	mkdir -p $(dir $@)
 	DB=$(ECO2_DIR)/final/$(DESIGN).odb SPEF=$(ECO2_DIR)/final/$(DESIGN).spef SDC=$(ECO1_FUNC_SDC) OUT=$@ \
-	  $(call run_stage,$<,$(basename $@).log)
+	  $(call run_stage,flow/eco_paths.tcl,$(basename $@).log)
 
 # Equivalence of the timing stage's netlist with the patched RTL, scan held off
 ECO2_NETLIST := $(ECO2_WORK)/$(DESIGN).def
@@ -97,8 +101,12 @@ $(ECO2_NETLIST): $(ECO2_WORK)/$(DESIGN).odb
 	echo 'read_db $<; write_def $@' > $(ECO2_WORK)/write_def.tcl
 	$(call run_stage,$(ECO2_WORK)/write_def.tcl,$(ECO2_WORK)/write_def.log)
 
+# The copies of launch registers and the second L4 gates are proved through the cells they copy
+ECO2_COPIES := eco2_launch_|u_lane[0-9]+\.u_l4\.u_best_gate\.u_icg$$
+
 eco2-equiv: $(ECO2_NETLIST) eco1-synth
-	$(EQUIV) $(ECO2_DIR)/equiv $(ECO2_NETLIST) $(ECO1_DIR)/synth/stages $(WINDOW_DEPTH) $(ECO1_RTL_FILES)
+	EQUIV_COPIES='$(ECO2_COPIES)' $(EQUIV) $(ECO2_DIR)/equiv $(ECO2_NETLIST) $(ECO1_DIR)/synth/stages $(WINDOW_DEPTH) \
+	  $(ECO1_RTL_FILES)
 
 # Frozen table
 # signoff/$(DESIGN)_eco2.frozen.toml is a generated file, made by eco2-frozen from the timing stage's list of
