@@ -12,8 +12,9 @@ line it cannot parse, a tool that exits with an error or a run that times out.
 ``make own-checks`` runs them all, goes on past a failure, prints each verdict and fails if any check failed. The
 checks never build a layout stage, so they must run after the stage they read. ``CHECK_STAGE`` names the stage
 whose netlist or database they read (``place`` by default, ``final`` once the routed design exists). ``make
-signoff`` runs them on both final stages, release 1.0's after its sign-off run and then the ECO's of release 1.1
-after the ECO's sign-off run (see Release 1.1 ECO).
+signoff`` runs them on the three final stages, release 1.0's after its sign-off run and then those of the ECOs of
+releases 1.1 and 1.2 after each ECO's sign-off run (see Release 1.1 ECO and Release 1.2 ECO). On release 1.2 it
+also runs the L4 aims check.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -214,6 +215,37 @@ removed cell that the DEF does not hold.
        lowest bit every cycle (``default-route register loads from a write-data bus that changed within two
        cycles``); the same run passed on the patched RTL
 
+Release 1.2 ECO
+===============
+
+The five checks run on the final stage of the release 1.2 ECO as on release 1.1's, with
+``build/cetus_urpf_eco2`` as the build folder, and ``make eco2-checks`` runs them alone. Release 1.2 keeps release
+1.1's chains, so the scan shift check reads release 1.1's chain list with release 1.2's final netlist. The reset
+check reads the patched copy, which release 1.2 shares with release 1.1, and the grid check reads release 1.2's
+final database.
+
+L4 aims
+-------
+
+``scripts/l4_aims.py`` (``check-l4-aims``, ``l4_aims.txt``) holds the aims of release 1.2 that sign-off's
+block-wide limits cannot (the Cetus-URPF specification, Release 1.2 build). It times the final database with its
+SPEF in four sessions of one corner and one mode each: setup at SS in the functional mode into each lane's result
+memory address pins, hold at FF in both modes over the whole block, and the slew at TT at the sinks of every clock
+leaf. It fails unless lane 0's address paths have at least +54.2 ps and lane 1's +43.6 ps, each lane's
+``u_l4.u_out_gate.u_icg`` and ``u_l4.u_best_gate.u_icg`` exist and their leaves read at most 40 ps, and hold is
+at least +9.2 ps in both modes, each figure taken to 0.1 ps as sign-off prints it. It lists every leaf at 40 ps or
+more. Only the ECO's make run sets ``EXTRA_CHECKS=l4_aims``, so release 1.0 and 1.1 do not run it.
+
+Guards of the timing ECO
+------------------------
+
+The timing ECO stage (``flow/eco_timing.tcl``) stops when a lane has no L4 output gate, when the gate's leaf does
+not hold exactly eight restored best registers, when a lane has no result memory address pins, when no launch
+register of release 1.1 is below 40 ps, or when a register copy drives nothing. Like release 1.1's stage, it fails
+when a start cell is still moved at its end, when routing or antenna violations are left, or when three rounds of
+repair do not close. ``make check-eco2-frozen`` refuses a committed ``signoff/cetus_urpf_eco2.frozen.toml`` that
+differs from the one written afresh from the stage's list of changes and release 1.1's final DEF.
+
 Results
 =======
 
@@ -337,6 +369,32 @@ On the final stage of the ECO, all five checks passed in run D1 (commit ``04378e
      - the same bumps, straps and track shares as release 1.0's power grid stage gave in run S5, read from the
        ECO's final database
 
+On the final stage of release 1.2, the five checks passed in run D2 (commit ``e377f24``), and the L4 aims check
+failed only on lane 0's address setup, which stands in ``signoff/pending``.
+
+.. list-table:: Results on release 1.2's final stage (run D2)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - 16 chains of release 1.2's final netlist with release 1.1's chain list, every flop and output as predicted
+   * - reset
+     - no unknown control output, STATUS read 0x8
+   * - area
+     - 556 SLVT cells of 26,585 (2.1%), and release 1.0's starting utilization (53.01%) and die (1.9993)
+   * - clock skew
+     - every pipe-port register within 10.2 ps of its group's mean (limit 30 ps), the farthest again
+       ``u_ingress0.entry_port[1][5]``. At the slow corner the late arrivals of the 5,565 ``core_clk`` flops span
+       41.2 ps.
+   * - grid
+     - the same bumps, straps and track shares as release 1.0's power grid stage gave, read from release 1.2's
+       final database
+   * - L4 aims
+     - lane 0's address setup +50.34 ps against +54.2 ps (missed), lane 1's +43.72 ps against +43.6 ps, the L4
+       leaves 17.18 and 23.26 ps (lane 0) and 16.40 and 21.13 ps (lane 1) against 40 ps, hold +9.19 ps in both
+       modes
+
 Tests of the checks
 ===================
 
@@ -398,6 +456,12 @@ Each check was run once on a deliberately bad input and failed as shown. The bad
    * - drop map
      - a run folder that holds ``report.json`` but no voltage files (``DROP_SIGNOFF``)
      - ``drop map failed: missing build/grid_dev/bad/signoff_noir/ir/VDD.voltage.csv``
+
+The L4 aims check failed on release 1.1's final stage, which lacks the second gates and misses every aim
+(``FAIL l4_aims: u_lane0 address setup 31.75 ps < 54.2 ps; u_lane1 address setup 31.01 ps < 43.6 ps; ...``), and on
+a SPEF path that does not exist (``FAIL l4_aims: missing build/cetus_urpf_eco2/final/nonexistent.spef``). The
+frozen table of release 1.2 was refused with one except entry renamed (``signoff/cetus_urpf_eco2.frozen.toml is not
+the ECO's: run make eco2-frozen``), and passed again as committed.
 
 The ECO's guards have had no deliberate bad input yet. Release 1.1 ECO, Guards of the ECO, gives which of them
 failed during development.

@@ -208,3 +208,59 @@ taken into the plan are below.
        after (``make eco1-paths``).
      - Closed: setup at SS falls from +59.2 to +31.8 ps in lane 0 and from +48.6 to +31.0 ps in lane 1, and hold at
        FF stays above +26 ps.
+
+Review of change 2
+==================
+
+Change 2 is release 1.2: a second L4 output clock gate for the restored best registers, and the loads of their
+cones taken off the L4 add's paths into the result memory's address pins, as a timing ECO on release 1.1's routed
+database. The plan of the change was reviewed independently. The review read the plan with its release 1.1
+sources, ECO patch, stage, run record and frozen table, and ran nothing. It found that the cloned gate enables in
+exactly the cycles of the original in both modes, that the chains keep their order, that sign-off's equivalence
+takes a cloned gate as the same enable, and that the drop and layer limits are untouched. Its findings and the
+fixes taken into the plan are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 26 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - E1
+     - high
+     - The first plan moved the registers and their cones beside the address pins and kept every connection. Run
+       D1 puts the loss on the cones' reads of the L4 add's inner nets, not on the registers' distance, so a moved
+       cone still loads each tapped net, now with wire to the pin edge, and lane 1's +31.0 ps path gets nothing
+       back.
+     - List the nets that the data pins and the release 1.1 cones read, take each tap on an address path off
+       with one small buffer beside its driver, and move the cones after it. As built, one buffer on each inner
+       net still cost up to 7 ps a stage, so the inner taps read clones of the add cells back to the launch
+       registers, which feed them through an HB1xp67 or, below 40 ps, a copy of the register.
+     - Run D2: the 48 tapped nets, the builds of the stage, and the address slack per lane at SS and FF against the
+       aims.
+     - Open for lane 0: +50.3 ps against +54.2 ps, in ``signoff/pending``. Lane 1: +43.7 ps against +43.6 ps.
+   * - E2
+     - medium
+     - Sign-off's limits and goals are block-wide. A setup goal at lane 1's aim fails on the pipe inputs, one at
+       +40.4 ps never tests lane 0's aim, and ``clock_slew_ps`` at 40 also binds leaves that the ECO leaves alone,
+       such as the default-route registers' leaf, whose slew is on no record.
+     - Keep sign-off's goals block-wide, hold the per-lane aims and the two L4 leaves' slew with a project check
+       under ``make signoff``, and tighten ``clock_slew_ps`` only after reading every leaf of release 1.1.
+     - The L4 aims check, which fails on release 1.1's final stage and read 18 leaves of release 1.1 at 40 ps or
+       more (so ``clock_slew_ps`` stays at 60 ps), run by ``make signoff`` on release 1.2.
+     - Closed: the check runs and holds the aims. Lane 0's miss stands as above.
+   * - E3
+     - low
+     - Excepting "the cells of the input cones" frees the L4 add and its launch registers from the frozen placement
+       check, while the post-route repair stage neither locks nor puts back start cells. A hold repair there could
+       nudge an add cell by a site, unseen, on the paths the aims measure.
+     - Generate the except list from the stage's own list of changed cells, keep the add and its launch registers
+       frozen, and repair inside the ECO stage with start cells locked, so that the post-route repair stage finds
+       nothing.
+     - Sign-off's frozen check on release 1.2, with the except list in the configuration.
+     - Closed: the frozen check passes in run D2 with no add cell or launch register in the list, and the
+       post-route repair stage found nothing to repair.

@@ -531,6 +531,31 @@ The post-route repair stage then ran on the ECO's database as on release 1.0's. 
 margins (setup +26.7 ps at SS, hold +9.4 ps at FF, 22.0% of the slew limit and 87.9% of the capacitance limit left)
 and kept the database as it is. The final stage, the extraction and the hand-off views follow as in release 1.0.
 
+Release 1.2 ECO
+===============
+
+Release 1.2 is built into release 1.1's routed layout by the timing ECO stage (``flow/eco_timing.tcl``, ``make
+eco2-timing``), which writes to ``build/cetus_urpf_eco2/timing``. The Cetus-URPF specification, Release 1.2 build,
+gives the change and its targets, and run D2 (commit ``e377f24``) the figures of this section.
+
+Every cell of release 1.1's database is a start cell and is locked whenever the stage legalizes. The cells that
+move are the eight restored best registers of each lane and the release 1.1 cone cells that feed only them (16 in
+lane 0, 21 in lane 1). The new cells are the two gates, 59 isolation buffers, 47 clones of L4 add cells and five
+copies of launch registers. Each buffer and register copy starts on its register, each clone and cone cell at the
+mean of the cells it connects to, over eight passes, and each lane's registers and their gate together at the
+middle of the registers' own means. In the final layout lane 0's registers lie within 2.9 by 2.1 um around (41,
+88) um and lane 1's within 1.5 by 1.3 um around (116, 92) um, each with its gate. Their leaves read 23.3 and 21.1
+ps of slew at TT, and the old gates' leaves, now with three sinks, 17.2 and 16.4 ps.
+
+The new gate's clock input is one more sink on the leaf that feeds ``u_out_gate``. The copies of launch registers
+are more sinks on the L4 stage's count leaf, whose route then changes. This moved lane 0's worst launch clock 2.4
+ps later, and that is part of lane 0's miss of its address aim (run D2).
+
+The stage routes only the changed nets, 299 of them, with the nets that release 1.1's address-path
+buffers gave back at double spacing (a non-default rule of the stage's own), since at the normal spacing they came
+out with up to 1 fF more wire capacitance than in release 1.0. The first repair round met every margin, so the
+stage repaired nothing, and the post-route repair stage kept the database as it was.
+
 Checks
 ======
 

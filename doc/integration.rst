@@ -10,7 +10,8 @@ grid note, and ``make handoff`` builds these views and the others that integrati
 
 Release 1.0 (commit ``42fdc3c``, run S7) has the netlist and final DEF of run S4 of the Cetus-URPF runs (``make
 signoff`` at commit ``ffae3d1``), rebuilt from an empty build, and its sign-off figures equal those of run S5 on
-S4's layout. Release 1.1 is built on that layout. What the ports do is specified in the Cetus-URPF interface.
+S4's layout. Release 1.1 is built on that layout, and release 1.2 on release 1.1's. What the ports do is specified
+in the Cetus-URPF interface.
 
 Release 1.1
 ===========
@@ -31,9 +32,19 @@ is, so software need not write it again after either reset.
 
 Release 1.1 is built as an ECO on release 1.0's routed layout, as the Cetus-URPF specification, Release 1.1 build,
 describes. Its hand-off views therefore come from the ECO's own final stage, while those of release 1.0 still
-come from release 1.0's (see Hand-off views). Unless another run is named, the figures in these notes are those
-of release 1.1 from run D1, which signed off the ECO at commit ``04378e3``, and from the project's checks on the
-ECO's final stage.
+come from release 1.0's (see Hand-off views).
+
+Release 1.2
+===========
+
+Release 1.2 changes no function, port, pin or timing budget. It is a timing ECO on release 1.1's routed layout (the
+Cetus-URPF specification, Release 1.2 build): the restored best registers of each L4 stage get a clock gate of
+their own, and the loads of their cones leave the paths into the result memories' address pins. Its netlist holds
+five copies of launch registers and a second L4 output gate in each lane, which the chip's equivalence check must
+accept as copies. The bring-up rule of release 1.1 stands. Its hand-off views come from its own final stage.
+Unless another run is named, the figures in these notes are those of release 1.2 from run D2, which signed off the
+ECO at commit ``e377f24``, and from the project's checks on its final stage. Where a figure is release 1.1's, from
+run D1, the notes say so.
 
 Hand-off views
 ==============
@@ -41,8 +52,9 @@ Hand-off views
 ``make handoff`` writes the views of release 1.0 into ``build/cetus_urpf/handoff/``. It takes them from the final
 stage (``build/cetus_urpf/final/``, or the folder named by ``HANDOFF_FROM``). ``make eco1-handoff`` writes the
 views of release 1.1 into ``build/cetus_urpf_eco1/handoff/`` from the ECO's final stage
-(``build/cetus_urpf_eco1/final/``), and ``make eco1-handoff-timing`` times them alone. Both folders hold the same
-files, named as below. ``make signoff`` writes both sets, each after the sign-off of its release.
+(``build/cetus_urpf_eco1/final/``), and ``make eco1-handoff-timing`` times them alone. ``make eco2-handoff`` and
+``make eco2-handoff-timing`` do the same for release 1.2 in ``build/cetus_urpf_eco2/handoff/``. The folders hold
+the same files, named as below. ``make signoff`` writes the three sets, each after the sign-off of its release.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +129,7 @@ removed, because the model would otherwise count the clock port's driver into ev
 typical timing view only, which serves all three corners under the SDC's 10% macro derate. There is no model of the
 scan shift mode, which the chip can time from the netlist, the SPEF and the scan shift SDC of each corner.
 
-.. list-table:: Timing models (run S4 for release 1.0, run H3 for release 1.1)
+.. list-table:: Timing models (run S4 for release 1.0, run H3 for release 1.1, run H4 for release 1.2)
    :header-rows: 1
 
    * - file
@@ -142,8 +154,8 @@ Pins
 
 Every signal pin is on M5, 0.024 um wide and 0.192 um long, on an M5 track at the die's edge. The pins are spread
 evenly over the core's width less 2 um at each end, 245 on the south edge (mean pitch 0.591 um) and 121 on the north
-edge (1.197 um). The east and west edges have no pins. The positions were measured in run S4, and run D1's frozen
-check found release 1.1's ports, pin shapes and pin order unchanged.
+edge (1.197 um). The east and west edges have no pins. The positions were measured in run S4, and the frozen
+checks of runs D1 and D2 found the ports, pin shapes and pin order of releases 1.1 and 1.2 unchanged.
 
 On the south edge the pipes stand in the order in which the ingress channel delivers them: pipe 0, pipe 1,
 ``core_clk``, pipe 2 and pipe 3 from west to east. Each pipe has its request ports first and then its response
@@ -307,7 +319,7 @@ need not relate them. Each tree is rooted at its pin. The insertion delay below 
 edge at the block's registers, counted from the clock pin. The spread is the largest distance of a register on a
 port path from that mean, over the 714 such registers of ``core_clk`` and the 294 of ``apb_clk``.
 
-.. list-table:: Clocks (run D1)
+.. list-table:: Clocks (run D2, equal to run D1's)
    :header-rows: 1
    :widths: 12 18 14 14 21 21
 
@@ -331,10 +343,10 @@ port path from that mean, over the 714 such registers of ``core_clk`` and the 29
      - 5.1, 4.4, 4.5
 
 Sign-off bounds that spread to 40 ps on ``core_clk``. The specification holds the registers on the pipe ports
-alone to 30 ps of their own mean, and the project's clock skew check found them within 9.3 ps at SS and FF. Over all
-of its registers ``core_clk`` has 40.3 ps of skew at SS, and the worst clock slew at a register is 58.7 ps at TT,
-against sign-off's limit of 60 ps. The constraints add 25 ps of setup and 8 ps of hold uncertainty to both
-clocks.
+alone to 30 ps of their own mean, and the project's clock skew check found them within 10.2 ps at SS and FF. Over
+all of its flops ``core_clk`` has 41.2 ps of skew at SS in that check, and the worst clock slew at a register is
+57.7 ps at TT, against sign-off's limit of 60 ps. The constraints add 25 ps of setup and 8 ps of hold uncertainty
+to both clocks.
 
 Port timing
 ===========
@@ -345,7 +357,7 @@ clock arrival at its registers, not from the edge at the clock pin. In the hand-
 its ``-reference_pin`` the clock pin of a register whose arrival lies near that mean. The minimum delays are 0.
 The constraints drive every input with a ``BUFx4_ASAP7_75t_L`` and load every output with 5 fF.
 
-.. list-table:: Functional mode budgets and what the chip must meet (slack inside the block, run D1)
+.. list-table:: Functional mode budgets and what the chip must meet (slack inside the block, run D2)
    :header-rows: 1
    :widths: 20 9 11 38 11 11
 
@@ -360,14 +372,14 @@ The constraints drive every input with a ``BUFx4_ASAP7_75t_L`` and load every ou
      - 420 ps, 0
      - bring each value to the pin within 420 ps of the block's mean clock arrival for the launching edge, and
        keep it there until the block's mean clock arrival for the edge that captures it
-     - +41.4 ps
+     - +41.5 ps
      - +16.9 ps
    * - ``req<p>_ready``, ``rsp<p>_*``
      - ``core_clk``
      - 380 ps, 0
      - capture within 380 ps of the pin, counted to the block's mean clock arrival for the capturing edge, and
        meet its own hold with outputs that change no earlier than the block's mean clock arrival
-     - +210.5 ps
+     - +209.3 ps
      - +39.7 ps
    * - ``apb_psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``pstrb``
      - ``apb_clk``
@@ -385,7 +397,7 @@ The constraints drive every input with a ``BUFx4_ASAP7_75t_L`` and load every ou
      - ``core_clk``
      - 420 ps, 0
      - as for the pipe inputs
-     - +99.8 ps
+     - +99.9 ps
      - +32.2 ps
    * - ``scan_out[0]`` to ``[14]``
      - ``core_clk``
@@ -406,7 +418,7 @@ The constraints drive every input with a ``BUFx4_ASAP7_75t_L`` and load every ou
      - +419.0 ps, +565.0 ps
      - 
 
-Each slack is the worst over the group's ports in sign-off's own timing of run D1 (its per-endpoint slack
+Each slack is the worst over the group's ports in sign-off's own timing of run D2 (its per-endpoint slack
 tables at SS and FF). For the resets the slack is against a bound of 800 ps from the pin to the first flop of the
 reset's synchronizer, which has no hold check.
 
@@ -414,7 +426,7 @@ Hold at the pipe inputs needs care. An input delay of 0 at minimum means that th
 arrive no earlier than its own mean clock arrival. The chip must therefore hold each pipe input at the pin until
 that arrival after the edge at the ``core_clk`` pin.
 
-.. list-table:: Hold time the chip must give at the block's pins, after the clock edge at the block's clock pin (run D1)
+.. list-table:: Hold time the chip must give at the block's pins, after the clock edge at the block's clock pin (run D2)
    :header-rows: 1
 
    * - inputs
@@ -430,8 +442,8 @@ that arrival after the edge at the ``core_clk`` pin.
      - 135.3 ps
      - 112.0 ps
 
-Beyond the 8 ps of hold uncertainty, the pipe inputs kept 16.9 ps of hold slack at FF in run D1 (12.3 ps on release
-1.0's layout). The chip should not count on it.
+Beyond the 8 ps of hold uncertainty, the pipe inputs kept 16.9 ps of hold slack at FF in runs D1 and D2 (12.3 ps
+on release 1.0's layout). The chip should not count on it.
 
 ``apb_prdata`` and ``apb_pslverr`` depend in the access phase on ``apb_psel``, ``apb_penable`` and ``apb_paddr``
 through gates only, so a path from the APB master through the block to the master uses both 4 ns budgets. The block's
@@ -484,7 +496,7 @@ flops, so no chain crosses a clock domain and none needs a lockup latch. Every c
 ``scan_out[c]``. The scan flop has only an inverting output, so each chain inverts at every flop, and a chain of odd
 length delivers at ``scan_out`` the inverse of the bit shifted in that many cycles before.
 
-.. list-table:: Chains (run D1)
+.. list-table:: Chains (run D1, which release 1.2 keeps)
    :header-rows: 1
 
    * - chains
@@ -561,13 +573,13 @@ Each bump lands on two 2 um M9 straps of its own net under its 16 um pad, and th
 supply pins. M8 and M9 carry VDD and VSS only, and no signal is routed above M7. The Cetus-URPF power grid note
 gives the bump table, the straps of every layer, the share of tracks they take and the drop maps.
 
-.. list-table:: Power and static drop (run D1)
+.. list-table:: Power and static drop (run D2)
    :header-rows: 1
 
    * - figure
      - value
    * - power over the workload's measured window, TT
-     - 93.50 mW, of which 75.29 mW in the macros and 1.85 mW leakage
+     - 93.53 mW, of which 75.29 mW in the macros and 1.85 mW leakage (release 1.1: 93.50 mW)
    * - supply current at 0.7 V, from that power
      - about 134 mA
    * - worst static drop at peak power, VDD
@@ -584,8 +596,8 @@ LEF abstract
 ``cetus_urpf.lef`` holds one ``CLASS BLOCK`` macro, ``cetus_urpf``, of 150.984 by 301.86 um with its origin at the
 die's lower left corner. The routed database is abstracted with every layer that the block uses blocked over the
 whole die, because M1 to M7 carry its signals and M8 and M9 its grid. The chip therefore routes nothing over the
-block and reaches each signal pin from outside the edge on M5. Run D1's frozen check found the outline and the pins
-of release 1.1 unchanged from release 1.0's.
+block and reaches each signal pin from outside the edge on M5. The frozen checks of runs D1 and D2 found the
+outline and the pins of releases 1.1 and 1.2 unchanged from release 1.0's.
 
 .. list-table:: Abstract (run S4)
    :header-rows: 1
@@ -640,7 +652,7 @@ columns and channels, explains them.
 Estimates and what was not checked
 ==================================
 
-These points of run D1 are estimates or were not checked, and the chip's own sign-off should cover them.
+These points of run D2 are estimates or were not checked, and the chip's own sign-off should cover them.
 
 * The SRAM macros have typical timing views only. Every corner uses them under a 10% derate, so every path that
   starts or ends at a macro is an estimate. In sign-off's timing no worst path from or to a port starts or ends at
@@ -653,11 +665,12 @@ These points of run D1 are estimates or were not checked, and the chip's own sig
 * The kit has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The
   memories were black boxes there too.
 * The kit states no antenna rules, so antennas were not checked.
-* The final netlist's proof against the RTL is not complete. 56 of its 19,175 compare points rest on random
+* The final netlist's proof against the RTL is not complete. 56 of its 19,190 compare points rest on random
   simulation, the proof holds ``scan_en`` at 0, and ``scan_out`` is covered by the scan shift check alone.
 * The timing models leave out exceptions given with ``-through`` or ``-to``, which may make them tighter than the
   block. The block's exceptions of that kind lie inside it, on the write-data bus and the clock domain crossings.
 * Sign-off timed the source constraints, not the hand-off SDCs. Run H2 timed the hand-off netlist, SPEF and SDCs
   of release 1.0 alone, one mode and corner a session, each with the SDC of its own corner. It read the same worst
   setup and hold slack as sign-off to 0.001 ps in all twelve cases. Run H3 timed release 1.1's hand-off views alone
-  in the same way and read the same setup and hold slack as D1's sign-off to 0.001 ps in every mode and corner.
+  in the same way and read the same setup and hold slack as D1's sign-off to 0.001 ps in every mode and corner,
+  and run H4 did the same for release 1.2 against D2's sign-off.

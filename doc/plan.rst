@@ -698,9 +698,8 @@ requires done in every STATUS read whose access edge comes after that edge and i
 lane entry is not checked by the bench. It rests on the fixed macro offsets and on the ``urpf_lane`` assertion that
 a token and a lookup never enter together.
 
-The statuses below are those of release 1.0. For release 1.1 the bench runs on the patched sources, checks mode 3
-by its new rule in every run and adds the last three runs of the table. No release 1.1 bench run has been recorded
-yet.
+The statuses below are those of release 1.0 unless another run is named. From release 1.1 the bench runs on the
+patched sources, checks mode 3 by its new rule in every run and adds the runs from ``+test=read_strobes`` on.
 
 .. list-table::
    :header-rows: 1
@@ -751,7 +750,16 @@ yet.
      - passed in the bench check of run S2 (commit ``3632d5e``), and on the synthesized and final netlists
    * - ``+test=apb_map``
      - Register map, byte strobes, unmapped offsets and every refused command.
-     - passed in the bench check of run S2 (commit ``3632d5e``), and on the synthesized and final netlists
+     - passed in the bench check of run S2 (commit ``3632d5e``), and on the synthesized and final netlists. From
+       release 1.2 it shares one bench run with the next two (``+test=apb_map,read_strobes,core_reset_twice``)
+   * - ``+test=read_strobes``
+     - Reads of TARGET, INDEX, LAST, DATA0 to DATA3, STATUS and COMMAND with ``apb_pstrb`` at 1111 and
+       ``apb_pwdata`` set. Each returns the register without an error response and writes nothing.
+     - passed in the bench check of run D2, on the patched copy
+   * - ``+test=core_reset_twice``
+     - A second core reset inside the first core-reset event's acknowledge window, with STATUS cleared between
+       the two events. The second event reaches STATUS, and a table write afterwards completes.
+     - passed in run D2 as above
    * - ``+test=default_route``
      - In each lane, mode-3 lookups whose best leaf is *D* and is not, with the enable on and off and the result
        valid and not, and modes 0 to 2 on the same table. Target 7 write, fill and read-back of each lane with no
@@ -802,11 +810,31 @@ the ECO patch. On the patched copy the bench scores lines 100% (426 of 426), bra
 branch) and mutants 30 of 30 and 20 of 20 in run D1.
 
 Two further draws of mutants on the patched copy were made outside sign-off. One caught every mutant. The other
-left two survivors in release 1.0's control logic, and neither has a test yet. In ``urpf_update_apb`` the term
-``write`` stuck at 1 in ``write && sel_stage`` turns a read of a staging register into a write with its strobes,
-which APB4 keeps low on reads, so only a read that breaks the protocol shows it. In ``urpf_update_core`` the term
-``!event_done`` stuck at 1 shows only for a second core reset that falls between the first event's fall and the
-fall of the APB acknowledge, with STATUS cleared between the two events, a window that the ports cannot place.
+(seed 3) left two survivors in release 1.0's control logic. Each now has a test of its own in the bench run
+``+test=apb_map,read_strobes,core_reset_twice``, and that draw, made again, catches both. In ``urpf_update_apb``
+the term ``write`` stuck at 1 in ``write && sel_stage`` turns a read of a staging register into a write with its
+strobes. APB4 keeps the strobes low on reads, so only a read that breaks the protocol shows it.
+``+test=read_strobes`` stages a fill and then reads TARGET, INDEX, LAST and DATA0 to DATA3 with ``apb_pstrb`` at
+1111 and ``apb_pwdata`` the inverse of the register, and reads STATUS and COMMAND the same way. As the Cetus-URPF
+interface, Registers, requires, each read returns the register without an error response and writes nothing, so
+core_reset stays set, no command starts and the fill then writes the staged word to the staged range.
+
+In ``urpf_update_core`` the term ``!event_done`` stuck at 1 in ``ack_seen_low_next`` lets the event level rise
+again as soon as a second core reset arrives, without waiting for the APB acknowledge of the first event to fall.
+It shows only for a second core reset that falls between the first event's fall and the fall of that
+acknowledge, with STATUS cleared between the two events. The ports can place such a reset, because the window is
+wide. The event falls at a ``core_clk`` edge, the APB side lowers its acknowledge at the third ``apb_clk`` edge
+after that, and the core sees it low two ``core_clk`` edges later, so the window lasts 21 to 32 ns (27 to 39
+``core_clk`` cycles, 36 in the bench). ``+test=core_reset_twice`` holds a core reset until STATUS shows
+core_reset, clears the flag while the reset is still held, and then releases the reset for two ``core_clk`` edges
+just after an ``apb_clk`` edge before asserting it again. The first event falls at the fourth ``core_clk`` edge
+after the release and the second reset acts from the sixth, both within 5 ns of that ``apb_clk`` edge. By
+Core-reset event above, the second event rises only after the acknowledge has fallen and the APB side then sees
+it, so STATUS reads 9 (busy, core_reset) late in the second reset and 8 once it has been handled, and a table write
+afterwards completes. With the mutant the level rises again at the sixth edge, before any ``apb_clk`` edge has
+sampled it low. The APB side then sees no second event and core_reset stays clear. Note that busy reads 0 for
+about two ``apb_clk`` cycles between the two handshakes while the core is still in reset, so the test reads STATUS
+only after the second event has had time to arrive.
 
 Release 1.1 build
 =================
@@ -854,3 +882,55 @@ from the plan's size before the first run. The plan has 595 cells with its regis
 buffer for each new register and a buffer tree on each widely read new net, which we allow for with half as much
 again, so cells added stay within 900. Each added cell changes its output net and the nets its inputs join, about
 three nets a cell, so nets rerouted stay within 2,700.
+
+Release 1.2 build
+=================
+
+Release 1.2 is a timing ECO on release 1.1's final database and changes no function. The RTL, testbench, model
+and constraints are release 1.1's patched copy in ``build/cetus_urpf_eco1/src``, and sign-off compares the result
+with release 1.1's synthesized netlist. Two figures of release 1.1 had little margin, and both came from the
+restored best registers (bits 10 to 3 of the L4 stage's best). Their eleven-sink leaf on ``u_out_gate`` read
+58.7 ps of clock slew at TT against 60 ps, and the cones that feed them read the L4 add's nets on the way to the
+result memory's address pins, which cost those paths 17 to 27 ps (run D1).
+
+Each lane gets a second gate, ``u_l4.u_best_gate.u_icg`` (ICGx2), with the clock input, enable (``add_valid``)
+and test enable (``scan_en``) of ``u_out_gate``, so it enables in exactly the same cycles in both modes. The eight
+restored registers move onto it and ``u_out_gate`` keeps bits 2 to 0, as in release 1.0. The registers are placed
+together with their gate, so the new leaf is short.
+
+The design review's finding E1 asked for one small buffer beside the driver of every tap, the nets that lead to
+an address pin and that a cone cell or a data pin reads. The stage found 24 taps in each lane, 25 of them on
+inner nets of the add, many on its carry chain. Built as planned, the buffers cost the add's weak carry outputs up
+to 7 ps a stage, and the address paths ended below release 1.1's (run D2, build 1). The stage therefore takes the
+cones' taps off the add altogether. An inner net that a cone reads is read from a clone of its driver, whose
+inputs are clones in turn, back to the add's launch registers. A launch register output that the clones or cones
+read goes through one HB1xp67 beside the register, the kit's smallest buffer load (0.31 fF). The five launch
+registers that start release 1.1's address paths with under 40 ps get a copy instead, with the same data, clock,
+scan input and scan enable, so that their own output nets keep their loads. The five buffers that release 1.1's
+repair had put on the address paths are taken out, and the nets they give back are rerouted at double spacing.
+The netlist therefore changes by the gates, buffers, 47 clones of add cells and five register copies, not by
+gates and buffers alone as the plan had it. Every added cell is a copy or a buffer, so sign-off's frozen logic
+check holds the change to that.
+
+The stage works as release 1.1's does. Every start cell is locked whenever it legalizes, changed nets are routed
+again, and repair rounds on the extracted layout, with start cells dont_touch and locked, stop at the same margins
+(5 ps, 3 ps and 12%). Its first round met them. The unchanged post-route repair stage then keeps the database as
+it is, and the final stage, extraction, GDS and hand-off views follow. The frozen table against release 1.1's
+final DEF keeps the logic, ports, pins, pin order, outline, placement and clock tree. Its except list is generated
+from the stage's own list: the removed buffers, the moved registers and cone cells, and the gates and register
+copies added to the clock tree. The L4 add and its launch registers stay frozen.
+
+The plan before run D2 adds 113 cells (2 gates, 59 buffers, 47 clones and 5 register copies), moves 53 (the 16
+registers and the 37 cone cells that feed only them) and routes 299 nets. Repair may add about one hold buffer for
+each path of the cones, which we allow for with half as much again, so cells added stay within 170. Only the
+planned cells may move, with a few release 1.1 cells that repair might release, so cells moved stay within 60. The
+router reroutes neighbours to clear its violations, which we allow for with as many again, so nets rerouted stay
+within 600.
+
+The aims of the change are held by the project's L4 aims check on the final stage, since sign-off's limits are
+block-wide (design review, finding E2). Each lane's L4-to-result-address paths must come back within 5 ps of
+release 1.0's slack at SS (lane 0 at least +54.2 ps, lane 1 at least +43.6 ps), each L4 output leaf (old gate and
+new) must read at most 40 ps of slew at TT, and hold at FF must stay at release 1.1's +9.2 ps or better. The check
+compares figures as sign-off prints them, to 0.1 ps. It also reads every clock leaf. In release 1.1, 18 leaves
+read 40 ps or more, the default-route registers' leaf among them at 57.3 ps, so ``clock_slew_ps`` stays at the
+specification's 60 ps.

@@ -257,12 +257,26 @@ Layout runs
      - 0, and 0 at sign-off
      - 24,615 (55%)
      - Release 1.1: nothing open
+   * - D2
+     - 2026-12-21
+     - ``e377f24``
+     - 48
+     - release 1.2: timing ECO on D1's final layout, post-route repair (nothing to do) and final stage;
+       ``signoff run --record`` on the ECO's configuration, SIGNOFF PASS
+     - +40.3
+     - 0
+     - +9.2
+     - none logged
+     - 0, and 0 at sign-off
+     - 24,625 (55%)
+     - ECO of 113 cells added, 20 removed and 53 moved, 401 nets rerouted; lane 0's address aim missed (+50.3 ps
+       against +54.2 ps)
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
-the flow's timing of the extracted layout, and R1p, S1 to S9, X1 and D1 sign-off's slack check on it (G2's from
+the flow's timing of the extracted layout, and R1p, S1 to S9, X1, D1 and D2 sign-off's slack check on it (G2's from
 the flow). Overflow is what the global router logged last, and P2's final congestion report shows none. The DRC count
-is the router's violations after detailed routing, and for S1 to S9, X1 and D1 also the violations of sign-off's
+is the router's violations after detailed routing, and for S1 to S9, X1, D1 and D2 also the violations of sign-off's
 routing and DRC checks, the latter leaving out the markers in rules that stock blocks break too. The design area
 counts cells and macros over the core, taps and fill left out. Each run that decided something has a record under
 its id in lower case (G2 and S4 share ``g2.rst``, S6 and S7 share ``s6.rst``, and S8 and S9 share ``s8.rst``; S3
@@ -361,3 +375,19 @@ These runs changed nothing in the design and have no record of their own.
      - Every mode and corner equals D1's sign-off to 0.001 ps, setup and hold: functional SS +31.031 and +27.015,
        TT +132.657 and +15.754, FF +178.354 and +9.199; scan shift SS +1,353.544 and +27.015, TT +1,529.972 and
        +15.754, FF +1,628.524 and +9.199. No hand-off session reads more slack than sign-off.
+   * - H4
+     - 2026-12-21
+     - ``e377f24``
+     - ``make eco2-handoff-timing``: release 1.2's hand-off views from the timing ECO's final stage, each mode
+       timed at SS, TT and FF from the hand-off netlist, SPEF and the SDC of its corner alone
+     - Every mode and corner equals D2's sign-off to 0.001 ps, setup and hold: functional SS +40.293 and +27.006,
+       TT +132.454 and +15.754, FF +178.358 and +9.199; scan shift SS +1,353.544 and +27.006, TT +1,529.972 and
+       +15.754, FF +1,628.524 and +9.199. No hand-off session reads more slack than sign-off.
+   * - Q1
+     - 2026-12-21
+     - ``e69f6f9``
+     - ``make eco2-equiv``: release 1.2's timing ECO netlist against the patched RTL, with the copies of launch
+       registers and the second L4 gates merged into the cells they copy
+     - ``EQUIVALENT (exit 0)`` in 11 s. Without the merge the checker ended ``INCONCLUSIVE (exit 2)`` after 9
+       minutes, finding no partner for the copies, and again in three other settings. The merge refused a copy of
+       the netlist in which one copy's data pin was moved to another net.
