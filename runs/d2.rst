@@ -132,6 +132,31 @@ routed database is kept as it is``. In the final layout lane 0's eight registers
 cone cells and the default-route compare that reads them pulled them there. The address pins are about 50 um
 away, at the result memories' outer edges, and no new cell loads the address paths any more.
 
+.. list-table:: Where the changed cells went in the final layout (lower left corners, um)
+   :header-rows: 1
+
+   * - cells
+     - lane 0: count, x, y
+     - lane 1: count, x, y
+   * - restored best registers
+     - 8, 39.0 to 41.9, 86.9 to 89.1
+     - 8, 114.3 to 115.8, 91.3 to 92.6
+   * - new gate (``u_best_gate``)
+     - 1, 40.9, 88.3
+     - 1, 114.5, 91.5
+   * - release 1.1 cone cells moved
+     - 16, 37.1 to 38.2, 84.0 to 93.7
+     - 21, 114.2 to 119.7, 85.6 to 95.8
+   * - clones of add cells
+     - 25, 36.5 to 42.3, 76.7 to 93.4
+     - 22, 114.3 to 119.0, 81.0 to 88.6
+   * - isolation buffers, beside their registers
+     - 30, 35.4 to 43.0, 71.0 to 102.3
+     - 29, 114.6 to 122.7, 78.0 to 104.2
+   * - launch register copies
+     - 2, 41.7 to 41.9, 73.2 to 83.4
+     - 3, 114.4 to 117.4, 78.8 to 87.5
+
 Sign-off
 ========
 

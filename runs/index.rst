@@ -271,16 +271,40 @@ Layout runs
      - 24,625 (55%)
      - ECO of 113 cells added, 20 removed and 53 moved, 401 nets rerouted; lane 0's address aim missed (+50.3 ps
        against +54.2 ps)
+   * - S10
+     - 2026-12-21
+     - ``be9306c``
+     - 48
+     - ``make signoff`` from a fresh clone with an empty build: release 1.0, then 1.1, then 1.2, each SIGNOFF PASS
+     - +40.3
+     - 0
+     - +9.2
+     - as D2
+     - 0, and 0 at sign-off
+     - 24,625 (55%)
+     - Release 1.2: the three releases rebuilt byte for byte; lane 0's address aim missed and pending
+   * - S11
+     - 2026-12-21
+     - ``80150bc``
+     - 48
+     - ``signoff run --release`` on release 1.2's configuration, main build
+     - +40.3
+     - 0
+     - +9.2
+     - as D2
+     - 0, and 0 at sign-off
+     - 24,625 (55%)
+     - Release 1.2: SIGNOFF PASS, 30 checks
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
-the flow's timing of the extracted layout, and R1p, S1 to S9, X1, D1 and D2 sign-off's slack check on it (G2's from
+the flow's timing of the extracted layout, and R1p, S1 to S11, X1, D1 and D2 sign-off's slack check on it (G2's from
 the flow). Overflow is what the global router logged last, and P2's final congestion report shows none. The DRC count
-is the router's violations after detailed routing, and for S1 to S9, X1, D1 and D2 also the violations of sign-off's
+is the router's violations after detailed routing, and for S1 to S11, X1, D1 and D2 also the violations of sign-off's
 routing and DRC checks, the latter leaving out the markers in rules that stock blocks break too. The design area
 counts cells and macros over the core, taps and fill left out. Each run that decided something has a record under
-its id in lower case (G2 and S4 share ``g2.rst``, S6 and S7 share ``s6.rst``, and S8 and S9 share ``s8.rst``; S3
-changed nothing and has none).
+its id in lower case (G2 and S4 share ``g2.rst``, S6 and S7 share ``s6.rst``, S8 and S9 share ``s8.rst``, and S10
+and S11 share ``s10.rst``; S3 changed nothing and has none).
 
 Verification runs
 =================
