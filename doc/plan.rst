@@ -909,8 +909,9 @@ registers that start release 1.1's address paths with under 40 ps get a copy ins
 scan input and scan enable, so that their own output nets keep their loads. The five buffers that release 1.1's
 repair had put on the address paths are taken out, and the nets they give back are rerouted at double spacing.
 The netlist therefore changes by the gates, buffers, 47 clones of add cells and five register copies, not by
-gates and buffers alone as the plan had it. Every added cell is a copy or a buffer, so sign-off's frozen logic
-check holds the change to that.
+gates and buffers alone as the plan had it. Every added cell is a copy or a buffer. Sign-off's frozen logic check
+holds the change to that, with the register copies in its except list, since a new register is outside what that
+check allows.
 
 The stage works as release 1.1's does. Every start cell is locked whenever it legalizes, changed nets are routed
 again, and repair rounds on the extracted layout, with start cells dont_touch and locked, stop at the same margins
