@@ -51,3 +51,8 @@ design files equal ``be9306c``'s (the commits between change documents, records 
 Its report marks it as a release run (``"release": true``), and its figures equal D2's. The figures, the closure of
 each sign-off class and what went unchecked are those of run D2, whose record gives them. Open: lane 0's address
 aim, in ``signoff/pending``.
+
+CI (``.ci/run``) on a fresh clone of ``80150bc`` with an empty home passed all nine steps in 660 s: the bench with
+coverage and mutants (164 s), placement, equivalence, early sign-off and the floorplan check, the patched copy's
+bench with coverage and mutants (190 s, with the two new runs), release 1.1's equivalence (93 s) and release 1.2's
+(101 s, which builds release 1.1's final stage and the timing ECO before an 11 s proof).
