@@ -49,6 +49,20 @@ set core_width [snap [expr {$die_width - 2 * $margin}] $site_width]
 set die_width [expr {$core_width + 2 * $margin}]
 set core_height [snap [expr {2 * $die_width - 2 * $margin}] $row_height]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# A drop-in build keeps the core of the layout that it replaces, given as CORE_OUTLINE (width x height in um), so
+# that a few um2 more cells cannot round to another outline. The outline sized above is printed beside it.
+if {[info exists ::env(CORE_OUTLINE)]} {
+  puts [format "outline sized for the cells: core %.3f x %.3f um" $core_width $core_height]
+  if {![regexp {^([0-9.]+)x([0-9.]+)$} $::env(CORE_OUTLINE) -> core_width core_height]} {
+    error "CORE_OUTLINE must be WIDTHxHEIGHT in um, not $::env(CORE_OUTLINE)"
+  }
+  if {abs([snap $core_width $site_width] - $core_width) > 1e-6 || abs([snap $core_height $row_height] - $core_height) > 1e-6} {
+    error "CORE_OUTLINE $::env(CORE_OUTLINE) is not on the site and row grid"
+  }
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+}
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -79,13 +79,22 @@ $4 &: $(LAYOUT_DIR)/$1/$2.sha256
 	@$$(call keep_unchanged,$$<,$4)
 endef
 
+# A build of another grade gives its own settings of the stage scripts as NAME=VALUE words without spaces:
+# FLOORPLAN_SETTINGS (CORE_OUTLINE), PDN_SETTINGS (PDN_M8_DIVISOR, PDN_M9_QUARTER_PAIRS) and PLACE_SETTINGS
+# (SLVT_GROUPS, VT_SLACK). Left empty, each stage's environment and stamp are release 1.0's.
+FLOORPLAN_SETTINGS ?=
+PDN_SETTINGS ?=
+PLACE_SETTINGS ?=
+
 # Floorplan, scan flops, power grid and global placement
 $(eval $(call layout_stage,floorplan,floorplan,flow/floorplan.tcl,$(FLOORPLAN_DB) $(FLOORPLAN_DEF), \
-  $(SYNTH_NETLIST) $(SETUP_SCRIPTS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl,NETLIST=$(SYNTH_NETLIST)))
+  $(SYNTH_NETLIST) $(SETUP_SCRIPTS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl,NETLIST=$(SYNTH_NETLIST)$(strip \
+  )$(if $(FLOORPLAN_SETTINGS), $(FLOORPLAN_SETTINGS))))
 $(eval $(call layout_stage,scan,scan_swap,flow/scan_swap.tcl,$(SCAN_DB),$(FLOORPLAN_DB) $(SETUP_SCRIPTS)))
-$(eval $(call layout_stage,pdn,pdn,flow/pdn.tcl,$(PDN_OUTPUTS),$(SCAN_DB) $(SETUP_SCRIPTS)))
+$(eval $(call layout_stage,pdn,pdn,flow/pdn.tcl,$(PDN_OUTPUTS),$(SCAN_DB) $(SETUP_SCRIPTS),$(PDN_SETTINGS)))
 $(eval $(call layout_stage,place,place,flow/place.tcl,$(PLACE_OUTPUTS), \
-  $(PDN_DB) flow/scan_stitch.tcl $(SETUP_SCRIPTS) $(FUNC_SDC_FILES),SDC=$(FUNC_SDC)))
+  $(PDN_DB) flow/scan_stitch.tcl flow/vt_swap.tcl flow/path_groups.tcl $(SETUP_SCRIPTS) $(FUNC_SDC_FILES),SDC=$(strip \
+  )$(FUNC_SDC)$(if $(PLACE_SETTINGS), $(PLACE_SETTINGS))))
 
 # Clock trees, timing and hold repair at two corners
 $(eval $(call layout_stage,cts,cts,flow/cts.tcl,$(CTS_DB) $(LAYOUT_DIR)/cts/$(DESIGN).def, \
@@ -167,6 +176,18 @@ endef
 
 $(eval $(call picture_rule,$(PLACE_PICTURE),$(PLACED_DEF)))
 $(eval $(call picture_rule,$(FINAL_PICTURE),$(FINAL_DEF)))
+
+# Timing of the budget's groups on a stage's database, written to that stage's groups.txt with the worst paths in
+# groups.log; the final stage reads its parasitics
+GROUP_STAGE ?= place
+
+.PHONY: groups
+
+groups:
+	@test -f $(LAYOUT_DIR)/$(GROUP_STAGE)/$(DESIGN).odb || { echo "no database of stage $(GROUP_STAGE)"; exit 1; }
+	SDC=$(FUNC_SDC) GROUP_STAGE=$(GROUP_STAGE) SPEF=$(if $(filter final,$(GROUP_STAGE)),$(FINAL_SPEF)) \
+	  $(call run_stage,flow/groups.tcl,$(LAYOUT_DIR)/$(GROUP_STAGE)/groups.log)
+	@cat $(LAYOUT_DIR)/$(GROUP_STAGE)/groups.txt
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)

@@ -32,7 +32,13 @@ set pair_step [expr {2 * ($top_width + $top_spacing)}]
 
 # Strap offsets count from the core's lower left corner to the first strap's centre line
 set m9_offset [expr {$bump_x0 - $core_x0 - 1.5 * ($top_width + $top_spacing)}]
-set m8_pitch [expr {$bump_pitch / 4}]
+# A grade that draws more current may ask for more M8 straps, PDN_M8_DIVISOR pairs a bump pitch (release 1.0: 4; a divisor of 50 keeps the pitch on a whole um),
+# and for a third M9 pair midway between the four-strap groups (PDN_M9_QUARTER_PAIRS = 1), which also puts M9 at
+# the west and east edges, 1.7 um clear of the groups on either side. M8 and M9 carry power alone, so neither
+# takes a signal track.
+set m8_divisor [expr {[info exists ::env(PDN_M8_DIVISOR)] ? $::env(PDN_M8_DIVISOR) : 4}]
+set m9_quarter_pairs [expr {[info exists ::env(PDN_M9_QUARTER_PAIRS)] ? $::env(PDN_M9_QUARTER_PAIRS) : 0}]
+set m8_pitch [expr {$bump_pitch / $m8_divisor}]
 set m8_offset [expr {$bump_y0 - $core_y0 - ($top_width + $top_spacing) / 2}]
 while {$m8_offset < 0} {
   set m8_offset [expr {$m8_offset + $m8_pitch}]
@@ -62,6 +68,14 @@ add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pit
   -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch [expr {$bump_pitch / 2}] \
   -offset [expr {$m9_offset + $pair_step}] -extend_to_boundary
+if {$m9_quarter_pairs} {
+  set m9_quarter_offset [expr {$bump_x0 - $core_x0 + $bump_pitch / 4 - ($top_width + $top_spacing) / 2}]
+  while {$m9_quarter_offset >= $bump_pitch / 2} {
+    set m9_quarter_offset [expr {$m9_quarter_offset - $bump_pitch / 2}]
+  }
+  add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch [expr {$bump_pitch / 2}] \
+    -offset $m9_quarter_offset -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

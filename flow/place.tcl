@@ -24,6 +24,11 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
+
+# A faster grade takes SLVT on the cones of the timing budget's groups that SLVT_GROUPS names, before repair
+if {[info exists ::env(SLVT_GROUPS)]} {
+  source [file dirname [info script]]/vt_swap.tcl
+}
 repair_timing -setup -setup_margin 0
 
 # Timing repair sizes cells up after the slew repair, so the limits are checked once more
@@ -45,6 +50,12 @@ report_tns -digits 1 >> $out_dir/timing.txt
 report_checks -path_delay max -group_path_count 10 -format end >> $out_dir/timing.txt
 report_checks -path_delay max -group_path_count 5 -fields {input_pin slew cap fanout} -digits 1 >> $out_dir/timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
+if {[info exists ::env(SLVT_GROUPS)]} {
+  set groups_report [open $out_dir/groups.txt w]
+  puts $groups_report "# Groups of the timing budget after placement and repair, slow corner, clocks ideal"
+  report_budget_groups $groups_report
+  close $groups_report
+}
 check_setup -verbose > $out_dir/check_setup.txt
 
 write_db $out_dir/$design.odb
