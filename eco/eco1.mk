@@ -6,8 +6,8 @@
 
 ECO1_DIR := build/$(DESIGN)_eco1
 
-# The ECOs' own stages run this make file again with an ECO's folder as BUILD, where these rules stay out
-ifeq ($(filter $(BUILD),$(ECO1_DIR) build/$(DESIGN)_eco2),)
+# The ECOs' and the grade's own stages run this make file again with their folder as BUILD, where these rules stay out
+ifeq ($(filter $(BUILD),$(ECO1_DIR) build/$(DESIGN)_eco2 build/$(DESIGN)_1400),)
 
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml

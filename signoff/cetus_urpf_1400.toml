@@ -1,0 +1,97 @@
+# Release 1.3, the 1.4 GHz grade of release 1.2: the grade's limits, the bump array, and a frozen table against
+# release 1.2's final layout that holds the ports, pins, pin order and outline, since the grade is a drop-in for it.
+# The design is release 1.1's patched copy with the functional constraints at the grade's core period, which make
+# writes into the grade's build folder; the layout is a fresh run of the flow with the grade's settings.
+include = ["signoff/cetus_urpf_1400.limits.toml", "signoff/cetus_urpf.bumps.toml"]
+design = "build/cetus_urpf_1400/design.json"
+
+[files]
+synth = "build/cetus_urpf_1400/synth/cetus_urpf.v"
+def = "build/cetus_urpf_1400/final/cetus_urpf.def"
+gds = "build/cetus_urpf_1400/final/cetus_urpf.gds"
+
+# Drop-in: the pins and outline that chip integration has from release 1.2, as make rebuilds its final layout
+[frozen]
+start = "build/cetus_urpf_eco2/final/cetus_urpf.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "The 1.4 GHz grade replaces release 1.2's views in the chip, so its ports, pins, pin order and outline must be release 1.2's; its cells, placement, clock tree and wires are its own run's"
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["build/cetus_urpf_1400/constraints/cetus_urpf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/cetus_urpf_eco1/src/constraints/cetus_urpf_shift.sdc"]
+
+# Scan ports in functional mode, held to the pipe ports' budgets on their chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.38]
+
+# Scan, added by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain ones after the floorplan and are stitched after global placement; the RTL ties scan_out low and reads no scan_in"
+
+# APB addresses are word aligned
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "The register map decodes paddr[11:2] only, since every register is a 32-bit word"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "Each raw reset reaches only the first flop of its own domain's reset synchronizer, two flops and a third register"
+
+# Handshake synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_update_apb.req_q*", "u_update_apb.event_ack_q*"]
+reason = "Command request and the acknowledge of the core-reset event, levels from apb_clk registers that the core samples through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_update_core.ack_q*", "u_update_core.event_q*", "u_update_core.active_q*"]
+reason = "Command acknowledge, core-reset event and core busy, levels from core_clk registers that the APB side samples through two flops"
+
+# Qualified words
+[[crossing]]
+scheme = "qualified"
+from = ["u_update_apb.op_q*", "u_update_apb.target_q*", "u_update_apb.lane_q*", "u_update_apb.index_q*", "u_update_apb.last_q*", "u_update_apb.g_data*"]
+reason = "The staged command holds still while req is high, since staging writes are refused while busy; the core copies it under take, which follows its synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_update_core.core_rdata*"]
+reason = "The readback register holds still while ack is high; the APB side copies it into READ0 to READ3 when its synchronized ack rises"
+
+# Power over the workload's measured window, where all four pipes run at full rate and a fill writes in every
+# reserved cycle
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
