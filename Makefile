@@ -36,7 +36,9 @@ include tools/tools.mk
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
-$(call content_stamp,$(SYNTH_STAMP),design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) WINDOW_DEPTH=$(WINDOW_DEPTH))
+# Synthesis reads the functional constraints unless SYNTH_SDC names others
+SYNTH_SDC ?= $(FUNC_SDC)
+$(call content_stamp,$(SYNTH_STAMP),design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) WINDOW_DEPTH=$(WINDOW_DEPTH))
 
 synth: $(SYNTH_NETLIST)
 	@cat $(SYNTH_DIR)/cells.txt
@@ -45,7 +47,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)/stages
 	if [ -f $@ ]; then mv -f $@ $@.last; fi
-	$(SYNTH) $(SYNTH_DIR) $(THREADS) $(WINDOW_DEPTH) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) $(SYNTH_DIR) $(THREADS) $(WINDOW_DEPTH) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { rm -f $@; tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	if [ -f $@.last ] && cmp -s $@ $@.last; then mv -f $@.last $@; touch -r $@ $(SYNTH_STAMP); fi
 	rm -f $@.last

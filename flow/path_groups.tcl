@@ -59,7 +59,7 @@ proc group_failing {arguments slack {limit 20000} {corner {}}} {
   set corner_arguments [expr {$corner eq {} ? {} : [list -corner $corner]}]
   set ends {}
   foreach path [find_timing_paths -path_delay max {*}$corner_arguments {*}$arguments -group_path_count $limit \
-      -endpoint_path_count 1 -slack_max [sta::time_ui_sta $slack]] {
+      -endpoint_path_count 1 -slack_max $slack] {
     dict set ends [get_full_name [$path endpoint]] [sta::time_sta_ui [$path slack]]
   }
   return $ends
