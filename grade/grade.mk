@@ -15,14 +15,18 @@ GRADE_FUNC_SDC := $(GRADE_DIR)/constraints/$(DESIGN)_func.sdc
 GRADE_DESIGN := $(GRADE_DIR)/design.json
 
 # Settings
-# The core is release 1.2's (148.824 x 299.700 um inside a 1.08 um margin), so that the die, rows and macro
-# places are release 1.2's whatever the grade's cell area. The grid has five M8 pairs a bump pitch in place of four
-# and a third M9 pair between the four-strap groups. SLVT goes on the cones of the three groups of the timing
-# budget that the period shortens.
+# Synthesis reads the patched copy's own functional constraints, release 1.1's synthesis inputs, so the grade starts
+# from release 1.1's synthesized netlist and its cell area; the timing growth comes after the floorplan. The core
+# is release 1.2's (148.824 x 299.700 um inside a 1.08 um margin), so that the die, rows and macro places are
+# release 1.2's whatever the grade's cell area. The grid has five M8 pairs a bump pitch in place of four and a
+# third M9 pair between the four-strap groups. SLVT goes on the cones of the three groups of the timing budget
+# that the period shortens, on every path below +60 ps at placement with ideal clocks, since the clock tree and
+# routing took 24 to 72 ps from these groups in release 1.0 (the specification's Release 1.3 build).
 GRADE_CORE_OUTLINE := 148.824x299.700
-GRADE_SETTINGS := FLOORPLAN_SETTINGS=CORE_OUTLINE=$(GRADE_CORE_OUTLINE) \
+GRADE_VT_SLACK := 60
+GRADE_SETTINGS := SYNTH_SDC=$(ECO1_FUNC_SDC) FLOORPLAN_SETTINGS=CORE_OUTLINE=$(GRADE_CORE_OUTLINE) \
   PDN_SETTINGS="PDN_M8_DIVISOR=5 PDN_M9_QUARTER_PAIRS=1" \
-  PLACE_SETTINGS=SLVT_GROUPS=node_read,node_address,pipe_accept
+  PLACE_SETTINGS="SLVT_GROUPS=node_read,node_address,pipe_accept VT_SLACK=$(GRADE_VT_SLACK)"
 
 .PHONY: grade-sources grade-synth grade-place grade-final grade-handoff grade-handoff-timing grade-checks \
   grade-check-floorplan grade-equiv grade-early grade-bench grade-groups signoff-grade
@@ -79,6 +83,12 @@ GROUP_STAGE ?= place
 
 grade-groups: grade-synth
 	+@$(GRADE_MAKE) groups GROUP_STAGE=$(GROUP_STAGE)
+
+# Drop maps of the grade's sign-off run, generated into doc/grid_1400_vdd.png and doc/grid_1400_vss.png
+.PHONY: grade-drop-maps
+
+grade-drop-maps:
+	+@$(GRADE_MAKE) doc-drop-maps DROP_LIMITS=signoff/$(DESIGN)_1400.limits.toml DROP_MAP_NAME=grid_1400
 
 # Sign-off of the grade, then the project's checks on its final stage and its hand-off views. The frozen table
 # starts at release 1.2's final layout, which make builds first.
