@@ -69,11 +69,12 @@ add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pit
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch [expr {$bump_pitch / 2}] \
   -offset [expr {$m9_offset + $pair_step}] -extend_to_boundary
 if {$m9_quarter_pairs} {
-  set m9_quarter_offset [expr {$bump_x0 - $core_x0 + $bump_pitch / 4 - ($top_width + $top_spacing) / 2}]
+  set quarter_spacing 1.2
+  set m9_quarter_offset [expr {$bump_x0 - $core_x0 + $bump_pitch / 4 - ($top_width + $quarter_spacing) / 2}]
   while {$m9_quarter_offset >= $bump_pitch / 2} {
     set m9_quarter_offset [expr {$m9_quarter_offset - $bump_pitch / 2}]
   }
-  add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch [expr {$bump_pitch / 2}] \
+  add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $quarter_spacing -pitch [expr {$bump_pitch / 2}] \
     -offset $m9_quarter_offset -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {M1 M2}

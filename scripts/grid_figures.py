@@ -199,14 +199,23 @@ def track_share(grid, layer, region, blocked):
 
 def bump_array(grid, report):
     """Bumps as (x, y, net), one for each pad, from the supply nets' M9 block pins away from the die's edge. A pad
-    centres on its group of M9 straps (straps at the grid's closest spacing), and each of its pins must lie on a
-    strap of the pin's own net."""
+    centres on its group of M9 straps (the straps that hold a bump pin, at their closest spacing), and each of its
+    pins must lie on a strap of the pin's own net."""
     dbu = grid["dbu"]
     die = grid["die"]
     straps = [strap for strap in straps_of(grid, BUMP_LAYER) if not strap[1]]
     if not straps:
         raise CheckError(f"no vertical straps on {BUMP_LAYER}")
-    # Straps of one group stand at the grid's closest spacing, and groups lie further apart than that
+    # A group is formed of the straps under the pads, those that hold a bump pin: M9 straps between the bump columns
+    # carry no pin and belong to no group. Straps of one group stand at their closest spacing, and groups lie
+    # further apart than that.
+    inner_pins = [pin for pin in grid["pins"]
+                  if pin[2] == BUMP_LAYER and not (pin[3] <= die[0] or pin[4] <= die[1] or pin[5] >= die[2] or pin[6] >= die[3])]
+    landing = [strap for strap in straps
+               if any(strap[2] <= pin[3] and pin[5] <= strap[3] and strap[4] <= pin[4] and pin[6] <= strap[5]
+                      for pin in inner_pins)]
+    if landing:
+        straps = landing
     straps = sorted(straps, key=lambda strap: strap[2])
     gaps = [right[2] - left[3] for left, right in zip(straps, straps[1:])]
     closest = min(gaps) if gaps else 0
