@@ -111,11 +111,11 @@ signoff:
 	+$(MAKE) --no-print-directory signoff-grade
 
 signoff-base: signoff-config check-bump-sources final
-	rm -f $(SIGNOFF_LOG) $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/$(check).txt)
+	rm -f $(SIGNOFF_LOG) $(foreach check,$(OWN_CHECKS) floorplan_pins,$(CHECKS_DIR)/$(check).txt)
 	-signoff run $(CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)
-	-$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
+	-$(MAKE) --no-print-directory own-checks CHECK_STAGE=final EXTRA_CHECKS=floorplan_pins
 	$(MAKE) --no-print-directory handoff
-	@$(call signoff_verdict,$(SIGNOFF_LOG),$(CHECKS_DIR))
+	@$(call signoff_verdict,$(SIGNOFF_LOG),$(CHECKS_DIR),floorplan_pins)
 
 # The configuration names the layout's files, so they must lie in this build
 signoff-config:

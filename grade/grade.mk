@@ -65,7 +65,7 @@ grade-handoff-timing: grade-handoff
 	+@$(GRADE_MAKE) handoff-timing
 
 grade-checks: grade-final
-	+@$(GRADE_MAKE) own-checks CHECK_STAGE=final
+	+@$(GRADE_MAKE) own-checks CHECK_STAGE=final EXTRA_CHECKS=floorplan_pins
 
 # Equivalence of the placed netlist with the patched RTL, scan held off
 grade-equiv: grade-place
@@ -96,10 +96,10 @@ GRADE_SIGNOFF_LOG := $(GRADE_DIR)/signoff.log
 
 signoff-grade: eco2-final grade-final
 	+@$(GRADE_MAKE) check-bump-sources
-	rm -f $(GRADE_SIGNOFF_LOG) $(foreach check,$(OWN_CHECKS),$(GRADE_DIR)/checks/$(check).txt)
+	rm -f $(GRADE_SIGNOFF_LOG) $(foreach check,$(OWN_CHECKS) floorplan_pins,$(GRADE_DIR)/checks/$(check).txt)
 	-signoff run $(GRADE_CONFIG) --out $(GRADE_DIR)/signoff -j $(THREADS) 2>&1 | tee $(GRADE_SIGNOFF_LOG)
-	-+$(GRADE_MAKE) own-checks CHECK_STAGE=final
+	-+$(GRADE_MAKE) own-checks CHECK_STAGE=final EXTRA_CHECKS=floorplan_pins
 	+$(GRADE_MAKE) handoff
-	@$(call signoff_verdict,$(GRADE_SIGNOFF_LOG),$(GRADE_DIR)/checks)
+	@$(call signoff_verdict,$(GRADE_SIGNOFF_LOG),$(GRADE_DIR)/checks,floorplan_pins)
 
 endif
