@@ -295,16 +295,78 @@ Layout runs
      - 0, and 0 at sign-off
      - 24,625 (55%)
      - Release 1.2: SIGNOFF PASS, 30 checks
+   * - K1
+     - 2026-12-21
+     - ``6488846``
+     - 48
+     - release 1.3, 714 ps: synthesis at 714 ps, release 1.2's outline, the grade's first grid, Vt step to 0 ps;
+       final stage and ``signoff run``
+     - +15.2
+     - 0
+     - +7.8
+     - 1, then 0
+     - 0, and 0 at sign-off
+     - 24,422 (55%)
+     - 29 checks passed, record failed (no row yet); not kept: 50 registers synthesized to SLVT
+   * - K2
+     - 2026-12-21
+     - ``1087fe1``
+     - 48
+     - four builds to the final stage: synthesis at 714 or 800 ps, Vt step to 0, +40 or +60 ps
+     - +7.9 to +25.9
+     - 0
+     - +6.7 to +8.8
+     - 0
+     - 0
+     - not recorded
+     - flow's own timing; kept: release 1.1's synthesized netlist and the Vt step to +60 ps
+   * - K3
+     - 2026-12-21
+     - ``6593734``
+     - 48
+     - release 1.3 with the kept settings; ``signoff run --record`` (rows not kept)
+     - +25.1
+     - 0
+     - +8.2
+     - 0
+     - 0, and 0 at sign-off
+     - 24,454 (55%)
+     - SIGNOFF PASS, but the grid generator had dropped 11 of the 12 new M9 straps; VSS drop 2.13%
+   * - G3
+     - 2026-12-21
+     - ``62eb4d7``
+     - 48
+     - release 1.3 on release 1.0's grid, final stage; ``signoff run --only power,ir``
+     - +20.5 (flow)
+     - 0
+     - not signed off
+     - 0
+     - not run
+     - not recorded
+     - VSS drop 2.44%, over the 2.4% limit, VDD 1.80%, at 103.87 mW
+   * - K4
+     - 2026-12-21
+     - ``62eb4d7``
+     - 48
+     - release 1.3: the grade's build with the full M9 pairs, final stage; ``signoff run --record``
+     - +24.7
+     - 0
+     - +8.3
+     - 0
+     - 0, and 0 at sign-off
+     - 24,462 (55%)
+     - SIGNOFF PASS, 29 checks; 714 ps, 103.89 mW, drop 1.64% and 1.96%, SLVT 9.5%
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
-the flow's timing of the extracted layout, and R1p, S1 to S11, X1, D1 and D2 sign-off's slack check on it (G2's from
-the flow). Overflow is what the global router logged last, and P2's final congestion report shows none. The DRC count
+the flow's timing of the extracted layout, and R1p, S1 to S11, X1, D1, D2, K1, K3 and K4 sign-off's slack check on it (G2's, K2's and G3's
+from the flow). K1 to K4 and G3 are timed at the grade's 714 ps. Overflow is what the global router logged last, and P2's final congestion report shows none. The DRC count
 is the router's violations after detailed routing, and for S1 to S11, X1, D1 and D2 also the violations of sign-off's
 routing and DRC checks, the latter leaving out the markers in rules that stock blocks break too. The design area
 counts cells and macros over the core, taps and fill left out. Each run that decided something has a record under
-its id in lower case (G2 and S4 share ``g2.rst``, S6 and S7 share ``s6.rst``, S8 and S9 share ``s8.rst``, and S10
-and S11 share ``s10.rst``; S3 changed nothing and has none).
+its id in lower case (G2 and S4 share ``g2.rst``, S6 and S7 share ``s6.rst``, S8 and S9 share ``s8.rst``, S10
+and S11 share ``s10.rst``, K1 and K2 share ``k1.rst``, and K3, K4, G3, H5 and Q2 share ``k4.rst``; S3 changed
+nothing and has none).
 
 Verification runs
 =================
@@ -415,3 +477,24 @@ These runs changed nothing in the design and have no record of their own.
      - ``EQUIVALENT (exit 0)`` in 11 s. Without the merge the checker ended ``INCONCLUSIVE (exit 2)`` after 9
        minutes, finding no partner for the copies, and again in three other settings. The merge refused a copy of
        the netlist in which one copy's data pin was moved to another net.
+   * - B2
+     - 2026-12-21
+     - ``6488846``
+     - ``make grade-bench``: ``signoff run signoff/cetus_urpf_1400.toml --only lock,design,bench``, the grade's
+       design and bench at 714 ps
+     - Lock 3 of 3, design 14 of 14, bench 16 of 16 in 82 s. The workload gives ``lookups_per_cycle`` 2.000,
+       ``latency_cycles`` 24 and ``writes_per_reserved_cycle`` 0.996 at 714 ps, as at 800 ps; no bench run fails at
+       the grade's period.
+   * - H5
+     - 2026-12-21
+     - ``62eb4d7``
+     - ``make grade-handoff-timing``: the grade's hand-off views from its final stage (run K4), each mode timed at
+       SS, TT and FF from the hand-off netlist, SPEF and the SDC of its corner alone
+     - Every mode and corner equals K4's sign-off to 0.001 ps, setup and hold: functional SS +24.705 and +21.862,
+       TT +90.946 and +15.455, FF +122.556 and +8.280; scan shift SS +1,403.566 and +21.862, TT +1,563.086 and
+       +15.455, FF +1,650.093 and +8.280. No hand-off session reads more slack than sign-off.
+   * - Q2
+     - 2026-12-21
+     - ``62eb4d7``
+     - ``make grade-equiv``: the grade's placed netlist (run K4) against its RTL, release 1.1's patched copy
+     - ``EQUIVALENT (exit 0)`` in 9.5 s.

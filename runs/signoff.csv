@@ -18,6 +18,25 @@ cetus_urpf,setup_slack_ns,0.040069
 cetus_urpf,synth_cells,19628
 cetus_urpf,timed_endpoints,26992
 cetus_urpf,wire_length_um,385544
+cetus_urpf_1400,bench_latency_cycles,24
+cetus_urpf_1400,bench_lookups_per_cycle,2
+cetus_urpf_1400,bench_window_end_ns,102760
+cetus_urpf_1400,bench_window_start_ns,96910.9
+cetus_urpf_1400,bench_writes_per_reserved_cycle,0.996
+cetus_urpf_1400,cell_area_um2,4325.05
+cetus_urpf_1400,core_area_um2,44602.6
+cetus_urpf_1400,die_area_um2,45576
+cetus_urpf_1400,excepted_endpoints,3928
+cetus_urpf_1400,exceptions,30
+cetus_urpf_1400,hold_slack_ns,0.00828
+cetus_urpf_1400,max_delays_ns,10.714
+cetus_urpf_1400,multicycles,3
+cetus_urpf_1400,period_ns,0.714
+cetus_urpf_1400,power_mw,103.893
+cetus_urpf_1400,setup_slack_ns,0.024705
+cetus_urpf_1400,synth_cells,19796
+cetus_urpf_1400,timed_endpoints,27176
+cetus_urpf_1400,wire_length_um,379659
 cetus_urpf_eco1,bench_latency_cycles,24
 cetus_urpf_eco1,bench_lookups_per_cycle,2
 cetus_urpf_eco1,bench_window_end_ns,112862
