@@ -264,3 +264,76 @@ fixes taken into the plan are below.
      - Sign-off's frozen check on release 1.2, with the except list in the configuration.
      - Closed: the frozen check passes in run D2 with no add cell or launch register in the list, and the
        post-route repair stage found nothing to repair.
+
+Review of change 3
+==================
+
+Change 3 is release 1.3: a 1.4 GHz grade of release 1.2 (714 ps), built as a fresh run of the flow in the same
+outline and pins. The plan of the change was reviewed independently. The review read the statement of work, the
+plan with its change 3 section, and release 1.2's specification, grid note, constraints, testbench and run records,
+recomputed the plan's budgets from measured slack, and ran nothing. It found that the bench derives all its timing
+from its period argument, that the scaled macro power and the expected drop of about 2.46% on VSS are right, that
+the port register skew bar leaves room, and that the two-cycle window of the write-data bus holds at the faster
+clock. Its findings and the fixes taken into the plan are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 26 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - G1
+     - high
+     - The plan gave the address cycle about 190 ps to spare, but run D2 measured the L4-to-result-address paths at
+       +50.3 and +43.7 ps at 800 ps, so at 714 ps they read about -36 to -42 ps, and the read cycle about -46 ps.
+       Moving the last adder level from the read cycle into the address cycle only moves the shortfall.
+     - Budget both cycles from measured slack, give both cycles' cones the Vt and placement levers, and make the
+       fallback add time: the lane's spare stage as a third cycle of the L4 step, with both memories behind it read
+       one edge later.
+     - Placed timing at SS at 714 ps by group in runs K1 and K2 (release 1.2's layout at 714 ps: read cycle -45.8
+       ps, address cycle -42.3 ps), and the grade's sign-off, run K4.
+     - Closed: the grade's node read and address cycles read +24.6 and +64.3 ps at the final stage (run K4), placed
+       timing was above 0 ps in both, so the fallback was not taken and the RTL is release 1.1's patched copy.
+   * - G2
+     - high
+     - ``req1_valid`` into ``u_window1.entry_accepted_q[13]`` had +40.4 ps at 800 ps. The 420 ps outside the block
+       do not scale, so at 714 ps it reads about -46 ps, and the plan's 199 ps inside never met the 245 ps these
+       paths use.
+     - Add the pipe inputs as a group with its own levers: SLVT on the accept decode, hold buffers only where the
+       fast corner needs them, and as a fallback the decode behind the registers at the pins.
+     - The same group report and sign-off's port budget check on the grade.
+     - Closed: the pipe inputs read +31.4 ps at the final stage (release 1.2's layout at 714 ps: -37.2 ps), and
+       sign-off's timing and port checks pass in run K4. The fallback was not taken.
+   * - G3
+     - high
+     - The floorplan sizes the die from the synthesized cell area at 53%. Release 1.1's netlist alone rounds to
+       151.038 x 302.130 um, over the 45,600 um2 goal and another outline, so the drop-in fails before any timing
+       growth.
+     - The outline is release 1.2's die and core, given as the grade's setting. Synthesis keeps release 1.0's
+       settings, so the starting utilization stays inside the floorplan check's window; timing growth comes after
+       the floorplan.
+     - The floorplan check and sign-off's frozen check (ports, pins, pin order, outline against release 1.2) on
+       the grade.
+     - Closed: the die is 150.984 x 301.860 um, the floorplan check passes at 53.5% placed, and the frozen check
+       passes in run K4.
+   * - G4
+     - medium
+     - CI ran the bench only at 800 ps. A fallback patch with a dropped carry would be proved equal to its own wrong
+       RTL and found only by ``make signoff``; a failure that shows only at 714 ps waits the same way.
+     - CI runs the grade's lock, design and bench at 714 ps, with coverage and mutants once its RTL differs from
+       release 1.1's patched copy, within the 20-minute aim.
+     - The CI record with the cost of each step.
+     - TBD
+   * - G5
+     - low
+     - "Every figure that is one core period" also matches the scan shift constraints, where the core clock is
+       10 ns: read literally, shift would run at 714 ps and every 4 ns port budget would fail.
+     - Only the functional mode's core clock and the bounds derived from the core period move to 714 ps, each with
+       its reason; the scan shift constraints stay release 1.2's.
+     - Sign-off's sdc and constrained checks in both modes on the grade.
+     - Closed: ``scripts/grade_sources.py`` rewrites the clock and the six bounds of the functional constraints
+       only, and sign-off's sdc and constrained checks pass in both modes in run K4.

@@ -935,3 +935,149 @@ new) must read at most 40 ps of slew at TT, and hold at FF must stay at release 
 compares figures as sign-off prints them, to 0.1 ps. It also reads every clock leaf. In release 1.1, 18 leaves
 read 40 ps or more, the default-route registers' leaf among them at 57.3 ps, so ``clock_slew_ps`` stays at the
 specification's 60 ps.
+
+Release 1.3 build: the 1.4 GHz grade
+====================================
+
+Release 1.3 is a faster grade of release 1.2 for parts whose core clock runs at 1.4 GHz (714 ps). It has release
+1.2's function, ports, pins, pin order, outline and bump array, so the chip takes its views in place of release
+1.2's. Every other target of this specification holds: SS with 5% OCV, FF for hold, 25 and 8 ps of uncertainty,
+420 and 380 ps outside the block on the pipe ports, APB and scan shift at 100 MHz, M1 to M7 for signals, SLVT on at
+most 28% of the instances, 3% of drop at 1.25 times peak power, a latency of 24 cycles and two lookups in every
+cycle that is not reserved. The throughput becomes 2 x 31/32 x 1.4 = 2.71 G lookups/s. Release 1.2 stays as it
+is, and ``make`` still rebuilds releases 1.0, 1.1 and 1.2 byte for byte before the grade.
+
+Sources and constraints
+-----------------------
+
+The grade's RTL, testbench and model are release 1.1's patched copy in ``build/cetus_urpf_eco1/src``, the function
+of release 1.2. Its functional constraints are the copy's, written again by ``scripts/grade_sources.py`` into the
+grade's build folder with the core clock at 714 ps and the six bounds of one core period at 714 ps: the two raw
+resets into their synchronizers and the four crossings of the command handshake (Crossings). The script refuses
+constraints in which the clock or the number of such bounds differs, or in which the old period stands in any other
+line. Nothing else moves: the 420 and 380 ps outside the block are the chip's, and the write-data bus keeps its
+two-cycle paths, whose proof counts cycles, not picoseconds. The scan shift constraints are not read by the script
+and stay release 1.2's, with every clock at 10 ns (design review, G5). The same script writes the grade's design
+description with the core clock at 0.714 ns, so sign-off runs the bench at the grade's period.
+
+Build
+-----
+
+The grade is a fresh run of the flow from synthesis, with the stage scripts of release 1.0 and four settings of its
+own, which release 1.0's build never sees (``grade/grade.mk``):
+
+- Synthesis reads the patched copy's own functional constraints (800 ps), release 1.1's synthesis inputs, so the
+  grade starts from release 1.1's synthesized netlist, byte for byte, and its cell area (run K2, build b). The
+  timing growth comes after the floorplan, from the Vt step, which keeps every footprint, and from repair. Run K1
+  had synthesized at 714 ps: the area was 3,503.0 um2 in place of 3,532.6 um2, but synthesis mapped 50 registers
+  to SLVT and did there the work that the plan keeps for after the floorplan.
+- The outline is release 1.2's, given as ``CORE_OUTLINE``: a core of 148.824 by 299.700 um inside the 1.08 um
+  margin, so the die is 150.984 by 301.860 um (45,576 um2, within the 45,600 um2 goal) whatever the grade's cell
+  area, and the macro and pin places that the floorplan derives from the core are release 1.2's (design review,
+  G3). No path or congestion report of the grade called for another macro or pin place. The floorplan check's
+  window of 52 to 56% of this core leaves 3,057 to 4,841 um2 for the standard cells at placement, beside 20,136.6
+  um2 of macros. The grade's synthesized netlist takes 3,532.6 um2 after scan (53.07% at the floorplan) and its
+  placed cells 3,719 um2 (53.5%).
+- The grid has five M8 pairs a bump pitch (M8 every 10 um, release 1.0 every 12.5 um) and a third M9 pair midway
+  between the four-strap groups, so that M9 also reaches the west and east edges (Power and drop below, and the
+  Cetus-URPF power grid note). M5 to M7 are release 1.0's.
+- The Vt step (``flow/vt_swap.tcl``, in the placement stage before timing repair) first puts every register and
+  clock gate that synthesis mapped to SLVT back on its LVT twin (five in release 1.1's netlist), then turns to SLVT
+  every cell on the paths of the three groups below (node read cycles, node address cycles, pipe inputs) whose
+  slack at placement, with clocks ideal, is below +60 ps, in rounds until a round finds nothing. The clock tree and
+  routing took 24 to 72 ps from these groups in release 1.0 (run K2), so a bound of 0 ps at placement finds
+  nothing that the final stage will miss; +60 ps covers the read cycle's and the pipe inputs' loss with margin.
+
+Timing budget at 714 ps
+-----------------------
+
+One cycle leaves 714 - 25 = 689 ps. With the node step's allowances above, the read cycle's 240 ps of macro clock
+to output, 450 ps of mask and half counts and 25 ps of setup come to 715 ps, 26 ps over, and the address cycle's
+495 ps leave 194 ps. The allowances are not results: measured at 800 ps, the groups had +40 to +59 ps, and timing
+release 1.2's own layout at 714 ps gives the plan's estimates back (run K1's record): node read cycles -45.8 ps,
+node address cycles -42.3 ps, pipe inputs into the accepted bits -37.2 ps.
+
+.. list-table:: Groups of the timing budget at SS (ps)
+   :header-rows: 1
+
+   * - group
+     - release 1.2 at 800 ps
+     - release 1.2's layout at 714 ps
+     - grade, placed (clocks ideal)
+     - grade, after the clock tree
+     - grade, final
+   * - node read cycle (node memories into the count registers)
+     - +40.2
+     - -45.8
+     - +52.7
+     - +13.4
+     - +24.6
+   * - node address cycle (count registers into the next memory's address)
+     - +43.7
+     - -42.3
+     - +81.6
+     - +35.9
+     - +64.3
+   * - pipe inputs into the windows' accepted bits
+     - +48.8
+     - -37.2
+     - +44.4
+     - +14.4
+     - +31.4
+   * - rest
+     - +79.9
+     - -6.1
+     - +71.5
+     - +27.2
+     - +49.9
+
+The grade's columns are run K4, the build that was signed off, timed by ``make grade-groups``. The grade gains its
+time from a new placement and repair at 714 ps and from SLVT, not from the RTL. Placed timing was within 5% of
+the period in every group (above it), so neither fallback of the plan was taken: the lane's spare stage for the L4
+step as a third cycle (design review, G1) and the accept decode behind the pin registers (G2). The grade's RTL is
+therefore release 1.1's patched copy, and latency (24) and throughput (2.000) at the ports are release 1.2's, as the
+bench at 714 ps measures them.
+
+Vt rule
+-------
+
+Registers, clock gates and clock-tree buffers are LVT. SLVT goes where a path needs it: the Vt step on the three
+groups' cones, and the flow's timing repair, which swaps a cell's Vt only on a path below its margin. In run K4,
+2,580 of 27,082 cells are SLVT (9.5%, the project's area check), 1,728 of them in the cones of the three groups,
+none on a clock net, and no register or clock gate. Of the SLVT cells, 441 come from release 1.1's synthesized netlist
+(less the five registers that the Vt step puts back on LVT), 15 from the Vt step, and the rest from repair at
+placement, after the clock tree and after routing. The plan allowed 20%, which leaves repair room under the 28%
+limit.
+
+Power and drop
+--------------
+
+Dynamic power scales with the clock. The macros' read power of the specification (2.4, 2.0, 1.1 and 0.8 mW at 1.25
+GHz) becomes 2.69, 2.24, 1.23 and 0.90 mW in the grade's limits. Sign-off measures 103.89 mW over the workload's
+window at 714 ps (release 1.2: 93.53 mW), 83.33 mW of it in the macros and 1.87 mW leakage at TT. With release 1.2's grid the grade's drop reads
+2.44% on VSS (run G3), over the 2.4% limit, as the plan expected (2.46%). The bumps are the package's and do not
+move, and the M5 to M7 straps over the south band stay as they are, since the crossbars need those tracks. The
+grade's grid therefore adds straps on M8 and M9 only, with their via arrays, and drops 1.64% on VDD and 1.96% on VSS
+(run K4). The Cetus-URPF power grid note gives the grade's straps, track shares and drop maps.
+
+Clocks
+------
+
+The grade keeps release 1.0's clock tree structure: the same builder settings, the macro clock pins hung on the
+register tree at the registers' mean arrival, and the same leaves. In run K4 every leaf reads at most 37.7 ps of
+clock slew at TT (limit 60 ps; release 1.2: 57.7 ps), the pipe-port registers lie within 14.9 ps of their mean
+arrival in sign-off's reading (limit 30 ps), and the project's clock check reads 38.7 ps of skew over the core
+clock's 5,560 flops at SS. Hold at FF is repaired as in release 1.0 and reads +8.3 ps (release 1.2: +9.2 ps).
+
+Sign-off, make and CI
+---------------------
+
+The grade's configuration, ``signoff/cetus_urpf_1400.toml``, includes the grade's locked limits and the bump array.
+Its frozen table starts at release 1.2's final DEF as make rebuilds it and keeps the ports, pins, pin order and
+outline, and nothing else, so sign-off proves the drop-in. The crossing, inserted and allow entries are release
+1.2's, since the function, scan and crossings are the same. Power is taken from the workload's measured window.
+``make signoff`` signs off releases 1.0, 1.1 and 1.2 and then the grade (``make signoff-grade``), each with the
+project's checks on its final stage and its hand-off views. CI runs the grade's lock, design and bench at 714 ps,
+its synthesis and flow through placement, the floorplan and scan check, early sign-off on its placed database and
+the equivalence of its placed netlist with its RTL (design review, G4). The grade's RTL is release 1.1's patched
+copy, whose coverage and mutant runs CI already makes.
