@@ -12,9 +12,10 @@ line it cannot parse, a tool that exits with an error or a run that times out.
 ``make own-checks`` runs them all, goes on past a failure, prints each verdict and fails if any check failed. The
 checks never build a layout stage, so they must run after the stage they read. ``CHECK_STAGE`` names the stage
 whose netlist or database they read (``place`` by default, ``final`` once the routed design exists). ``make
-signoff`` runs them on the three final stages, release 1.0's after its sign-off run and then those of the ECOs of
-releases 1.1 and 1.2 after each ECO's sign-off run (see Release 1.1 ECO and Release 1.2 ECO). On release 1.2 it
-also runs the L4 aims check.
+signoff`` runs them on the four final stages, release 1.0's after its sign-off run, then those of the ECOs of
+releases 1.1 and 1.2 after each ECO's sign-off run, and then the 1.4 GHz grade's (see Release 1.1 ECO, Release 1.2
+ECO and Release 1.3). On release 1.2 it also runs the L4 aims check, and on release 1.0 and the grade the floorplan
+and pins check.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -37,6 +38,9 @@ also runs the L4 aims check.
    * - ``check-grid``
      - ``grid.txt``
      - the power grid stage's database (``GRID_DB``)
+   * - ``check-floorplan-pins``, release 1.0 and the 1.4 GHz grade
+     - ``floorplan_pins.txt``
+     - the placement stage's DEF and chain list, the cells' and macros' LEF views, the flow's scripts
 
 Scan shift
 ==========
@@ -119,7 +123,9 @@ found from the macros by instance name and master: the centre strip between lane
 area under each bitmap memory.
 
 The check itself is on the bump array, which sign-off does not judge. The bumps are the supply nets' M9 block pins
-away from the die's edge, and each pad is centred on its group of four M9 straps. Every pin must lie on a strap of
+away from the die's edge, and each pad is centred on its group of four M9 straps: the straps that hold a bump pin,
+at their closest spacing, so that M9 straps between the bump columns, as the 1.4 GHz grade's grid has them, join no
+group. Every pin must lie on a strap of
 its own net, the pads must stand on a 50 um lattice with no site empty, VDD and VSS must alternate along every row
 and column, and the array must fill the die: it is centred within 0.1 um, and less than one pitch is left to each
 edge. The check also fails when a layer from M1, M2 and M5 to M9 has no straps, a layer from M2 to M7 has no
@@ -465,3 +471,26 @@ the ECO's: run make eco2-frozen``), and passed again as committed.
 
 The ECO's guards have had no deliberate bad input yet. Release 1.1 ECO, Guards of the ECO, gives which of them
 failed during development.
+
+Release 1.3, the 1.4 GHz grade
+==============================
+
+The checks run on the grade's final stage with ``build/cetus_urpf_1400`` as the build folder, after its sign-off
+run in ``make signoff``, and ``make grade-checks`` runs them alone. The grade places its own design, so its scan
+shift check reads its own chain list, its area check its own floorplan, and its grid check its own power grid
+stage. Release 1.0 and the grade also run ``check-floorplan-pins`` (``floorplan_pins.txt``) under ``make
+signoff``: ``scripts/check_floorplan.py`` on the placed DEF, the outline, starting utilization, macro places and
+orientations, pin edges and order, taps and the chains, the check that CI runs as ``make check-floorplan``. The
+ECOs keep release 1.0's placement, pins and outline, as their frozen checks prove, and do not run it.
+
+Seen to fail: the floorplan and pins check on the grade's final DEF, whose fill takes the utilization to 90.6%
+(``FAIL floorplan_pins: exit 1 without a verdict``, after ``FAIL utilization: 90.6%``), and the grid check on a copy
+of the grade's power grid database with the west pin of the VDD bump in column 0, row 0 moved 4.4 um east, onto
+the VSS strap beside it (``pin VDD_bump_0_0_west of VDD lies on a strap of the other net``, ``FAIL grid: the bump
+array breaks the supply target in 1 places``). Before the grid check took its groups from the straps that hold a
+bump pin, it failed on the grade's own grid, whose third M9 pair stands 1.2 um apart, closer than the groups'
+straps (``bump columns 4.4, 4.4, 4.4, 36.8, ... um apart``); it passes on that grid and on release 1.0's now.
+
+``make grade-groups`` (``flow/groups.tcl``) is a report, not a check: the worst slack of each group of the timing
+budget on a stage's database, the worst path of each, and where the SLVT cells stand.
+

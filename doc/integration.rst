@@ -46,6 +46,78 @@ Unless another run is named, the figures in these notes are those of release 1.2
 ECO at commit ``e377f24``, and from the project's checks on its final stage. Where a figure is release 1.1's, from
 run D1, the notes say so.
 
+Release 1.3, the 1.4 GHz grade
+==============================
+
+Release 1.3 is a faster grade of release 1.2 for parts whose core clock runs at 1.4 GHz (714 ps). It has release
+1.2's function, ports, pins, pin order, outline and bump array, so the chip takes its views in place of release
+1.2's and changes nothing else. Its layout is a fresh run of the flow in release 1.2's outline, not an ECO (the
+Cetus-URPF specification, Release 1.3 build), so its cells, wires and clock tree are its own. The bring-up rule of
+release 1.1 stands. Its hand-off views come from its own final stage, in ``build/cetus_urpf_1400/handoff/``, and
+its figures below are those of run K4, which signed it off at commit ``62eb4d7``, and of the hand-off views timed
+alone (run H5).
+
+.. list-table:: The two grades side by side (release 1.2: run D2; release 1.3: runs K4 and H5)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.2, 1.25 GHz
+     - release 1.3, 1.4 GHz
+   * - ``core_clk`` period, functional mode; scan shift
+     - 800 ps; 10 ns
+     - 714 ps; 10 ns
+   * - ``apb_clk``
+     - 10 ns
+     - 10 ns
+   * - pipe port budgets outside the block
+     - 420 ps in, 380 ps out
+     - 420 ps in, 380 ps out
+   * - setup at SS, hold at FF (inside the block)
+     - +40.3 ps, +9.2 ps
+     - +24.7 ps, +8.3 ps
+   * - ``core_clk`` insertion SS, TT, FF
+     - 230.9, 172.2, 139.1 ps
+     - 254.1, 188.9, 153.1 ps
+   * - ``apb_clk`` insertion SS, TT, FF
+     - 176.4, 135.3, 112.0 ps
+     - 178.1, 136.5, 112.9 ps
+   * - pipe-port register skew (sign-off)
+     - 26.3 ps
+     - 14.9 ps
+   * - worst clock slew at TT
+     - 57.7 ps
+     - 37.7 ps
+   * - power over the workload's window, TT
+     - 93.53 mW
+     - 103.89 mW, of which 83.33 mW in the macros and 1.87 mW leakage
+   * - supply current at 0.7 V
+     - about 134 mA
+     - about 148 mA
+   * - worst static drop VDD, VSS (limit 2.4%)
+     - 1.65%, 2.20%
+     - 1.64%, 1.96%
+   * - throughput at the ports
+     - 2 lookups a cycle, 2.42 G lookups/s outside reserved cycles
+     - 2 lookups a cycle, 2.71 G lookups/s outside reserved cycles
+   * - latency
+     - 24 cycles (30.0 ns)
+     - 24 cycles (17.1 ns)
+   * - die, signal pins, bumps
+     - 150.984 x 301.860 um, 366 signal pins, 18 bumps
+     - the same, shape for shape (sign-off's frozen check against release 1.2)
+   * - SLVT share of instances
+     - 2.1%
+     - 9.5%
+
+The grade's hand-off SDCs have the core clock at 714 ps and the six bounds of one core period at 714 ps (the raw
+resets and the command handshake's crossings); the port budgets, the APB and scan shift constraints are release
+1.2's. Its timing models must be used with a 714 ps core clock. The grade's grid adds M8 and M9 straps, so its LEF
+has the supply pins of release 1.2 and, beside them, the ends of the added M9 straps at the north and south edges;
+its bump landings are release 1.2's. Its netlist has none of release 1.2's register copies, clones or second L4
+gate: it is release 1.1's synthesized netlist laid out again, so the chip's equivalence check needs no copy rule
+for it.
+
 Hand-off views
 ==============
 
@@ -53,8 +125,9 @@ Hand-off views
 stage (``build/cetus_urpf/final/``, or the folder named by ``HANDOFF_FROM``). ``make eco1-handoff`` writes the
 views of release 1.1 into ``build/cetus_urpf_eco1/handoff/`` from the ECO's final stage
 (``build/cetus_urpf_eco1/final/``), and ``make eco1-handoff-timing`` times them alone. ``make eco2-handoff`` and
-``make eco2-handoff-timing`` do the same for release 1.2 in ``build/cetus_urpf_eco2/handoff/``. The folders hold
-the same files, named as below. ``make signoff`` writes the three sets, each after the sign-off of its release.
+``make eco2-handoff-timing`` do the same for release 1.2 in ``build/cetus_urpf_eco2/handoff/``, and ``make
+grade-handoff`` and ``make grade-handoff-timing`` for release 1.3 in ``build/cetus_urpf_1400/handoff/``. The folders
+hold the same files, named as below. ``make signoff`` writes the four sets, each after the sign-off of its release.
 
 .. list-table::
    :header-rows: 1
@@ -673,4 +746,4 @@ These points of run D2 are estimates or were not checked, and the chip's own sig
   of release 1.0 alone, one mode and corner a session, each with the SDC of its own corner. It read the same worst
   setup and hold slack as sign-off to 0.001 ps in all twelve cases. Run H3 timed release 1.1's hand-off views alone
   in the same way and read the same setup and hold slack as D1's sign-off to 0.001 ps in every mode and corner,
-  and run H4 did the same for release 1.2 against D2's sign-off.
+  run H4 did the same for release 1.2 against D2's sign-off, and run H5 for release 1.3 against K4's.

@@ -107,7 +107,8 @@ Sign-off's summary of run K4:
 The frozen check compared the grade's final DEF with release 1.2's, as make rebuilds it, and kept the ports, pins,
 pin order and outline. The project's checks (``make grade-checks``) passed on the final stage: scan shift through
 all 16 chains, the four-state reset, the area and SLVT share (9.5%, starting utilization 53.07%), clock skew (no
-pipe-port register beyond 30 ps of the mean; the farthest at +14.2 ps at SS) and the grid. Worst path at SS
+pipe-port register beyond 30 ps of the mean; the farthest at +14.2 ps at SS), the grid, and the floorplan and pins
+of the placed design (53.5%, 245 pins south and 121 north). Worst path at SS
 (sign-off's ``timing/func/SS/setup.rpt``), a node read cycle of lane 0's L4 step:
 
 .. code-block:: text
@@ -162,9 +163,9 @@ alone. Every case equals run K4's sign-off to 0.001 ps, so none reads more slack
    shift  TT      1563.086   15.455     1.563086  0.015455
    shift  FF      1650.093    8.280     1.650093  0.008280
 
-The hand-off LEF has release 1.2's outline (150.984 by 301.860 um) and its 402 signal pins unchanged, shape for
-shape. Its VDD and VSS pins add the ends of the new M9 straps at the north and south edges; the bump landings
-are release 1.2's.
+The hand-off LEF has release 1.2's outline (150.984 by 301.860 um), its 366 signal pins and its 36 bump landing
+pins unchanged, shape for shape. Its VDD and VSS pins add the ends of the new M9 straps at the north and south
+edges.
 
 Run Q2: the grade's placed netlist
 ==================================
