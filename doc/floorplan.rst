@@ -556,6 +556,26 @@ buffers gave back at double spacing (a non-default rule of the stage's own), sin
 out with up to 1 fF more wire capacitance than in release 1.0. The first repair round met every margin, so the
 stage repaired nothing, and the post-route repair stage kept the database as it was.
 
+Release 1.3, the 1.4 GHz grade
+==============================
+
+The grade is placed and routed afresh (``make grade-final``, ``build/cetus_urpf_1400``), with the floorplan script
+above and one setting: ``CORE_OUTLINE=148.824x299.700``, release 1.2's core. The script prints the outline that it
+would have sized from the grade's cells beside the one it was given, refuses a core off the site and row grid, and
+builds the die with the same 1.08 um margin, so the die (150.984 by 301.860 um), the rows, the macro places, which
+the script derives from the core, and the pins are release 1.2's. In run K4 the script's own sizing gave the same
+core, since the grade's synthesized netlist is release 1.1's (3,532.6 um2 after scan). No path or congestion
+report of the grade called for another macro or pin place: the worst paths of runs K1 to K4 lie inside the L4 stage
+and on the pipe inputs, not on wires between macros. Placement's congestion estimate put 0.6% of the die above
+what detailed routing can fill (at most 117%, in the centre strip at (89, 26) um), and detailed routing ended with
+no violation, as sign-off's routing check found (run K4).
+
+The grade's power grid stage takes two more settings (``PDN_M8_DIVISOR=5``, ``PDN_M9_QUARTER_PAIRS=1``) that add M8
+and M9 straps, which the Cetus-URPF power grid note describes. M1 to M7 and the macros' grids are release 1.0's, so
+rows, taps and track shares are unchanged. The placement stage runs the Vt step (``SLVT_GROUPS``, ``VT_SLACK=60``)
+before its timing repair. The clock tree, routing, post-route repair and final stages are release 1.0's, unchanged.
+The floorplan and pins check passes on the grade's placed design at 53.5% utilization.
+
 Checks
 ======
 
