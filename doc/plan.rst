@@ -955,7 +955,9 @@ of release 1.2. Its functional constraints are the copy's, written again by ``sc
 grade's build folder with the core clock at 714 ps and the six bounds of one core period at 714 ps: the two raw
 resets into their synchronizers and the four crossings of the command handshake (Crossings). The script refuses
 constraints in which the clock or the number of such bounds differs, or in which the old period stands in any other
-line. Nothing else moves: the 420 and 380 ps outside the block are the chip's, and the write-data bus keeps its
+line; it refused a copy with one more ``set_max_delay 800`` of another form (``the old core period stands in a line
+that the script does not know``) and one whose APB reset bound was 900 ps (``a bound of 900 ps is not one core
+period``). Nothing else moves: the 420 and 380 ps outside the block are the chip's, and the write-data bus keeps its
 two-cycle paths, whose proof counts cycles, not picoseconds. The scan shift constraints are not read by the script
 and stay release 1.2's, with every clock at 10 ns (design review, G5). The same script writes the grade's design
 description with the core clock at 0.714 ns, so sign-off runs the bench at the grade's period.
