@@ -356,17 +356,42 @@ Layout runs
      - 0, and 0 at sign-off
      - 24,462 (55%)
      - SIGNOFF PASS, 29 checks; 714 ps, 103.89 mW, drop 1.64% and 1.96%, SLVT 9.5%
+   * - S12
+     - 2026-12-21
+     - ``9c063e5``
+     - 48
+     - ``signoff run --release`` on the grade's configuration, main build (K4's layout)
+     - +24.7
+     - 0
+     - +8.3
+     - as K4
+     - 0, and 0 at sign-off
+     - 24,462 (55%)
+     - Release 1.3: SIGNOFF PASS, 30 checks
+   * - S13
+     - 2026-12-21
+     - ``9c063e5``
+     - 48
+     - ``make signoff`` from a fresh clone with an empty build: releases 1.0, 1.1, 1.2 and 1.3, each SIGNOFF PASS
+     - +24.7
+     - 0
+     - +8.3
+     - as K4
+     - 0, and 0 at sign-off
+     - 24,462 (55%)
+     - The four releases rebuilt byte for byte in 101.4 minutes; release 1.2's lane 0 address aim pending
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
-the flow's timing of the extracted layout, and R1p, S1 to S11, X1, D1, D2, K1, K3 and K4 sign-off's slack check on it (G2's, K2's and G3's
-from the flow). K1 to K4 and G3 are timed at the grade's 714 ps. Overflow is what the global router logged last, and P2's final congestion report shows none. The DRC count
-is the router's violations after detailed routing, and for S1 to S11, X1, D1 and D2 also the violations of sign-off's
+the flow's timing of the extracted layout, and R1p, S1 to S11, X1, D1, D2, K1, K3, K4, S12 and S13 sign-off's slack
+check on it (G2's, K2's and G3's from the flow). K1 to K4, G3, S12 and S13 are timed at the grade's 714 ps. Overflow
+is what the global router logged last, and P2's final congestion report shows none. The DRC count is the router's
+violations after detailed routing, and for S1 to S13, X1, D1, D2, K1, K3 and K4 also the violations of sign-off's
 routing and DRC checks, the latter leaving out the markers in rules that stock blocks break too. The design area
-counts cells and macros over the core, taps and fill left out. Each run that decided something has a record under
-its id in lower case (G2 and S4 share ``g2.rst``, S6 and S7 share ``s6.rst``, S8 and S9 share ``s8.rst``, S10
-and S11 share ``s10.rst``, K1 and K2 share ``k1.rst``, and K3, K4, G3, H5 and Q2 share ``k4.rst``; S3 changed
-nothing and has none).
+counts cells and macros over the core, taps and fill left out. Each run that decided something has a record under its
+id in lower case (G2 and S4 share ``g2.rst``, S6 and S7 share ``s6.rst``, S8 and S9 share ``s8.rst``, S10 and S11
+share ``s10.rst``, K1 and K2 share ``k1.rst``, K3, K4, G3, H5 and Q2 share ``k4.rst``, and S12 and S13 share
+``s12.rst`` with the grade's CI run; S3 changed nothing and has none).
 
 Verification runs
 =================
