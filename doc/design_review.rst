@@ -327,7 +327,7 @@ clock. Its findings and the fixes taken into the plan are below.
      - CI runs the grade's lock, design and bench at 714 ps, with coverage and mutants once its RTL differs from
        release 1.1's patched copy, within the 20-minute aim.
      - The CI record with the cost of each step.
-     - Closed: CI on a fresh clone of ``293e2b9`` passed its 15 steps in 14.5 minutes, the grade's six in 199 s
+     - Closed: CI on a fresh clone of ``603e865`` passed its 15 steps in 12.2 minutes, the grade's six in 155 s
        (run S12's record). The grade's RTL is release 1.1's patched copy, whose coverage and mutants CI runs
        already, so no grade run of them was added.
    * - G5

@@ -59,50 +59,51 @@ as pending.
 CI
 ==
 
-CI (``.ci/run``) on a fresh clone of ``293e2b9`` with an empty home and the lock folder beside it passed all 15
-steps in 867 s (14.5 minutes), against the aim of 20 minutes, while run S13 used 8 threads of the same machine's
-15 cores, so the steps were slower than on an idle machine. The first nine steps are those of release 1.2's CI; the
-last six are the grade's (design review, G4).
+CI (``.ci/run``) on a fresh clone with an empty home and the lock folder beside it passed all 15 steps twice: on
+``293e2b9`` in 867 s while run S13 used 8 threads of the machine's 15 cores, and on ``603e865``, whose files differ
+from ``293e2b9``'s only in documents and records, in 729 s (12.2 minutes) on an otherwise idle machine, against the
+aim of 20 minutes. The first nine steps are those of release 1.2's CI; the last six are the grade's (design
+review, G4), 155 s of the idle run.
 
 .. list-table:: CI steps and their cost
    :header-rows: 1
 
    * - step
      - what it runs
-     - seconds
+     - seconds, idle run (shared run)
    * - bench
      - release 1.0: lock, design, bench, coverage and mutants
-     - 148
+     - 111 (148)
    * - place, equiv, early, floorplan
      - release 1.0: synthesis and layout through placement, placed equivalence, early sign-off, floorplan check
-     - 13, 7, 83, 3
+     - 13, 7, 79, 2 (13, 7, 83, 3)
    * - eco1_sources, eco1_bench
      - the patched copy and its lock, design, bench, coverage and mutants
-     - 1, 218
+     - 1, 173 (1, 218)
    * - eco1_equiv
      - release 1.0's layout to its final stage, release 1.1's ECO and its proof
-     - 102
+     - 100 (102)
    * - eco2_equiv
      - release 1.2's timing ECO and its proof, the copies merged
-     - 94
+     - 88 (94)
    * - grade_sources
      - the grade's constraints at 714 ps and design description
-     - 1
+     - 0 (1)
    * - grade_bench
      - the grade's lock, design and bench at 714 ps
-     - 53
+     - 43 (53)
    * - grade_place
      - the grade's synthesis and flow through placement, with its outline, grid and Vt step
-     - 22
+     - 16 (22)
    * - grade_floorplan
      - the floorplan and scan check on the grade's placed design
-     - 5
+     - 4 (5)
    * - grade_early
      - sign-off's early checks on the grade's placed DEF, both modes
-     - 108
+     - 84 (108)
    * - grade_equiv
      - the grade's placed netlist against release 1.1's patched RTL
-     - 10
+     - 8 (10)
 
 The grade's RTL is release 1.1's patched copy, whose coverage and mutants the eco1_bench step runs, so CI runs no
 coverage or mutant run for the grade. Should a grade patch the RTL, those runs join its bench step.
