@@ -61,6 +61,7 @@ PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 include eco/eco1.mk
 include eco/eco2.mk
 include grade/grade.mk
+include square/square.mk
 
 print-placed-def:
 	@echo $(PLACED_DEF)
@@ -126,7 +127,7 @@ signoff-config:
 # Sign-off's power sources
 # signoff/$(DESIGN).bumps.toml is a generated file, made by bump-sources from the bumps that the power grid stage
 # places, and committed. The sign-off target refuses a copy that no longer matches the layout.
-BUMP_SOURCES := signoff/$(DESIGN).bumps.toml
+BUMP_SOURCES ?= signoff/$(DESIGN).bumps.toml
 
 bump-sources: $(PDN_DB)
 	python3 scripts/bump_sources.py $(LAYOUT_DIR)/pdn/bumps.txt $(BUMP_SOURCES)

@@ -53,13 +53,15 @@ CHECK_clock_skew = python3 scripts/clock_skew.py --pnr "$(PNR)" --db $(SKEW_DB) 
 # Straps, track share and bump array of the power grid
 GRID_DB ?= $(PDN_DB)
 
-CHECK_grid = python3 scripts/grid_figures.py --pnr "$(PNR)" --db $(GRID_DB) --work $(CHECKS_DIR)/work/grid
+GRID_TARGETS ?=
+
+CHECK_grid = python3 scripts/grid_figures.py --pnr "$(PNR)" --db $(GRID_DB) --work $(CHECKS_DIR)/work/grid $(GRID_TARGETS)
 
 # Floorplan and pins of the placed design (outline, starting utilization, macros, pin edges and order, taps, chains),
 # for the builds that place their own design: release 1.0 and the 1.4 GHz grade. The ECOs keep release 1.0's,
 # as their frozen checks prove.
 CHECK_floorplan_pins = python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
-  --chains $(LAYOUT_DIR)/place/scan_chains.txt --flow flow && echo "PASS floorplan_pins"
+  --chains $(LAYOUT_DIR)/place/scan_chains.txt --flow flow $(FLOORPLAN_TARGETS) && echo "PASS floorplan_pins"
 
 # Release 1.2's aims on the L4 stage: address setup per lane, the L4 output leaves' slew and the block's hold
 CHECK_l4_aims = python3 scripts/l4_aims.py --pnr "$(PNR)" --db $(SKEW_DB) --spef $(SKEW_SPEF) --func-sdc $(FUNC_SDC) \

@@ -4,6 +4,12 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/path_groups.tcl
+# A derivative's own groups (GROUP_SCRIPTS) extend the budget's
+if {[info exists ::env(GROUP_SCRIPTS)]} {
+  foreach script $::env(GROUP_SCRIPTS) {
+    source $script
+  }
+}
 set stage $::env(GROUP_STAGE)
 set out_dir [stage_dir $stage]
 

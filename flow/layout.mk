@@ -86,14 +86,20 @@ FLOORPLAN_SETTINGS ?=
 PDN_SETTINGS ?=
 PLACE_SETTINGS ?=
 
+# A derivative with another floorplan names its own floorplan and placement scripts and the scripts that its
+# placement sources. Left unset, they are release 1.0's, in the order that its stamps list them.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PLACE_SCRIPT ?= flow/place.tcl
+PLACE_SOURCES ?= flow/scan_stitch.tcl flow/vt_swap.tcl flow/path_groups.tcl
+
 # Floorplan, scan flops, power grid and global placement
-$(eval $(call layout_stage,floorplan,floorplan,flow/floorplan.tcl,$(FLOORPLAN_DB) $(FLOORPLAN_DEF), \
+$(eval $(call layout_stage,floorplan,floorplan,$(FLOORPLAN_SCRIPT),$(FLOORPLAN_DB) $(FLOORPLAN_DEF), \
   $(SYNTH_NETLIST) $(SETUP_SCRIPTS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl,NETLIST=$(SYNTH_NETLIST)$(strip \
   )$(if $(FLOORPLAN_SETTINGS), $(FLOORPLAN_SETTINGS))))
 $(eval $(call layout_stage,scan,scan_swap,flow/scan_swap.tcl,$(SCAN_DB),$(FLOORPLAN_DB) $(SETUP_SCRIPTS)))
 $(eval $(call layout_stage,pdn,pdn,flow/pdn.tcl,$(PDN_OUTPUTS),$(SCAN_DB) $(SETUP_SCRIPTS),$(PDN_SETTINGS)))
-$(eval $(call layout_stage,place,place,flow/place.tcl,$(PLACE_OUTPUTS), \
-  $(PDN_DB) flow/scan_stitch.tcl flow/vt_swap.tcl flow/path_groups.tcl $(SETUP_SCRIPTS) $(FUNC_SDC_FILES),SDC=$(strip \
+$(eval $(call layout_stage,place,place,$(PLACE_SCRIPT),$(PLACE_OUTPUTS), \
+  $(PDN_DB) $(PLACE_SOURCES) $(SETUP_SCRIPTS) $(FUNC_SDC_FILES),SDC=$(strip \
   )$(FUNC_SDC)$(if $(PLACE_SETTINGS), $(PLACE_SETTINGS))))
 
 # Clock trees, timing and hold repair at two corners
@@ -180,19 +186,29 @@ $(eval $(call picture_rule,$(FINAL_PICTURE),$(FINAL_DEF)))
 # Timing of the budget's groups on a stage's database, written to that stage's groups.txt with the worst paths in
 # groups.log; the final stage reads its parasitics
 GROUP_STAGE ?= place
+GROUP_SCRIPTS ?=
 
 .PHONY: groups
 
 groups:
 	@test -f $(LAYOUT_DIR)/$(GROUP_STAGE)/$(DESIGN).odb || { echo "no database of stage $(GROUP_STAGE)"; exit 1; }
-	SDC=$(FUNC_SDC) GROUP_STAGE=$(GROUP_STAGE) SPEF=$(if $(filter final,$(GROUP_STAGE)),$(FINAL_SPEF)) \
+	SDC=$(FUNC_SDC) GROUP_STAGE=$(GROUP_STAGE) GROUP_SCRIPTS="$(GROUP_SCRIPTS)" SPEF=$(if $(filter final,$(GROUP_STAGE)),$(FINAL_SPEF)) \
 	  $(call run_stage,flow/groups.tcl,$(LAYOUT_DIR)/$(GROUP_STAGE)/groups.log)
 	@cat $(LAYOUT_DIR)/$(GROUP_STAGE)/groups.txt
 
+# Global route usage of the placed design, drawn over the die into the placement stage's congestion.png
+.PHONY: congestion-map
+
+congestion-map: $(PLACE_DB)
+	python3 scripts/congestion_map.py --pnr "$(PNR)" --db $(PLACE_DB) --out $(LAYOUT_DIR)/place
+
 # Floorplan and scan targets on the placed design
+# FLOORPLAN_TARGETS names the targets of another floorplan (the square derivative's: --square SCRIPT)
+FLOORPLAN_TARGETS ?=
+
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
-	  --chains $(LAYOUT_DIR)/place/scan_chains.txt --flow flow
+	  --chains $(LAYOUT_DIR)/place/scan_chains.txt --flow flow $(FLOORPLAN_TARGETS)
 
 # Hand-off views
 # HANDOFF_FROM names the folder that holds the routed block's database, netlist, SPEF and GDS.
