@@ -88,7 +88,7 @@ DROP_MAP_NAME ?= grid
 drop-map:
 	python3 scripts/drop_map.py --signoff $(DROP_SIGNOFF) --def $(DROP_DEF) \
 	  $(addprefix --lef ,$(filter %/fakeram7_2048x39.lef %/fakeram_256x128.lef %/fakeram_256x64.lef \
-	  %/fakeram7_128x64.lef,$(CHECK_LEFS))) --sources signoff/$(DESIGN).bumps.toml \
+	  %/fakeram7_128x64.lef,$(CHECK_LEFS))) --sources $(BUMP_SOURCES) \
 	  --limits $(DROP_LIMITS) --out $(CHECKS_DIR)
 
 # doc/$(DROP_MAP_NAME)_vdd.png and _vss.png (doc/grid_vdd.png and doc/grid_vss.png for release 1.0) are generated

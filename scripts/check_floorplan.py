@@ -2,7 +2,9 @@
 """Hold a placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import itertools
 import re
+import statistics
 import sys
 from pathlib import Path
 
@@ -21,6 +23,33 @@ PIN_EDGE_UM = 0.2
 
 OUTER_COLUMN = ("result", "root", "l1")
 INNER_COLUMN = ("bitmap", "l4", "l3", "l2")
+
+# Square derivative
+SQUARE_RATIO = 1.0
+SQUARE_SETTINGS = ("utilization", "margin", "halo", "band_width", "channel_width")
+SQUARE_PIN_LAYER = "M4"
+WIDTH_TOLERANCE_UM = 0.1
+
+# Macro placement puts a macro's pins on their tracks, so a macro may stand less than an M4 track pitch off its
+# place across the tracks and a few dbu off along them
+ACROSS_SNAP_UM = 0.048
+ALONG_SNAP_UM = 0.005
+
+# Columns from west to east
+SQUARE_COLUMNS = (
+    ("root 0", ((0, "root"),), "keep-out"),
+    ("root 1", ((1, "root"),), "channel"),
+    ("L1", ((0, "l1"), (1, "l1")), "keep-out"),
+    ("L2", ((0, "l2"), (1, "l2")), "channel"),
+    ("L3", ((0, "l3"), (1, "l3")), "keep-out"),
+    ("L4", ((0, "l4"), (1, "l4")), "channel"),
+    ("result and bitmap", ((0, "result"), (1, "result"), (0, "bitmap"), (1, "bitmap")), "edge"),
+)
+SQUARE_PIN_EDGES = {"root": ("W", "E"), "l1": ("W", "W"), "l2": ("E", "E"), "l3": ("W", "W"), "l4": ("E", "E"),
+                    "result": ("W", "W"), "bitmap": ("W", "W")}
+
+APB_FIELDS = (("psel", 1), ("penable", 1), ("pwrite", 1), ("paddr", 12), ("pwdata", 32), ("pstrb", 4),
+              ("prdata", 32), ("pready", 1), ("pslverr", 1))
 
 MACROS = {
     "root": ("u_root_ram", "fakeram7_2048x39"),
@@ -373,11 +402,48 @@ def pipe_order():
     return pipe(0) + pipe(1) + ["core_clk"] + pipe(2) + pipe(3)
 
 
+def east_order():
+    def scan(chains):
+        return [f"scan_{kind}[{chain}]" for chain in chains for kind in ("in", "out")]
+    apb = []
+    for field, width in APB_FIELDS:
+        apb += [f"apb_{field}"] if width == 1 else [f"apb_{field}[{bit}]" for bit in range(width)]
+    return scan(range(7)) + ["core_rst_n", "scan_en", "apb_clk", "apb_rst_n"] + apb + scan([15, *range(7, 15)])
+
+
+def first_difference(order, expected):
+    for index, (found, wanted) in enumerate(itertools.zip_longest(order, expected, fillvalue="nothing")):
+        if found != wanted:
+            return f", first difference at position {index}: {found} where {wanted} belongs"
+    return ""
+
+
 def def_name(name):
     return name.replace("\\[", "[").replace("\\]", "]")
 
 
-def check_flow(flow_dir, report):
+def square_settings(script):
+    if not script.is_file():
+        raise CheckError(f"missing floorplan script {script}")
+    settings = {}
+    pattern = re.compile(rf"set ({'|'.join(SQUARE_SETTINGS)})\s+(.+)")
+    for number, line in enumerate(script.read_text().splitlines(), 1):
+        match = pattern.fullmatch(line.strip())
+        if not match:
+            continue
+        name, value = match.groups()
+        if not re.fullmatch(r"[0-9]+(\.[0-9]*)?", value):
+            raise CheckError(f"{script}:{number}: unparsed value of {name}: {value}")
+        if name in settings:
+            raise CheckError(f"{script}:{number}: {name} is set twice")
+        settings[name] = float(value)
+    for name in SQUARE_SETTINGS:
+        if name not in settings:
+            raise CheckError(f"{script} sets no {name}")
+    return settings
+
+
+def check_flow(flow_dir, report, square=None):
     settings = {}
     scripts = sorted(flow_dir.glob("*.tcl"))
     if not scripts:
@@ -400,19 +466,23 @@ def check_flow(flow_dir, report):
         raise CheckError("no set_routing_layers in the flow")
     report.check("routing layers", all(1 <= low and high <= TOP_SIGNAL_LAYER for _, _, low, high in routing),
                  ", ".join(f"{name} {kind} M{low}-M{high}" for name, kind, low, high in routing))
+    source = ""
+    if square is not None:
+        settings = square_settings(square)
+        source = f" in {square}"
     for key in ("utilization", "margin", "halo", "channel_width"):
         if key not in settings:
             raise CheckError(f"the floorplan script sets no {key}")
-    report.check("flow utilization", abs(settings["utilization"] - 0.53) < 1e-9, f"{settings['utilization']}")
-    report.check("flow halo", settings["halo"] >= MINIMUM_HALO_UM, f"{settings['halo']} um")
+    report.check("flow utilization", abs(settings["utilization"] - 0.53) < 1e-9, f"{settings['utilization']}{source}")
+    report.check("flow halo", settings["halo"] >= MINIMUM_HALO_UM, f"{settings['halo']} um{source}")
     pdn = (flow_dir / "pdn.tcl").read_text()
-    for layer in POWER_LAYERS:
+    for layer in sorted(POWER_LAYERS):
         report.check(f"{layer} straps", re.search(rf"add_pdn_stripe .*-layer {layer}\b", pdn) is not None,
                      "power grid script")
     return settings
 
 
-def check_layout(layout, macros, settings, report):
+def check_layout(layout, macros, settings, report, square=False):
     dbu = layout["dbu"]
     die = layout["die"]
     inset = round(settings["margin"] * dbu)
@@ -421,7 +491,8 @@ def check_layout(layout, macros, settings, report):
     width = (die[2] - die[0]) / dbu
     height = (die[3] - die[1]) / dbu
     ratio = height / width
-    report.check("outline", abs(ratio - OUTLINE_RATIO) <= OUTLINE_RATIO * OUTLINE_TOLERANCE,
+    target = SQUARE_RATIO if square else OUTLINE_RATIO
+    report.check("outline", abs(ratio - target) <= target * OUTLINE_TOLERANCE,
                  f"{width:.3f} x {height:.3f} um, height/width {ratio:.4f}")
 
     # A DEF gives the core only through its rows, so they must reach all four edges of it
@@ -461,12 +532,16 @@ def check_layout(layout, macros, settings, report):
               if macros[component["master"]]["class"] == "BLOCK"]
     report.check("macro count", len(blocks) == 2 * len(MACROS), f"{len(blocks)} macros")
 
-    middle = (die[0] + die[2]) / 2
     inside = all(core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3]
                  for _, box, _, _ in placed.values())
     report.check("macros inside the core", inside, "all 14")
-    halves = all((box[2] <= middle) if lane == 0 else (box[0] >= middle) for (lane, _), (_, box, _, _) in placed.items())
-    report.check("lane halves", halves, "lane 0 west of the centre line, lane 1 east")
+    if square:
+        check_square_halves(placed, core, dbu, report)
+    else:
+        middle = (die[0] + die[2]) / 2
+        halves = all((box[2] <= middle) if lane == 0 else (box[0] >= middle)
+                     for (lane, _), (_, box, _, _) in placed.items())
+        report.check("lane halves", halves, "lane 0 west of the centre line, lane 1 east")
 
     boxes = [entry[1] for entry in placed.values()]
     halo = round(settings["halo"] * dbu)
@@ -479,6 +554,43 @@ def check_layout(layout, macros, settings, report):
               if layout["components"][name]["place"][2] not in upright]
     report.check("upright macros", not turned, "; ".join(turned) or "all 14 in N, FN, S or FS")
 
+    # Pin edges and columns
+    if square:
+        check_square_columns(placed, core, settings, dbu, report)
+    else:
+        check_lane_columns(placed, die, dbu, report)
+
+    # Keep-outs
+    near = []
+    for name, component in layout["components"].items():
+        if macros[component["master"]]["class"] == "BLOCK":
+            continue
+        box = placed_box(component, macros, dbu)
+        for macro_name, macro_box, _, _ in placed.values():
+            if overlaps(box, (macro_box[0] - halo + 1, macro_box[1] - halo + 1, macro_box[2] + halo - 1, macro_box[3] + halo - 1)):
+                near.append(name)
+                break
+    report.check("keep-outs", not near, f"{len(near)} cells inside a macro's {settings['halo']} um halo" +
+                 (f", such as {near[0]}" if near else ""))
+
+    # Pins
+    if square:
+        check_side_pins(layout, die, dbu, report)
+    else:
+        check_edge_pins(layout, die, dbu, report)
+
+    # Layers
+    wrong = [name for name, (use, layers) in layout["special_layers"].items()
+             if layers & POWER_LAYERS and use not in ("POWER", "GROUND")]
+    report.check("power-only layers", not wrong and not (layout["routed_layers"] & POWER_LAYERS),
+                 f"M8 and M9 carry {', '.join(name for name, (_, layers) in layout['special_layers'].items() if layers & POWER_LAYERS)}")
+    report.check("signal layers", all(layer_index(layer) <= TOP_SIGNAL_LAYER for layer in layout["routed_layers"]),
+                 f"{len(layout['routed_layers'])} routed layers on signal nets")
+
+
+# Release 1.0's arrangement
+
+def check_lane_columns(placed, die, dbu, report):
     for lane in (0, 1):
         inward, outward = ("E", "W") if lane == 0 else ("W", "E")
         expected = {"result": (inward, "N"), "root": (inward, "S"), "l1": (inward, "S"), "l2": (outward, "N"),
@@ -506,20 +618,8 @@ def check_layout(layout, macros, settings, report):
         report.check(f"lane {lane} channel", channel >= MINIMUM_CHANNEL_UM and not blocked,
                      f"{channel:.2f} um between the column pin edges, {len(blocked)} macros inside")
 
-    # Keep-outs
-    near = []
-    for name, component in layout["components"].items():
-        if macros[component["master"]]["class"] == "BLOCK":
-            continue
-        box = placed_box(component, macros, dbu)
-        for macro_name, macro_box, _, _ in placed.values():
-            if overlaps(box, (macro_box[0] - halo + 1, macro_box[1] - halo + 1, macro_box[2] + halo - 1, macro_box[3] + halo - 1)):
-                near.append(name)
-                break
-    report.check("keep-outs", not near, f"{len(near)} cells inside a macro's {settings['halo']} um halo" +
-                 (f", such as {near[0]}" if near else ""))
 
-    # Pins
+def check_edge_pins(layout, die, dbu, report):
     south = []
     north = []
     elsewhere = []
@@ -552,16 +652,110 @@ def check_layout(layout, macros, settings, report):
     report.check("pins on edges", not elsewhere, f"{len(elsewhere)} pins off the north and south edges" +
                  (f", such as {elsewhere[0]}" if elsewhere else ""))
 
-    # Layers
-    wrong = [name for name, (use, layers) in layout["special_layers"].items()
-             if layers & POWER_LAYERS and use not in ("POWER", "GROUND")]
-    report.check("power-only layers", not wrong and not (layout["routed_layers"] & POWER_LAYERS),
-                 f"M8 and M9 carry {', '.join(name for name, (_, layers) in layout['special_layers'].items() if layers & POWER_LAYERS)}")
-    report.check("signal layers", all(layer_index(layer) <= TOP_SIGNAL_LAYER for layer in layout["routed_layers"]),
-                 f"{len(layout['routed_layers'])} routed layers on signal nets")
+
+# Square derivative's arrangement
+
+def check_square_halves(placed, core, dbu, report):
+    middle = (core[1] + core[3]) / 2
+    crossing = []
+    for (lane, role), (name, box, _, _) in placed.items():
+        if role == "root":
+            continue
+        if lane == 0 and box[1] < middle:
+            crossing.append(f"{name} reaches down to {box[1] / dbu:.3f} um")
+        if lane == 1 and box[3] > middle:
+            crossing.append(f"{name} reaches up to {box[3] / dbu:.3f} um")
+    report.check("lane halves", not crossing, "; ".join(crossing) or
+                 f"lane 0 north and lane 1 south of the core's middle line at {middle / dbu:.3f} um, roots aside")
+
+    snap = ACROSS_SNAP_UM * dbu
+    north_root = placed[0, "root"][1]
+    south_root = placed[1, "root"][1]
+    wrong = []
+    if abs(core[3] - north_root[3]) >= snap:
+        wrong.append(f"lane 0's top at {north_root[3] / dbu:.3f} um, off the north edge at {core[3] / dbu:.3f} um")
+    if abs(south_root[1] - core[1]) >= snap:
+        wrong.append(f"lane 1's bottom at {south_root[1] / dbu:.3f} um, off the south edge at {core[1] / dbu:.3f} um")
+    if north_root[2] > south_root[0]:
+        wrong.append("lane 0's is not west of lane 1's")
+    report.check("roots", not wrong, "; ".join(wrong) or
+                 "lane 0's hangs from the north edge, lane 1's stands on the south edge east of it")
 
 
-def check_scan(layout, macros, chains_path, report):
+def check_square_columns(placed, core, settings, dbu, report):
+    for lane in (0, 1):
+        end = "S" if lane == 0 else "N"
+        wanted = {role: (edges[lane], end) for role, edges in SQUARE_PIN_EDGES.items()}
+        wrong = [f"{role} pins {placed[lane, role][2]} address {placed[lane, role][3]}"
+                 for role, want in wanted.items() if placed[lane, role][2:] != want]
+        report.check(f"lane {lane} pin edges", not wrong, "; ".join(wrong) or
+                     f"root {wanted['root'][0]}, L1 W, L2 E, L3 W, L4 E, result and bitmap W, address ends {end}")
+
+    # Column order
+    spans = []
+    ragged = []
+    for name, members, _ in SQUARE_COLUMNS:
+        edges = {(placed[member][1][0], placed[member][1][2]) for member in members}
+        if len(edges) != 1:
+            ragged.append(f"{name} out of line")
+        spans.append((min(west for west, _ in edges), max(east for _, east in edges)))
+    unordered = [f"{west[0]} overlaps {east[0]}" for west, east, west_span, east_span
+                 in zip(SQUARE_COLUMNS, SQUARE_COLUMNS[1:], spans, spans[1:]) if west_span[1] > east_span[0]]
+    report.check("column order", not ragged and not unordered, "; ".join(ragged + unordered) or
+                 ", ".join(name for name, _, _ in SQUARE_COLUMNS) + " from west to east")
+
+    # Gaps between the columns
+    gaps = [("port band", core[0], spans[0][0], settings["band_width"] + settings["halo"], WIDTH_TOLERANCE_UM)]
+    channels = 0
+    for index, (name, _, kind) in enumerate(SQUARE_COLUMNS):
+        if kind == "edge":
+            gaps.append(("east edge", spans[index][1], core[2], 0.0, ALONG_SNAP_UM))
+            continue
+        following = SQUARE_COLUMNS[index + 1][0]
+        if kind == "channel":
+            channels += 1
+            gaps.append((f"channel {channels}", spans[index][1], spans[index + 1][0], settings["channel_width"],
+                         WIDTH_TOLERANCE_UM))
+        else:
+            gaps.append((f"{name} to {following} keep-out", spans[index][1], spans[index + 1][0], settings["halo"],
+                         ALONG_SNAP_UM))
+    for name, west, east, target, tolerance in gaps:
+        gap = (east - west) / dbu
+        blocked = [macro for macro, box, _, _ in placed.values() if overlaps(box, (west, core[1], east, core[3]))]
+        report.check(name, abs(gap - target) <= tolerance + 1e-9 and not blocked,
+                     f"{gap:.3f} um against {target:g}, {len(blocked)} macros inside")
+
+
+def check_side_pins(layout, die, dbu, report):
+    west = []
+    east = []
+    layers = []
+    elsewhere = []
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            if any(layer not in POWER_LAYERS for layer, *_ in pin["layers"]):
+                elsewhere.append(name)
+            continue
+        x, y, _ = pin["place"]
+        if {layer for layer, *_ in pin["layers"]} != {SQUARE_PIN_LAYER}:
+            layers.append(name)
+        if x - die[0] <= PIN_EDGE_UM * dbu:
+            west.append((-y, def_name(name)))
+        elif die[2] - x <= PIN_EDGE_UM * dbu:
+            east.append((-y, def_name(name)))
+        else:
+            elsewhere.append(name)
+    for edge, pins, expected in (("west", west, pipe_order()), ("east", east, east_order())):
+        order = [name for _, name in sorted(pins)]
+        report.check(f"{edge} pins", order == expected,
+                     f"{len(order)} pins from north to south" + first_difference(order, expected))
+    report.check("pin layer", not layers, f"{len(layers)} signal pins off {SQUARE_PIN_LAYER}" +
+                 (f", such as {def_name(layers[0])}" if layers else ""))
+    report.check("pins on edges", not elsewhere, f"{len(elsewhere)} pins off the west and east edges" +
+                 (f", such as {elsewhere[0]}" if elsewhere else ""))
+
+
+def check_scan(layout, macros, chains_path, report, square=False):
     components = layout["components"]
     net_of = {}
     loads = {}
@@ -666,6 +860,8 @@ def check_scan(layout, macros, chains_path, report):
         want = "apb_clk" if chain == CORE_CHAINS else "core_clk"
         report.check(f"chain {chain} clock", clocks == {want}, f"{len(order)} flops on {', '.join(map(str, sorted(clocks, key=str)))}")
         report.check(f"chain {chain} end", SYNCHRONIZER_FIRST_STAGE not in order[-1], f"last flop {def_name(order[-1])}")
+    if square:
+        check_slices(layout, macros, traced, report)
 
     # The flow's own chain list must match what the netlist says
     if not chains_path.is_file():
@@ -689,23 +885,52 @@ def check_scan(layout, macros, chains_path, report):
     report.check("chain list", same, f"{chains_path.name} against the traced chains")
 
 
+def check_slices(layout, macros, traced, report):
+    """The core chains lie in horizontal slices from north to south, each starting at its east end."""
+    dbu = layout["dbu"]
+    centres = {}
+    for chain in range(CORE_CHAINS):
+        centres[chain] = []
+        for flop in traced[chain]:
+            box = placed_box(layout["components"][flop], macros, dbu)
+            centres[chain].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    means = [statistics.mean(y for _, y in centres[chain]) for chain in range(CORE_CHAINS)]
+    unordered = [f"chain {chain + 1} at {lower / dbu:.1f} um is not south of chain {chain} at {upper / dbu:.1f} um"
+                 for chain, (upper, lower) in enumerate(zip(means, means[1:])) if lower >= upper]
+    report.check("chain slices", not unordered, "; ".join(unordered) or
+                 f"mean y from {means[0] / dbu:.1f} um for chain 0 down to {means[-1] / dbu:.1f} um for chain "
+                 f"{CORE_CHAINS - 1}")
+
+    western = []
+    for chain in range(CORE_CHAINS):
+        median = statistics.median(x for x, _ in centres[chain])
+        first = centres[chain][0][0]
+        if first <= median:
+            western.append(f"chain {chain} starts at x {first / dbu:.1f} um, its median {median / dbu:.1f} um")
+    report.check("chain starts", not western, "; ".join(western) or
+                 f"chains 0 to {CORE_CHAINS - 1} start east of their slices' median x")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, type=Path)
     parser.add_argument("--lef", action="append", required=True, type=Path)
     parser.add_argument("--chains", required=True, type=Path)
     parser.add_argument("--flow", required=True, type=Path)
+    parser.add_argument("--square", type=Path, metavar="SCRIPT",
+                        help="the square derivative's targets, with the settings of its floorplan script")
     args = parser.parse_args()
+    square = args.square is not None
 
     report = Report()
     try:
         macros = {}
         for path in args.lef:
             read_lef(path, macros)
-        settings = check_flow(args.flow, report)
+        settings = check_flow(args.flow, report, args.square)
         layout = parse_def(args.def_path)
-        check_layout(layout, macros, settings, report)
-        check_scan(layout, macros, args.chains, report)
+        check_layout(layout, macros, settings, report, square)
+        check_scan(layout, macros, args.chains, report, square)
     except (CheckError, OSError, ValueError, IndexError, KeyError, StopIteration) as error:
         print(f"FAIL cannot check: {type(error).__name__}: {error}")
         return 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Strap widths and pitches per layer, the share of M2 to M7 tracks under straps over the core and in the south
+"""Strap widths and pitches per layer, the share of M2 to M7 tracks under straps over the core and in the port
 band, and the bump array against the supply target."""
 
 import argparse
@@ -135,19 +135,24 @@ def overlap(first, second):
     return total
 
 
-def south_band(grid):
-    """The port band as disjoint rectangles: the centre strip between both lanes' inner columns, from the core's
-    south edge to the top of the bitmap memories' keep-out, and the area under each bitmap memory."""
+def lane_macros(grid, roles):
     found = {}
     for lane in LANES:
-        for role in INNER_COLUMN:
+        for role in roles:
             instance, master = MACROS[role]
             names = [name for name, (macro_master, _) in grid["macros"].items()
                      if name.startswith(f"u_lane{lane}.{instance}.") and macro_master == master]
             if len(names) != 1:
                 raise CheckError(f"lane {lane} {role}: {len(names)} instances of {master} named "
                                  f"u_lane{lane}.{instance}.*")
-            found[lane, role] = grid["macros"][names[0]][1]
+            found[lane, role] = names[0]
+    return found
+
+
+def south_band(grid):
+    """Release 1.0's port band as disjoint rectangles: the centre strip between both lanes' inner columns, from the
+    core's south edge to the top of the bitmap memories' keep-out, and the area under each bitmap memory."""
+    found = {key: grid["macros"][name][1] for key, name in lane_macros(grid, INNER_COLUMN).items()}
     core = grid["core"]
     halo = round(MINIMUM_HALO_UM * grid["dbu"])
     west = max(found[0, role][2] for role in INNER_COLUMN)
@@ -160,6 +165,46 @@ def south_band(grid):
         bitmap = found[lane, "bitmap"]
         band.append((bitmap[0], core[1], bitmap[2], bitmap[1]))
     return band
+
+
+def west_band(grid):
+    """The square derivative's port band: the core's full height from its west edge to the keep-out west of lane
+    0's root. It holds only for the square's arrangement, lane 0 in the north half and lane 1 in the south with the
+    roots side by side west of every other macro, so another arrangement stops the check."""
+    names = lane_macros(grid, MACROS)
+    found = {key: grid["macros"][name][1] for key, name in names.items()}
+    dbu = grid["dbu"]
+    core = grid["core"]
+    halo = round(MINIMUM_HALO_UM * dbu)
+    middle = (core[1] + core[3]) / 2
+
+    # Lanes by half
+    for (lane, role), box in sorted(found.items()):
+        if role == "root":
+            continue
+        if lane == 0 and box[1] < middle:
+            raise CheckError(f"{names[lane, role]} reaches down to {box[1] / dbu:.3f} um, south of the core's "
+                             f"middle line at {middle / dbu:.3f} um: lane 0 must stand in the north half")
+        if lane == 1 and box[3] > middle:
+            raise CheckError(f"{names[lane, role]} reaches up to {box[3] / dbu:.3f} um, north of the core's "
+                             f"middle line at {middle / dbu:.3f} um: lane 1 must stand in the south half")
+
+    # Roots side by side east of the band
+    west_root = found[0, "root"]
+    east_root = found[1, "root"]
+    if west_root[2] > east_root[0]:
+        raise CheckError("lane 0's root does not stand west of lane 1's")
+    if west_root[1] >= east_root[3] or east_root[1] >= west_root[3]:
+        raise CheckError("the roots do not stand side by side: they share no height")
+    roots = {names[0, "root"], names[1, "root"]}
+    others = [name for name, (_, box) in grid["macros"].items() if name not in roots and box[0] < east_root[2] + halo]
+    if others:
+        raise CheckError(f"the roots must stand west of every other macro, but {', '.join(sorted(others))} "
+                         f"reaches west of {(east_root[2] + halo) / dbu:.3f} um")
+    band = (core[0], core[1], west_root[0] - halo, core[3])
+    if band[2] <= band[0]:
+        raise CheckError("lane 0's root leaves no band at the core's west edge")
+    return [band]
 
 
 def track_share(grid, layer, region, blocked):
@@ -285,6 +330,8 @@ def main():
     parser.add_argument("--db", required=True, type=Path, help="checkpoint of the power grid stage")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--square", action="store_true",
+                        help="take the square derivative's west port band instead of release 1.0's south band")
     args = parser.parse_args()
 
     try:
@@ -345,11 +392,15 @@ def main():
                   f"{', '.join(f'{value / dbu:g}' for value, _ in pitches.most_common(2))}")
         print()
 
-        # Track share over the core and in the south band
-        band = south_band(grid)
+        # Track share over the core and in the port band
+        if args.square:
+            band = west_band(grid)
+            print("West band (um): the core's full height from its west edge to the keep-out west of lane 0's root.")
+        else:
+            band = south_band(grid)
+            print("South band (um): the centre strip between the inner columns up to the bitmap memories' keep-out, "
+                  "and the area under each bitmap memory.")
         macros = [box for _, box in grid["macros"].values()]
-        print("South band (um): the centre strip between the inner columns up to the bitmap memories' keep-out, "
-              "and the area under each bitmap memory.")
         for x0, y0, x1, y1 in band:
             print(f"  x {x0 / dbu:.3f} to {x1 / dbu:.3f}, y {y0 / dbu:.3f} to {y1 / dbu:.3f}")
         area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in band) / dbu ** 2
