@@ -39,8 +39,11 @@ CHECK_reset_x = python3 scripts/reset_x.py --simulator "$(SIM_TOP)" --work $(CHE
 AREA_NETLIST ?= $(CHECK_STAGE_DIR)/$(DESIGN).v
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/floorplan/$(DESIGN).def
 
+# A derivative with another outline gives its own height over width as AREA_TARGETS
+AREA_TARGETS ?=
+
 CHECK_area = python3 scripts/check_area.py --netlist $(AREA_NETLIST) --floorplan $(FLOORPLAN_DEF) \
-  $(addprefix --lef ,$(CHECK_LEFS))
+  $(addprefix --lef ,$(CHECK_LEFS)) $(AREA_TARGETS)
 
 # Clock insertion and skew per clock, group and corner on the routed design with its parasitics
 SKEW_STAGE ?= final

@@ -74,6 +74,8 @@ def main():
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--floorplan", required=True, type=Path, help="DEF of the floorplan stage")
     parser.add_argument("--lef", action="append", required=True, type=Path)
+    parser.add_argument("--outline-ratio", type=float, default=OUTLINE_RATIO,
+                        help="height over width of the die (the square derivative's is 1)")
     args = parser.parse_args()
 
     failures = []
@@ -127,9 +129,9 @@ def main():
         width = (die[2] - die[0]) / dbu
         height = (die[3] - die[1]) / dbu
         ratio = height / width
-        print(f"die {width:.3f} x {height:.3f} um, height over width {ratio:.4f} (target {OUTLINE_RATIO:.0f} within "
+        print(f"die {width:.3f} x {height:.3f} um, height over width {ratio:.4f} (target {args.outline_ratio:g} within "
               f"{100 * OUTLINE_TOLERANCE:.1f}%)")
-        if abs(ratio - OUTLINE_RATIO) > OUTLINE_RATIO * OUTLINE_TOLERANCE:
+        if abs(ratio - args.outline_ratio) > args.outline_ratio * OUTLINE_TOLERANCE:
             failures.append(f"outline {ratio:.4f}")
     except (CheckError, NetlistError, OSError, ValueError, IndexError) as error:
         print(f"FAIL {NAME}: {error}")
