@@ -20,8 +20,17 @@ global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 source [file dirname [info script]]/scan_stitch.tcl
 
 # Repair and legal placement
+# Both modes hold scan_en at a constant, so timing never sees the slew on its tree, which sign-off checks on the
+# square's longer spans (364 ps against 320 on the first build). Design repair therefore sees the net with the case
+# lifted, and the functional constraint goes back before timing repair.
+proc repair_with_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_with_scan_enable
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
@@ -34,7 +43,7 @@ repair_timing -setup -setup_margin 0
 
 # Timing repair sizes cells up after the slew repair, so the limits are checked once more
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_with_scan_enable
 detailed_placement
 check_placement -verbose
 
