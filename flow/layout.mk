@@ -86,9 +86,10 @@ FLOORPLAN_SETTINGS ?=
 PDN_SETTINGS ?=
 PLACE_SETTINGS ?=
 
-# A derivative with another floorplan names its own floorplan and placement scripts and the scripts that its
+# A derivative with another floorplan names its own floorplan, grid and placement scripts and the scripts that its
 # placement sources. Left unset, they are release 1.0's, in the order that its stamps list them.
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PDN_SCRIPT ?= flow/pdn.tcl
 PLACE_SCRIPT ?= flow/place.tcl
 PLACE_SOURCES ?= flow/scan_stitch.tcl flow/vt_swap.tcl flow/path_groups.tcl
 
@@ -97,7 +98,7 @@ $(eval $(call layout_stage,floorplan,floorplan,$(FLOORPLAN_SCRIPT),$(FLOORPLAN_D
   $(SYNTH_NETLIST) $(SETUP_SCRIPTS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl,NETLIST=$(SYNTH_NETLIST)$(strip \
   )$(if $(FLOORPLAN_SETTINGS), $(FLOORPLAN_SETTINGS))))
 $(eval $(call layout_stage,scan,scan_swap,flow/scan_swap.tcl,$(SCAN_DB),$(FLOORPLAN_DB) $(SETUP_SCRIPTS)))
-$(eval $(call layout_stage,pdn,pdn,flow/pdn.tcl,$(PDN_OUTPUTS),$(SCAN_DB) $(SETUP_SCRIPTS),$(PDN_SETTINGS)))
+$(eval $(call layout_stage,pdn,pdn,$(PDN_SCRIPT),$(PDN_OUTPUTS),$(SCAN_DB) $(SETUP_SCRIPTS),$(PDN_SETTINGS)))
 $(eval $(call layout_stage,place,place,$(PLACE_SCRIPT),$(PLACE_OUTPUTS), \
   $(PDN_DB) $(PLACE_SOURCES) $(SETUP_SCRIPTS) $(FUNC_SDC_FILES),SDC=$(strip \
   )$(FUNC_SDC)$(if $(PLACE_SETTINGS), $(PLACE_SETTINGS))))

@@ -199,7 +199,10 @@ if {abs($last_channel - $channel_width) > 0.1} {
 
 # Lane 0 hangs from the north edge and lane 1 stands on the south edge, so every address end faces the middle band.
 # Lane 0's root faces the port band and lane 1's the first channel. The result stands at the middle band, level with
-# the node steps, and the bitmap at the outer edge with its address end towards the result's read data.
+# the node steps, and the bitmap a halo beyond it with its address end towards the result's read data. The corners
+# beyond the bitmaps hold rows only: with a bitmap there, the corner farthest from a bump of its rail dropped 2.56%.
+# The bitmap steps as place_facing does, by whole M4 track pitches
+set track_step 0.048
 foreach lane {0 1} {
   set north [expr {$lane == 0}]
   set toward [expr {$north ? "S" : "N"}]
@@ -215,10 +218,28 @@ foreach lane {0 1} {
     if {$role eq "result"} {
       set node_height [macro_height l1]
       set y [expr {$north ? $core_y1 - $node_height : $core_y0 + $node_height - $height}]
+    } elseif {$role eq "bitmap"} {
+      set result_box [[dict get $lanes $lane result] getBBox]
+      set y [expr {$north ? [um [$result_box yMax]] + $halo : [um [$result_box yMin]] - $halo - $height}]
     } else {
       set y [expr {$north ? $core_y1 - $height : $core_y0}]
     }
-    place_facing [dict get $lanes $lane $role] $x $y $side $toward
+    set inst [dict get $lanes $lane $role]
+    place_facing $inst $x $y $side $toward
+    # The macro's grid can take the bitmap up to one step towards the result, inside the halo: step it back out
+    if {$role eq "bitmap"} {
+      for {set tries 0} {$tries < 4} {incr tries} {
+        set box [$inst getBBox]
+        set gap [expr {$north ? [um [$box yMin]] - [um [$result_box yMax]] : [um [$result_box yMin]] - [um [$box yMax]]}]
+        if {$gap >= $halo - 1e-6} break
+        set y [expr {$north ? $y + $track_step : $y - $track_step}]
+        $inst setPlacementStatus PLACED
+        place_facing $inst $x $y $side $toward
+      }
+      if {$gap < $halo - 1e-6} {
+        error [format "%s stands %.3f um from the result, inside the %.1f um halo" [$inst getName] $gap $halo]
+      }
+    }
   }
 }
 

@@ -11,18 +11,16 @@ SQUARE_CONFIG := signoff/$(DESIGN)_square.toml
 # (800 ps), so synthesis gives release 1.1's netlist. The core is 782 rows square, given as a setting, since the
 # cells at 53% would round up to 783 rows and a die over the area goal.
 SQUARE_CORE_OUTLINE := 211.140x211.140
-# The square holds 4 x 4 bumps, 8 a rail against release 1.2's 9, so the grid takes the grade's five M8 pairs a bump
-# pitch and third M9 pair.
-SQUARE_PDN := PDN_M8_DIVISOR=5 PDN_M9_QUARTER_PAIRS=1
-# Floorplan, placement with chains in horizontal slices, and the group report with the verdict hop are the
-# derivative's own scripts; the later stages are release 1.0's.
-SQUARE_SCRIPTS := FLOORPLAN_SCRIPT=square/floorplan.tcl PLACE_SCRIPT=square/place.tcl \
+# Floorplan, grid, placement with chains in horizontal slices, and the group report with the verdict hop are the
+# derivative's own scripts; the later stages are release 1.0's. The square holds 4 x 4 bumps, 8 a rail against
+# release 1.2's 9, so its grid starts from the grade's M8 and M9 and adds M8 copper for the corners.
+SQUARE_SCRIPTS := FLOORPLAN_SCRIPT=square/floorplan.tcl PDN_SCRIPT=square/pdn.tcl PLACE_SCRIPT=square/place.tcl \
   PLACE_SOURCES="square/scan_stitch.tcl square/path_groups.tcl flow/vt_swap.tcl flow/path_groups.tcl"
 SQUARE_PLACE ?= SLVT_GROUPS=node_read,node_address,pipe_accept VT_SLACK=60
-SQUARE_SETTINGS := FLOORPLAN_SETTINGS=CORE_OUTLINE=$(SQUARE_CORE_OUTLINE) PDN_SETTINGS="$(SQUARE_PDN)" \
-  PLACE_SETTINGS="$(SQUARE_PLACE)" $(SQUARE_SCRIPTS)
+SQUARE_SETTINGS := FLOORPLAN_SETTINGS=CORE_OUTLINE=$(SQUARE_CORE_OUTLINE) PLACE_SETTINGS="$(SQUARE_PLACE)" \
+  $(SQUARE_SCRIPTS)
 # The project's checks take the square's targets, and sign-off its own bump array
-SQUARE_CHECKS := FLOORPLAN_TARGETS="--square square/floorplan.tcl" GRID_TARGETS=--square \
+SQUARE_CHECKS := FLOORPLAN_TARGETS="--square square/floorplan.tcl" GRID_TARGETS=--square AREA_TARGETS="--outline-ratio 1" \
   BUMP_SOURCES=signoff/$(DESIGN)_square.bumps.toml
 
 .PHONY: square-synth square-floorplan square-place square-check-floorplan square-final square-handoff square-handoff-timing \
