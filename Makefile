@@ -104,12 +104,13 @@ signoff_verdict = last=$$(tail -n 1 $1 2>/dev/null); failed=; pending=; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Release 1.0, then the ECO of release 1.1 on its routed database, then the ECO of release 1.2 on release 1.1's,
-# then the 1.4 GHz grade of release 1.2
+# then the 1.4 GHz grade of release 1.2 and its square derivative
 signoff:
 	+$(MAKE) --no-print-directory signoff-base
 	+$(MAKE) --no-print-directory signoff-eco1
 	+$(MAKE) --no-print-directory signoff-eco2
 	+$(MAKE) --no-print-directory signoff-grade
+	+$(MAKE) --no-print-directory signoff-square
 
 signoff-base: signoff-config check-bump-sources final
 	rm -f $(SIGNOFF_LOG) $(foreach check,$(OWN_CHECKS) floorplan_pins,$(CHECKS_DIR)/$(check).txt)
