@@ -75,3 +75,22 @@ cetus_urpf_eco2,setup_slack_ns,0.040293
 cetus_urpf_eco2,synth_cells,19796
 cetus_urpf_eco2,timed_endpoints,27200
 cetus_urpf_eco2,wire_length_um,411542
+cetus_urpf_square,bench_latency_cycles,24
+cetus_urpf_square,bench_lookups_per_cycle,2
+cetus_urpf_square,bench_window_end_ns,112862
+cetus_urpf_square,bench_window_start_ns,106308
+cetus_urpf_square,bench_writes_per_reserved_cycle,0.996
+cetus_urpf_square,cell_area_um2,4279.27
+cetus_urpf_square,core_area_um2,44580.1
+cetus_urpf_square,die_area_um2,45496.9
+cetus_urpf_square,excepted_endpoints,3928
+cetus_urpf_square,exceptions,30
+cetus_urpf_square,hold_slack_ns,0.006704
+cetus_urpf_square,max_delays_ns,10.8
+cetus_urpf_square,multicycles,3
+cetus_urpf_square,period_ns,0.8
+cetus_urpf_square,power_mw,93.7911
+cetus_urpf_square,setup_slack_ns,0.045948
+cetus_urpf_square,synth_cells,19796
+cetus_urpf_square,timed_endpoints,27176
+cetus_urpf_square,wire_length_um,358379
