@@ -12,10 +12,10 @@ line it cannot parse, a tool that exits with an error or a run that times out.
 ``make own-checks`` runs them all, goes on past a failure, prints each verdict and fails if any check failed. The
 checks never build a layout stage, so they must run after the stage they read. ``CHECK_STAGE`` names the stage
 whose netlist or database they read (``place`` by default, ``final`` once the routed design exists). ``make
-signoff`` runs them on the four final stages, release 1.0's after its sign-off run, then those of the ECOs of
-releases 1.1 and 1.2 after each ECO's sign-off run, and then the 1.4 GHz grade's (see Release 1.1 ECO, Release 1.2
-ECO and Release 1.3). On release 1.2 it also runs the L4 aims check, and on release 1.0 and the grade the floorplan
-and pins check.
+signoff`` runs them on the five final stages, release 1.0's after its sign-off run, then those of the ECOs of
+releases 1.1 and 1.2 after each ECO's sign-off run, then the 1.4 GHz grade's and the square derivative's (see
+Release 1.1 ECO, Release 1.2 ECO, Release 1.3 and Release 1.4). On release 1.2 it also runs the L4 aims check, and
+on release 1.0, the grade and the derivative the floorplan and pins check.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -494,3 +494,47 @@ straps (``bump columns 4.4, 4.4, 4.4, 36.8, ... um apart``); it passes on that g
 ``make grade-groups`` (``flow/groups.tcl``) is a report, not a check: the worst slack of each group of the timing
 budget on a stage's database, the worst path of each, and where the SLVT cells stand.
 
+
+Release 1.4, the square derivative
+==================================
+
+The checks run on the derivative's final stage with ``build/cetus_urpf_square`` as the build folder, after its
+sign-off run in ``make signoff``, and ``make square-checks`` runs them alone, the floorplan and pins check among
+them. The derivative places its own design, so its checks read its own chain list, floorplan and power grid stage,
+and three of them take the square's own targets through make settings:
+
+- ``check-floorplan-pins`` with ``--square square/floorplan.tcl`` reads the band, channel and halo widths from the
+  derivative's floorplan script and holds the 1:1 outline, lane 0 in the north half and lane 1 in the south half,
+  the roots on the north and south edges, the column order from west to east, the band, keep-outs and channels,
+  upright macros with their address ends toward the middle band, the pipe ports on the west edge and the APB,
+  reset and scan pins on the east edge, each read from north to south in order on M4, and chains in horizontal
+  slices from north to south.
+- ``check-grid`` with ``--square`` takes the west port band, from the core's west edge to the keep-out west of lane
+  0's root, as the band whose track share it reports, after checking the lane halves that the band rests on.
+- ``check-area`` with ``--outline-ratio 1`` takes the square's height over width.
+
+Release 1.0's and the grade's targets stay as they were. Seen to fail (run W2's layout, bad copies under
+``build/checks_square_bad/``):
+
+.. list-table:: Bad inputs of the square's targets
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - report
+   * - floorplan and pins
+     - placed DEF with lane 0's L3 macro moved south to 86.016 um, across the middle band
+     - ``FAIL lane halves: u_lane0.u_l3_ram.u_macro reaches down to 86.016 um``, with ``FAIL macro spacing`` and
+       ``FAIL keep-outs: 986 cells inside a macro's 2.0 um halo``
+   * - grid
+     - power grid database with the same move
+     - ``FAIL grid: u_lane0.u_l3_ram.u_macro reaches down to 86.016 um, south of the core's middle line at 106.650
+       um: lane 0 must stand in the north half``
+   * - area
+     - the derivative's floorplan against release 1.0's target of 2
+     - ``FAIL area: outline 1.0000``
+   * - floorplan and pins
+     - build c of run W2, whose bitmaps stood 1.968 um from their results
+     - ``FAIL macro spacing: 2 pairs closer than the 2.0 um halo``
+
+Both checks pass on the unchanged placed DEF and power grid database.

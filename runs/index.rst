@@ -380,18 +380,47 @@ Layout runs
      - 0, and 0 at sign-off
      - 24,462 (55%)
      - The four releases rebuilt byte for byte in 101.4 minutes; release 1.2's lane 0 address aim pending
+   * - W1
+     - 2026-12-21
+     - ``be69aec``
+     - 48
+     - release 1.4, the square derivative: first build to the final stage, congestion map and regions at placement;
+       ``signoff run``
+     - +66.3
+     - 0
+     - +8.7
+     - 0
+     - 0, and 0 at sign-off
+     - not recorded
+     - electrical (scan enable slew 364 ps), ir (2.45% and 2.56%) and record (no row yet) failed, the other checks
+       passed; widths kept, no RTL fallback
+   * - W2
+     - 2026-12-21
+     - ``1f0bfd3``
+     - 48
+     - release 1.4 after closure (scan enable repair, M8 copper, bitmaps off the corners), four builds to the final
+       stage; ``signoff run --record`` on the last
+     - +45.9
+     - 0
+     - +6.7
+     - 0
+     - 0, and 0 at sign-off
+     - 24,416 (55%)
+     - SIGNOFF PASS, 28 checks; drop 1.72% and 1.75%, 93.79 mW, SLVT 5.1%
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
 the flow's timing of the extracted layout, and R1p, S1 to S11, X1, D1, D2, K1, K3, K4, S12 and S13 sign-off's slack
-check on it (G2's, K2's and G3's from the flow). K1 to K4, G3, S12 and S13 are timed at the grade's 714 ps. Overflow
+check on it (G2's, K2's and G3's from the flow), as are W1 and W2 for the square derivative. K1 to K4, G3, S12 and
+S13 are timed at the grade's 714 ps. Overflow
 is what the global router logged last, and P2's final congestion report shows none. The DRC count is the router's
 violations after detailed routing, and for S1 to S13, X1, D1, D2, K1, K3 and K4 also the violations of sign-off's
 routing and DRC checks, the latter leaving out the markers in rules that stock blocks break too. The design area
 counts cells and macros over the core, taps and fill left out. Each run that decided something has a record under its
 id in lower case (G2 and S4 share ``g2.rst``, S6 and S7 share ``s6.rst``, S8 and S9 share ``s8.rst``, S10 and S11
 share ``s10.rst``, K1 and K2 share ``k1.rst``, K3, K4, G3, H5 and Q2 share ``k4.rst``, and S12 and S13 share
-``s12.rst`` with the grade's CI run; S3 changed nothing and has none).
+``s12.rst`` with the grade's CI run, and W1 and W2 have ``w1.rst`` and ``w2.rst``; S3 changed nothing and has
+none).
 
 Verification runs
 =================
@@ -523,3 +552,18 @@ These runs changed nothing in the design and have no record of their own.
      - ``62eb4d7``
      - ``make grade-equiv``: the grade's placed netlist (run K4) against its RTL, release 1.1's patched copy
      - ``EQUIVALENT (exit 0)`` in 9.5 s.
+   * - H6
+     - 2026-12-21
+     - ``1f0bfd3``
+     - ``make square-handoff-timing``: the square derivative's hand-off views from its final stage (run W2), each
+       mode timed at SS, TT and FF from the hand-off netlist, SPEF and the SDC of its corner alone
+     - Every mode and corner equals W2's sign-off within its report's resolution of 0.001 ps, setup and hold:
+       functional SS +45.948 and +19.656, TT +132.611 and +11.333, FF +176.249 and +6.704; scan shift SS +1,490.367
+       and +19.656, TT +1,632.784 and +11.333, FF +1,707.300 and +6.704 (sign-off: +1,490.366 in scan shift at SS).
+       The LEF is 213.3 um square with 245 signal pins on the west edge and 121 on the east edge, on M4.
+   * - Q3
+     - 2026-12-21
+     - ``1f0bfd3``
+     - ``make square-equiv``: the square derivative's placed netlist (run W2) against its RTL, release 1.1's
+       patched copy
+     - ``EQUIVALENT (exit 0)`` in 24 s.

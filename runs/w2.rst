@@ -78,7 +78,7 @@ Sign-off
    clocks port_skew/func/SS/core_clk | 0.015857 ns (at most 0.04), ...; 0 of 714 port registers over
 
 The project's checks (``make square-checks``) passed on the final stage: scan shift through all 16 chains, the
-four-state reset, area and SLVT share (3.9%, 1,027 of 26,166 cells), clock skew (pipe-port registers within 7.0 ps
+four-state reset, area and SLVT share (5.1%, 1,350 of 26,587 cells), clock skew (pipe-port registers within 7.0 ps
 of their mean at SS), grid and the floorplan and pins check with the square's targets.
 
 Worst setup path at SS, from sign-off's report (functional mode). It is a pipe input against its 420 ps budget,
@@ -132,10 +132,10 @@ Figures against release 1.2
      - 1.72% and 1.75%
      - 1.65% and 2.20%
    * - SLVT share
-     - 3.9%
+     - 5.1%
      - 2.1%
    * - standard cells at the final stage (area check)
-     - 26,166
+     - 26,587
      - 26,585
    * - wire length
      - 358,379 um
