@@ -604,3 +604,185 @@ Run U1's placed design passes every check. The placed DEF of the earlier floorpl
 bitmap memories, fails seven: upright macros, pin edges and column order in both lanes, and both channels. A copy
 of run U1's DEF with lane 0's L3 flipped to FN fails the lane 0 pin edges, and a trial run of this floorplan in
 which tapcell alone had cut the rows fails the row extent.
+
+Release 1.4: the square floorplan
+=================================
+
+The square derivative is placed and routed afresh (``make square-final``, ``build/cetus_urpf_square``) with its own
+floorplan script, ``square/floorplan.tcl``, on a core given as ``CORE_OUTLINE=211.140x211.140``. That is 782 rows,
+211.140 um a side inside the 1.08 um margin, so the die is 213.300 um square (45,497 um2) and the starting
+utilization is 53.09%. The Cetus-URPF specification, Release 1.4 build, derives the outline, the arrangement and
+the width table. The macro places and pins below are from run W2, the build that was signed off, and the densities
+of the first placement from run W1.
+
+Lane 0 takes the north half and lane 1 the south half, and the address end of every node, result and bitmap memory
+faces the middle band between them. From west to east the core holds the port band, the two roots side by side, and
+then in each half L1, L2, L3, L4 and the result, with the bitmap a halo beyond the result towards the core's edge.
+Lane 0's root hangs from the north edge with its pins facing the port band and its address group at its south end,
+and lane 1's stands on the south edge with its pins facing channel 1 and its address group at its north end. The
+node memories and the results stand level with each other at the middle band, the node memories reaching the core's
+north or south edge. As in release 1.0, the script finds each macro by master name and instance path, keeps the
+upright orientation that puts its pins on the wanted edge with the address group at the wanted end, and places it on
+the M4 tracks.
+
+.. list-table:: Macros of release 1.4 (run W2)
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - x (um)
+     - y (um)
+     - pin edge, address end
+   * - lane 0 root
+     - FS (MX)
+     - 27.980 to 48.310
+     - 45.584 to 212.184
+     - west, south
+   * - lane 1 root
+     - FN (MY)
+     - 50.310 to 70.640
+     - 1.104 to 167.704
+     - east, north
+   * - lane 0 L1
+     - FS (MX)
+     - 88.640 to 105.360
+     - 128.184 to 212.184
+     - west, south
+   * - lane 0 L2
+     - S (R180)
+     - 107.360 to 124.080
+     - 128.184 to 212.184
+     - east, south
+   * - lane 0 L3
+     - FS (MX)
+     - 142.080 to 158.800
+     - 128.184 to 212.184
+     - west, south
+   * - lane 0 L4
+     - S (R180)
+     - 160.800 to 177.520
+     - 128.184 to 212.184
+     - east, south
+   * - lane 0 result
+     - FS (MX)
+     - 195.500 to 212.220
+     - 128.184 to 170.184
+     - west, south
+   * - lane 0 bitmap
+     - FS (MX)
+     - 195.500 to 212.220
+     - 172.200 to 193.800
+     - west, south
+   * - lane 1 L1
+     - N (R0)
+     - 88.640 to 105.360
+     - 1.104 to 85.104
+     - west, north
+   * - lane 1 L2
+     - FN (MY)
+     - 107.360 to 124.080
+     - 1.104 to 85.104
+     - east, north
+   * - lane 1 L3
+     - N (R0)
+     - 142.080 to 158.800
+     - 1.104 to 85.104
+     - west, north
+   * - lane 1 L4
+     - FN (MY)
+     - 160.800 to 177.520
+     - 1.104 to 85.104
+     - east, north
+   * - lane 1 result
+     - N (R0)
+     - 195.500 to 212.220
+     - 43.104 to 85.104
+     - west, north
+   * - lane 1 bitmap
+     - N (R0)
+     - 195.500 to 212.220
+     - 19.488 to 41.088
+     - west, north
+
+Channels and keep-outs
+----------------------
+
+The columns follow the width table of the specification. The port band runs from the core's west edge to x =
+25.980 um, 24.9 um of rows over the core's full height, and a 2 um keep-out separates it from lane 0's root. The
+roots stand a keep-out apart, as do L1 and L2 and L3 and L4. Channel 1 (x = 70.640 to 88.640 um) and channel 2
+(124.080 to 142.080 um) are 18.000 um wide, and channel 3 (177.520 to 195.500 um) takes the 17.980 um that the
+outline leaves, since the result column stands flush with the core's east edge. The script stops if the third
+channel ends up more than 0.1 um off the others. The middle band runs from y = 85.104 to 128.184 um, 43.08 um
+between the lanes' macros and about 39 um of rows inside their keep-outs. Two pockets of rows lie beside the roots,
+under lane 0's root (up to y = 43.584 um) and over lane 1's root (from y = 169.704 um), and the east corners beyond
+the bitmaps hold rows only.
+
+A macro that the track snap takes out of its span is stepped back by whole M4 track pitches (0.048 um). The
+bitmap is stepped out of its result's halo the same way, which leaves 2.016 um between them, and the script stops
+with an error if it stays inside. In one build of run W2 the snap had left each bitmap 0.032 um inside that halo,
+and the floorplan check failed it. The rows are cut a keep-out's width around every macro before the taps go in,
+and the taps stand at most 25 um apart in each row, as in release 1.0.
+
+Pins
+----
+
+The 245 pipe pins and ``core_clk`` stand on the west edge and the 121 APB, reset, ``scan_en`` and scan pins on the
+east edge, none on the north and south edges. Each pin is an M4 shape, 0.192 um deep and 0.024 um wide, touching
+the die's edge on a horizontal M4 track. The pins are spread evenly over the core's height less 2 um at each end, a
+mean 0.846 um apart on the west edge and 1.712 um on the east. Both edges read from north to south in the order
+that release 1.2's south and north edges read from west to east, so ``core_clk`` lands in the middle of the west
+edge (y = 106.668 um), where the clock tree is rooted. The Cetus-URPF integration notes, Release 1.4, give the pin
+map.
+
+Where the logic went
+--------------------
+
+The first placement (run W1) read the cell density of each region:
+
+.. list-table:: Cell density by region at placement (run W1)
+   :header-rows: 1
+
+   * - region
+     - density
+     - note
+   * - port band (24.9 um)
+     - 9.6%
+     - 2,972 cells, 12 of them of the windows
+   * - pocket under lane 0's root
+     - 1.4%
+     -
+   * - pocket over lane 1's root
+     - 4.7%
+     -
+   * - channel 1
+     - 31.4%
+     - 1,463 window cells
+   * - channel 2
+     - 15.5%
+     -
+   * - channel 3
+     - 9.1%
+     -
+   * - middle band
+     - 22.2%
+     - 910 window cells
+
+In run W1 the windows' 2,396 cells left the port band for channel 1 and the middle band, the move that the
+specification had foreseen, but the pipe input group kept +80.4 ps, so the accept decode stayed where it is. In run
+W2's placed design the same cells stand in the port band (about 1,710) and in the pocket under lane 0's root (about
+630), as read from its DEF. In that layout the ingress registers are all in the port band, most of the lanes'
+registers lie in the three channels, and the update engine's registers lie in the middle band, between the two
+lanes' L3 and L4 memories (x = 143 to 172 um).
+
+Checks of the square
+--------------------
+
+The floorplan and pins check takes the square's own targets (``make square-check-floorplan`` on the placed design,
+and the project's checks on the final stage). It reads the settings of the derivative's floorplan script and holds
+the outline's height over width (1 within 0.5%), rows that reach every edge of the core, the utilization window of
+52% to 56%, lane 0 in the north half and lane 1 in the south, lane 0's root on the north edge and lane 1's on the
+south edge east of it, the column order from west to east, the port band, keep-outs and channels of the width table
+(within 0.1 um, each free of macros), the macros' halo, upright orientations with each pin edge and address end, the
+west and east pin order on M4, and the chains in horizontal slices from north to south. On run W2's final stage
+every item passed. The check was seen to fail on a copy of the placed design with lane 0's L3 moved across the
+middle band (the Cetus-URPF project checks, Release 1.4). Release 1.0's targets, in Checks above, stay as they are.

@@ -172,8 +172,8 @@ the grade's M7 straps meet the same rows, and the south band's shares are unchan
    ====  ===========================  ==========================================  ==================
    rail  release 1.0's grid (G3)      the grade's grid (K4)                        margin (K4)
    ====  ===========================  ==========================================  ==================
-   VDD   12.6 mV, 1.80%               11.5 mV, 1.64%, in the centre strip (86.56,    5.3 mV
-                                      45.63)
+   VDD   12.6 mV, 1.80%               11.5 mV, 1.64%, in the centre strip          5.3 mV
+                                      (86.56, 45.63)
    VSS   17.1 mV, 2.44%, over         13.7 mV, 1.96%, lane 0's result memory       3.1 mV
                                       (9.44, 24.91)
    ====  ===========================  ==========================================  ==================
@@ -193,3 +193,124 @@ the grade's M7 straps meet the same rows, and the south band's shares are unchan
 
 Run G3's VSS map, on release 1.0's grid, is in its record. Its worst place is the same as release 1.0's, under lane
 0's result memory in the south-west corner, and 1.9% of the die lies above the limit there.
+
+The square derivative's grid
+============================
+
+Release 1.4, the square derivative of release 1.2, has its own outline, bumps and grid (``square/pdn.tcl``). Its
+figures are from run W2, the build that was signed off, and the project's grid check on its power grid stage, and
+the first routed build's drop from run W1.
+
+Bumps
+-----
+
+The package's 50 um array, centred on the 213.300 um square die, holds four columns and four rows of bumps. A bump
+is VDD where its row and column numbers add up to an even number, as in release 1.2, so VDD and VSS alternate along
+every row and column.
+
+.. table:: Bumps of the square derivative (pad centres in um)
+
+   ===  ======  =========  =========  ==========  ==========
+   row  y       x = 31.68  x = 81.68  x = 131.68  x = 181.68
+   ===  ======  =========  =========  ==========  ==========
+   3    181.68  VSS        VDD        VSS         VDD
+   2    131.68  VDD        VSS        VDD         VSS
+   1    81.68   VSS        VDD        VSS         VDD
+   0    31.68   VDD        VSS        VDD         VSS
+   ===  ======  =========  =========  ==========  ==========
+
+Each rail has 8 bumps against release 1.2's 9, so each bump carries an eighth more current at the same power. Two
+corners of the die stand by a VDD bump and two by a VSS bump, and each corner lies 87.6 um from the nearest bump of
+the other rail, against 79.8 um in release 1.2. Each bump lands on the two M9
+straps of its own net under its 16 um pad, and sign-off feeds each net at five points along each landing, 80 points
+a net (``make square-bump-sources``).
+
+Straps
+------
+
+M1 to M7 are built as in release 1.0, and M8 and M9 start from the grade's. M8 has pairs 1.2 um apart at a 6.4 um
+pitch, where the grade has pairs 2.4 um apart at a 10 um pitch, which gives it 1.56 times the grade's M8 copper. M9
+keeps the grade's two pairs under each bump column and halfway between, with its third pair midway between those
+groups (VDD at x = 17.58 + 25k um, VSS 3.2 um east of it), which puts M9 over the west and east edges.
+
+.. table:: Straps of the square derivative (project grid check after run W2, um)
+
+   ======  ===========================================  =====  ===========  ===========  =================
+   layer   direction                                    width  gap          pitch        straps per net
+   ======  ===========================================  =====  ===========  ===========  =================
+   M1, M2  rails on the row edges                       0.018  0.252        0.54         391 VDD, 392 VSS
+   M4      the macros' own supply pins                  0.096  0.288        0.768        28 to 217 a macro
+   M5      vertical                                     0.12   0.072        5.4          40 VDD, 40 VSS
+   M6      horizontal                                   0.416  0.096        5.4          40 VDD, 39 VSS
+   M7      vertical                                     0.544  0.544        5.4          39 VDD, 39 VSS
+   M8      horizontal, VDD at y = 4.48 + 6.4k um and    2.0    1.2          6.4          33 VDD, 32 VSS
+           VSS 3.2 um above it
+   M9      vertical, two pairs under each bump column,  2.0    2.4, and     7.5 to 8.8   24 VDD, 23 VSS
+           two halfway between and a third pair                1.2 in the
+           midway between those groups                         third pair
+   ======  ===========================================  =====  ===========  ===========  =================
+
+Tracks
+------
+
+The west band holds the ingress registers, queues, crossbars and windows. It is the core's full height from its
+west edge to the keep-out west of lane 0's root (x = 1.080 to 25.980 um), 5,257 um2, and the grid check takes it
+after checking the arrangement it rests on. The straps take these shares of the track length. Over the core, the
+macros' footprints are left out on the layers that their LEF views obstruct.
+
+.. table:: Share of track length under straps, the square derivative (project grid check after run W2)
+
+   ========  =================  ==============
+   layer     core               west band
+   ========  =================  ==============
+   M2        12.0%              14.3%
+   M3, M4    0%                 0%
+   M5        6.4%               6.9%
+   M6        17.8%              17.6%
+   M7        22.5%              24.3%
+   M2 to M7  10.0% of 4,144 mm  9.2% of 666 mm
+   ========  =================  ==============
+
+Over the core the signal layers lose about what they lose in release 1.0 (10.1%). The west band loses 9.2% of its
+tracks, against 8.7% in release 1.0's south band.
+
+Drop
+----
+
+On the first routed build (run W1), with the grade's M8 and the bitmaps in the east corners, the drop went over the
+2.4% limit on both rails at 93.06 mW. Both worst places were the corners farthest from a bump of their rail: lane
+1's bitmap in the south-east corner, where the nearest bump is VSS, and lane 0's bitmap in the north-east corner,
+where it is VDD. In the north-east quadrant M8 took 23.7% of the resistive loss and M9 20.1%. Run W2 gives M8 more
+copper and stands each bitmap a halo beyond its result, so the corners hold rows only. Both fixes went into one
+build, since the two builds with one fix each were never read at sign-off, so the share of each was not measured.
+
+.. table:: Worst drop at peak power, the square derivative (runs W1 and W2)
+
+   ====  ==================================  ======================================================  ============
+   rail  first routed build (W1)             signed-off build (W2)                                   margin (W2)
+   ====  ==================================  ======================================================  ============
+   VDD   2.45%, lane 1's bitmap memory       12.1 mV, 1.72%, lane 1's bitmap memory (203.86,         4.7 mV
+         (203.86, 11.9)                      30.29)
+   VSS   2.56%, over, lane 0's bitmap        12.3 mV, 1.75%, lane 0's bitmap memory (203.86,         4.5 mV
+         memory (203.86, 201.77)             183.38)
+   ====  ==================================  ======================================================  ============
+
+Sign-off solved both nets at the typical corner with the power of the workload's measured window, 93.79 mW, of
+which 74.59 mW are the macros' estimate, against the limit of 16.8 mV. The worst places are still at the bitmaps,
+the macros nearest the east corners.
+
+.. |vddsq| image:: grid_square_vdd.png
+   :width: 180
+.. |vsssq| image:: grid_square_vss.png
+   :width: 180
+
+.. table:: Drop maps of the square derivative (run W2), generated by ``make square-drop-maps``
+
+   =======  =======
+   VDD      VSS
+   =======  =======
+   |vddsq|  |vsssq|
+   =======  =======
+
+The maps share the colour scale of the maps above, which runs to 1.25 times the limit and marks it, and no part of
+the die is above the limit on either rail.

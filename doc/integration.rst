@@ -10,8 +10,9 @@ grid note, and ``make handoff`` builds these views and the others that integrati
 
 Release 1.0 (commit ``42fdc3c``, run S7) has the netlist and final DEF of run S4 of the Cetus-URPF runs (``make
 signoff`` at commit ``ffae3d1``), rebuilt from an empty build, and its sign-off figures equal those of run S5 on
-S4's layout. Release 1.1 is built on that layout, and release 1.2 on release 1.1's. What the ports do is specified
-in the Cetus-URPF interface.
+S4's layout. Release 1.1 is built on that layout, and release 1.2 on release 1.1's. Release 1.4 is a square
+derivative of release 1.2 for a second chip, with its own outline, pins and bumps (see Release 1.4, the square
+derivative). What the ports do is specified in the Cetus-URPF interface.
 
 Release 1.1
 ===========
@@ -118,6 +119,237 @@ its bump landings are release 1.2's. Its netlist has none of release 1.2's regis
 gate: it is release 1.1's synthesized netlist laid out again, so the chip's equivalence check needs no copy rule
 for it.
 
+Release 1.4, the square derivative
+==================================
+
+Release 1.4 is a derivative of release 1.2 for a second chip, which places the block at the east end of its ingress
+channel in a square slot. Its function, ports, port names, clocks, constraints at 1.25 GHz (800 ps) and port budgets
+are release 1.2's, and so is the bring-up rule of release 1.1. Its outline, pins and bumps differ by design, so it
+is not a drop-in for release 1.2. The die is 213.300 um square, the pipe ports and ``core_clk`` stand on the west
+edge, which faces the channel, and APB, the resets and scan on the east edge. Its layout is a fresh run of the flow
+on release 1.1's synthesized netlist (the Cetus-URPF specification, Release 1.4 build). Its figures below are those
+of run W2, which signed it off on the design files of commit ``1f0bfd3``, and release 1.2's those of run D2 and, for
+the pin positions, run S4.
+
+.. list-table:: Release 1.4 beside release 1.2 (release 1.2: runs S4 and D2; release 1.4: run W2)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.2
+     - release 1.4, square
+   * - die
+     - 150.984 x 301.860 um
+     - 213.300 x 213.300 um
+   * - pipe ports and ``core_clk``
+     - south edge, west to east
+     - west edge, north to south
+   * - APB, resets, ``scan_en`` and scan
+     - north edge, west to east
+     - east edge, north to south
+   * - signal pins
+     - 366 on M5, each 0.024 um wide and 0.192 um long
+     - 366 on M4, each 0.192 um deep and 0.024 um wide
+   * - mean pin pitch, pipe edge and control edge
+     - 0.591 um, 1.197 um
+     - 0.846 um, 1.712 um
+   * - bumps
+     - 3 x 6, 9 a rail
+     - 4 x 4, 8 a rail
+   * - setup at SS, hold at FF (inside the block)
+     - +40.3 ps, +9.2 ps
+     - +45.9 ps, +6.7 ps
+   * - ``core_clk`` insertion SS, TT, FF
+     - 230.9, 172.2, 139.1 ps
+     - 241.0, 180.2, 145.6 ps
+   * - ``apb_clk`` insertion SS, TT, FF
+     - 176.4, 135.3, 112.0 ps
+     - 191.7, 146.0, 119.7 ps
+   * - pipe-port register spread SS, TT, FF (sign-off)
+     - 26.3, 23.7, 22.6 ps
+     - 15.9, 12.7, 11.7 ps
+   * - worst clock slew at TT
+     - 57.7 ps
+     - 30.0 ps
+   * - power over the workload's window, TT
+     - 93.53 mW
+     - 93.79 mW, of which 74.59 mW in the macros and 1.86 mW leakage
+   * - worst static drop VDD, VSS (limit 2.4%)
+     - 1.65%, 2.20%
+     - 1.72%, 1.75%
+   * - SLVT share of instances
+     - 2.1%
+     - 5.1%
+
+The hold that the chip must give at the pipe inputs and at ``scan_in`` of chains 0 to 14 is the ``core_clk``
+insertion above, and at the APB inputs and ``scan_in[15]`` the ``apb_clk`` insertion, as Port timing explains for
+release 1.2. The derivative's worst hold path at FF is an APB input, ``apb_pwdata[23]`` into a staging register, with
++6.7 ps beyond the 8 ps of hold uncertainty (release 1.2: +19.2 ps on the APB inputs). The chip should not count on
+it.
+
+Pin map
+-------
+
+Both edges keep release 1.2's sequence, turned a quarter clockwise: the west edge reads from north to south as
+release 1.2's south edge reads from west to east, and the east edge from north to south as its north edge from west
+to east. Within each group the ports stand in release 1.2's order (``req<p>_valid``, ``ready``, ``addr``, ``port``,
+``mode``, ``tag``, then ``rsp<p>_valid``, ``tag``, ``pass``, ``hit``), and every bus runs LSB first from north to
+south. The pins are spread evenly over the core's height less 2 um at each end and touch the die's edge, at x = 0
+to 0.192 um on the west edge and x = 213.108 to 213.300 um on the east edge. The north and south edges have no
+pins.
+
+.. list-table:: West edge, north to south, y of the pin centres in um (run W2), beside release 1.2's south edge (run S4)
+   :header-rows: 1
+   :widths: 46 8 23 23
+
+   * - ports
+     - pins
+     - release 1.4, y
+     - release 1.2, x
+   * - pipe 0 requests, ``req0_valid`` to ``req0_tag[7]``
+     - 50
+     - 209.820 to 168.348
+     - 3.372 to 32.364
+   * - pipe 0 responses, ``rsp0_valid`` to ``rsp0_hit``
+     - 11
+     - 167.532 to 159.084
+     - 32.940 to 38.844
+   * - pipe 1 requests
+     - 50
+     - 158.220 to 116.796
+     - 39.420 to 68.412
+   * - pipe 1 responses
+     - 11
+     - 115.932 to 107.484
+     - 68.988 to 74.892
+   * - ``core_clk``
+     - 1
+     - 106.668
+     - 75.516
+   * - pipe 2 requests
+     - 50
+     - 105.804 to 64.380
+     - 76.092 to 105.036
+   * - pipe 2 responses
+     - 11
+     - 63.516 to 55.068
+     - 105.660 to 111.564
+   * - pipe 3 requests
+     - 50
+     - 54.252 to 12.780
+     - 112.140 to 141.084
+   * - pipe 3 responses
+     - 11
+     - 11.964 to 3.516
+     - 141.708 to 147.612
+
+For example, ``req0_addr[0]`` to ``[31]`` stand at y = 208.092 to 181.884 um, and ``rsp3_hit``, the last pin, at
+y = 3.516 um. The pins are 0.816 to 0.864 um apart, since each sits on the M4 track nearest its even share of the
+edge.
+
+.. list-table:: East edge, north to south, y of the pin centres in um (run W2), beside release 1.2's north edge (run S4)
+   :header-rows: 1
+   :widths: 46 8 23 23
+
+   * - ports
+     - pins
+     - release 1.4, y
+     - release 1.2, x
+   * - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[6]``, ``scan_out[6]``
+     - 14
+     - 209.388 to 187.116
+     - 3.660 to 19.260
+   * - ``core_rst_n``
+     - 1
+     - 185.388
+     - 20.412
+   * - ``scan_en``
+     - 1
+     - 183.708
+     - 21.612
+   * - ``apb_clk``
+     - 1
+     - 181.980
+     - 22.812
+   * - ``apb_rst_n``
+     - 1
+     - 180.252
+     - 24.012
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 3
+     - 178.572 to 175.116
+     - 25.212 to 27.612
+   * - ``apb_paddr[0]`` to ``[11]``
+     - 12
+     - 173.436 to 154.572
+     - 28.812 to 41.964
+   * - ``apb_pwdata[0]`` to ``[31]``
+     - 32
+     - 152.892 to 99.804
+     - 43.164 to 80.268
+   * - ``apb_pstrb[0]`` to ``[3]``
+     - 4
+     - 98.076 to 92.940
+     - 81.468 to 85.068
+   * - ``apb_prdata[0]`` to ``[31]``
+     - 32
+     - 91.260 to 38.172
+     - 86.268 to 123.372
+   * - ``apb_pready``, ``apb_pslverr``
+     - 2
+     - 36.444 to 34.764
+     - 124.572 to 125.772
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 2
+     - 33.036 to 31.308
+     - 126.972 to 128.172
+   * - ``scan_in[7]``, ``scan_out[7]`` to ``scan_in[14]``, ``scan_out[14]``
+     - 16
+     - 29.628 to 3.948
+     - 129.372 to 147.324
+
+``scan_in[c]`` stands just north of ``scan_out[c]``. The chains are stitched in horizontal slices, chain 0 in the
+north and chain 14 in the south, and chain 15 holds the ``apb_clk`` flops. Chains 0, 3, 6, 9 and 12 hold 370 flops
+and deliver at ``scan_out`` the bit shifted in, the other ``core_clk`` chains 371 flops and chain 15 299 flops, each
+inverted. The scan shift check simulated all 16 chains on the final netlist of run W2. The rest of Scan holds as for
+release 1.2.
+
+Bumps
+-----
+
+Four columns and four rows of bumps are centred on the die at a 50 um pitch, at x and y = 31.68, 81.68, 131.68 and
+181.68 um from the block's lower left corner, where release 1.2 has three columns and six rows. A bump is VDD where
+its row and column numbers add up to an even number, as in release 1.2. The south-west bump is therefore VDD, and
+VDD and VSS alternate along every row and column, eight bumps each. The chip's bump array must line up with these sites. The
+pin order assumes that the block stands unrotated, with its west edge towards the ingress channel, and with an even
+number of rows and of columns a flip about either axis would swap VDD and VSS at every site.
+
+Each bump lands on two 2 um M9 straps of its own net under its 16 um pad. These 2 by 16 um landings are the 32
+supply pins, ``VDD_bump_<row>_<column>_west`` and ``_east`` and the same for VSS. M8 and M9 carry VDD and VSS only,
+and no signal is routed above M7. At 93.79 mW the supply current is about 134 mA, as in release 1.2, so each bump
+carries an eighth more. The Cetus-URPF power grid note, The square derivative's grid, gives the bump table, the
+straps, the track shares and the drop maps. The drop was solved with ideal supplies at the landings, so the bumps
+and the package are the chip's to budget.
+
+Views
+-----
+
+``make square-handoff`` writes the derivative's own views into ``build/cetus_urpf_square/handoff/``, with the same
+file names as in Hand-off views: the GDS, the LEF, the timing models of the three corners, the final netlist, the
+SPEF, the scan chain list and one SDC for each mode and corner. The LEF holds a ``CLASS BLOCK`` macro of 213.3 by
+213.3 um, blocked on M1 to M9 and the threshold voltage layers over the whole die, with the 366 signal pins on M4
+at the west and east edges, the 32 bump landings, and ``VDD`` and ``VSS`` at the ends of every M9 strap at the
+north and south edges and of every M8 strap at the east and west edges. The GDS has the same four memory cells and
+14 instances as release 1.2, at the places that the Cetus-URPF floorplan, Release 1.4, gives. The SDCs carry release
+1.2's constraints, with reference pins found on the derivative's own netlist and SPEF, so they must not be mixed
+with release 1.2's. ``make square-handoff-timing`` times the views alone. In run H6 every mode and corner
+equals W2's sign-off within its report's 0.001 ps, setup and hold, and no session reads more slack than sign-off.
+
+The estimates and unchecked points of release 1.2 hold for the derivative, with its own figures: sign-off's DRC
+deck ran on 97 of the die's 484 windows, and 154,737 markers in 13 rules that stock blocks also break were not
+judged, and the final netlist's proof against the RTL rests on random simulation for 51 of its 19,175 compare
+points.
+
 Hand-off views
 ==============
 
@@ -126,8 +358,10 @@ stage (``build/cetus_urpf/final/``, or the folder named by ``HANDOFF_FROM``). ``
 views of release 1.1 into ``build/cetus_urpf_eco1/handoff/`` from the ECO's final stage
 (``build/cetus_urpf_eco1/final/``), and ``make eco1-handoff-timing`` times them alone. ``make eco2-handoff`` and
 ``make eco2-handoff-timing`` do the same for release 1.2 in ``build/cetus_urpf_eco2/handoff/``, and ``make
-grade-handoff`` and ``make grade-handoff-timing`` for release 1.3 in ``build/cetus_urpf_1400/handoff/``. The folders
-hold the same files, named as below. ``make signoff`` writes the four sets, each after the sign-off of its release.
+grade-handoff`` and ``make grade-handoff-timing`` for release 1.3 in ``build/cetus_urpf_1400/handoff/``, and ``make
+square-handoff`` and ``make square-handoff-timing`` for release 1.4 in ``build/cetus_urpf_square/handoff/``. The
+folders hold the same files, named as below. ``make signoff`` writes the five sets, each after the sign-off of its
+release.
 
 .. list-table::
    :header-rows: 1

@@ -1083,3 +1083,270 @@ project's checks on its final stage and its hand-off views. CI runs the grade's 
 its synthesis and flow through placement, the floorplan and scan check, early sign-off on its placed database and
 the equivalence of its placed netlist with its RTL (design review, G4). The grade's RTL is release 1.1's patched
 copy, whose coverage and mutant runs CI already makes.
+
+Release 1.4 build: the square derivative
+========================================
+
+Release 1.4 is a derivative of release 1.2 for a second chip, which places the block at the east end of its
+ingress channel in a square slot. The channel arrives from the west, so the pipe ports and ``core_clk`` stand on
+the west edge, and APB, the resets and scan on the east edge. Release 1.2's function, ports, clocks, modes and
+constraints hold as written, and so does every other target of this specification: 800 ps at SS with 5% OCV, FF for
+hold, 25 and 8 ps of uncertainty, 420 and 380 ps outside the block on the pipe ports and 4 ns on APB, scan shift at
+100 MHz, full scan and clock gating, M1 to M7 for signals with M8 and M9 for power, SLVT on at most 28% of the
+instances, 3% of drop at 1.25 times peak power (2.4% at peak), a latency of 24 cycles and two lookups in every cycle
+that is not reserved. The outline, pins and bumps differ by design, so release 1.4 is not a drop-in for release
+1.2. Figures in this section are from run W2 of the Cetus-URPF runs, the build that was signed off, unless run W1,
+the first build, is named.
+
+Sources and build
+-----------------
+
+The derivative is a fresh run of the flow from synthesis on release 1.1's patched copy in
+``build/cetus_urpf_eco1/src``, with the copy's own functional and scan shift constraints at 800 ps, as the grade is
+built (``make square-final``, in ``build/cetus_urpf_square``). Synthesis therefore gives release 1.1's netlist,
+19,796 cells and 3,532.6 um2 after scan, and the testbench and model are release 1.1's. The derivative's
+differences are settings and scripts of its own under ``square/``: the outline, the floorplan with its macro
+arrangement and pin edges, the power grid and bumps, placement with its scan stitching and group report, and the
+targets of the project's checks. The clock tree, routing, post-route repair and final stages are release 1.0's.
+None of this reaches release 1.0's stages or content stamps, so make redoes nothing of releases 1.0 to 1.3 for the
+derivative. Its sign-off configuration, ``signoff/cetus_urpf_square.toml``, includes the derivative's locked
+limits, which are release 1.2's with a die area goal of 45,600 um2, and its own bump array.
+
+Outline
+-------
+
+At 53% utilization, release 1.1's cells (3,532.6 um2 after scan) and the macros (20,136.6 um2) ask for a square
+core of 211.33 um, which the row grid rounds up to 783 rows. That core (211.410 um) would make a die of 45,612 um2,
+over the goal. The core is therefore given as a setting, ``CORE_OUTLINE=211.140x211.140``, as the grade gives its
+outline: 782 rows, on both the row (0.27 um) and the site (0.054 um) grid. The floorplan script prints the size
+that the cells ask for beside it, and refuses a core that is not square or lies off either grid.
+
+.. list-table:: Outline of release 1.4 (run W2)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 211.140 x 211.140 um (782 rows), 44,580 um2
+   * - die, with the 1.08 um margin
+     - 213.300 x 213.300 um, 45,497 um2 (goal at most 45,600 um2)
+   * - starting utilization
+     - 23,669.2 / 44,580 = 53.09%
+
+Pins
+----
+
+The second chip's channel delivers the pipes in release 1.2's order, so each edge keeps release 1.2's sequence,
+turned a quarter clockwise. Read from north to south, the west edge holds pipe 0, pipe 1, ``core_clk``, pipe 2 and
+pipe 3, each pipe with its request ports first and every bus LSB first, as release 1.2's south edge reads from west
+to east. The east edge reads from north to south as release 1.2's north edge reads from west to east: the scan pins
+of chains 0 to 6, ``core_rst_n``, ``scan_en``, ``apb_clk``, ``apb_rst_n``, the APB group, chain 15 and chains 7 to
+14. The pins sit on horizontal M4 tracks, spread evenly over the core's height less 2 um at each end, and
+``core_clk`` lands in the middle of the west edge (y = 106.668 um).
+
+.. list-table:: Pin edges of release 1.4 (final DEF of run W2)
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - mean pitch (um)
+     - release 1.2
+   * - west
+     - 245, the four pipes and ``core_clk``
+     - 0.846
+     - south edge, 0.591 um on M5
+   * - east
+     - 121, APB, resets, ``scan_en`` and scan
+     - 1.712
+     - north edge, 1.197 um on M5
+   * - north, south
+     - none
+     -
+     - east and west edges, none
+
+The Cetus-URPF integration notes give the pin map beside release 1.2's.
+
+Floorplan
+---------
+
+The 14 macros cover 20,137 um2, 45% of the core. They stay upright, with their pins on one vertical M4 edge and
+the address group at one end, since a turned macro's pins could not be reached in release 1.0. A root is 166.6 um
+tall, 79% of the core's height, so neither root fits in a half of the square, and the two roots stand side by side.
+A node memory is 84 um tall, so one fits in each half with about 39 um of rows left between the halves. Lanes side
+by side, each in full-height columns, do not fit: their eight columns take 141 um, which leaves 62 um for the
+keep-outs, the port band and four channels. Each lane therefore takes a half, lane 0 the north and lane 1 the south:
+
+- A port band along the west edge holds the ingress registers, queues, crossbars and windows, next to their pins.
+- The two roots stand side by side just east of the band, so that the request crossbar's hop to both root addresses
+  is short. Lane 0's root hangs from the north edge with its pins facing the band, and lane 1's stands on the south
+  edge with its pins facing east.
+- Each lane then runs east in its own half: L1, L2, L3, L4 and the result, with the bitmap beyond the result, as
+  single macros in columns. Lane 1's root and both L1 face channel 1, L2 and L3 face channel 2, and L4 and the result
+  column face channel 3. Every address end faces the middle band between the halves. L1 and L2, like L3 and L4,
+  stand back to back a keep-out apart, so each of those steps runs around the macro ends through the middle band.
+- The middle band carries the node steps' logic, the clock trunk from ``core_clk``, the write-data bus to all 14
+  macros and each lane's verdict, about 12 bits, back west to the response crossbar, with two cycles from the bitmap
+  read to the window write.
+
+.. list-table:: Across the core, west to east (um)
+   :header-rows: 1
+
+   * - part
+     - width
+   * - port band
+     - 24.9
+   * - keep-out, lane 0's root, keep-out, lane 1's root
+     - 2 + 20.33 + 2 + 20.33
+   * - channel 1 (lane 1's root, L1)
+     - 18
+   * - L1, keep-out, L2
+     - 16.72 + 2 + 16.72
+   * - channel 2 (L2, L3)
+     - 18
+   * - L3, keep-out, L4
+     - 16.72 + 2 + 16.72
+   * - channel 3 (L4, result and bitmap), what the outline leaves
+     - 17.98
+   * - result over bitmap
+     - 16.72
+   * - total
+     - 211.14
+
+The port band has 5,257 um2 of rows for about 2,840 flops at the window depth of 48 (1,035 um2 of scan flops,
+about 1,700 um2 at the placement density), the muxes and crossbars, and the port and hold buffers. The windows'
+flops are the part that can leave it. Each channel carries 538 node pins over 84 um, about 6.4 pins per um against
+5.6 in release 1.2's 24 um lane channel, so the band and channel widths were set from the first placement's
+congestion and group timing instead of being swept. In run W1 the global route used 22.6% of the M2 to M7 tracks
+over the core with no overflow, and its fullest gcells read 81%, at the L1 pin column. The port band's cells filled
+9.6% of it and the channels' 9 to 31%, and every group kept at least +71 ps at the final stage. Wider channels
+would take rows from the port band and the middle band, and narrower ones would crowd the L1 pin column, so the
+widths of the table were kept. The floorplan script derives every position from the outline and the macros' own
+sizes, and stops if the third channel is more than 0.1 um off the others.
+
+In run W1 each bitmap stood in its lane's east corner, the points of the die farthest from a bump of one rail, and
+the drop there went over the limit (Grid and power below). From run W2 each bitmap stands a halo beyond its result,
+and the east corners hold rows only. The Cetus-URPF floorplan, Release 1.4, gives the macro places.
+
+Timing by group
+---------------
+
+The plan took release 1.2's timing at 800 ps as its base: about +40 ps in the node read cycles and the pipe
+inputs, and +50.3 and +43.7 ps in lane 0's and lane 1's L4-to-result address cycles. The two back-to-back steps of
+each lane add about 50 to 60 um of wire around a macro end, some 25 to 35 ps at SS, which would leave those address
+cycles at about +9 to +19 ps. The derivative's group report adds the verdict hop, from each lane's verdict
+registers through the response crossbar into the windows, which crosses the roots from the middle band to the port
+band.
+
+.. list-table:: Groups of the timing budget at SS (ps), run W2
+   :header-rows: 1
+
+   * - group
+     - plan's estimate
+     - placed (clocks ideal)
+     - final
+   * - node read cycles (node memories into the count registers)
+     - about +40
+     - +75.0
+     - +80.6
+   * - node address cycles (count registers into the next memory's address)
+     - about +9 to +19
+     - +85.0
+     - +99.7
+   * - pipe inputs into the windows' accepted bits
+     - about +40
+     - +82.8
+     - +62.7
+   * - verdict hop (verdict registers into the windows)
+     - one cycle, no figure
+     - +190.4
+     - +185.7
+   * - rest
+     -
+     - +115.2
+     - +115.1
+
+Every group is well above its estimate. The middle band holds each node step's logic next to both address ends, so
+the back-to-back steps cost less than the plan feared, and the worst address path is lane 0's L4 step into its
+result memory's address. The block's worst setup path at sign-off (+45.9 ps) runs from ``req0_valid`` into an
+ingress queue entry, a path that none of the groups holds, since the rest leaves out paths from the request ports.
+Run W1's groups read +71.6 to +219.5 ps at its final stage.
+
+Registers, clock gates and clock-tree buffers are LVT. The grade's Vt step runs in the placement stage on the cones
+of the node read, node address and pipe input groups, bounded at +60 ps (``SLVT_GROUPS``, ``VT_SLACK=60``), and the
+flow's timing repair does the rest. The area check on run W2's final stage counts 1,350 of 26,587 cells as SLVT
+(5.1%), 968 of them in the three groups' cones, none on a clock net, and no register or clock gate.
+
+The plan kept the grade's two RTL fallbacks, each to be taken as the derivative's own RTL patch with the report
+that calls for it: the accept decode behind the pin registers, if the windows left the port band and the pipe input
+group fell below about 5% of the period (40 ps), and the lane's spare stage for the L4 step. Neither was taken. In
+run W1 the windows' cells did leave the band for channel 1 and the middle band, but the pipe input group read
++80.4 ps at placement (W2: +82.8 ps), twice the trigger, and the node groups read +75 ps and more. The derivative's
+RTL is release 1.1's patched copy, against which sign-off's equivalence proves its netlist.
+
+Grid and power
+--------------
+
+The package's bumps stand on a 50 um pitch with VDD and VSS alternating, which puts 4 x 4 bumps on the square,
+at 31.68 to 181.68 um each way. That is 8 bumps a rail against release 1.2's 9, so each carries an eighth more
+current at the same power. The derivative's grid therefore starts from the grade's M8 and M9 (five M8 pairs a bump
+pitch and a third M9 pair), which read 1.96% at 103.9 mW in the grade. On the first routed build (run W1) it dropped
+2.45% on VDD and 2.56% on VSS at the bitmaps in the east corners, against the limit of 2.4% at peak power. The
+derivative's grid has M8 pairs 1.2 um apart at a 6.4 um pitch, 1.56 times the grade's M8 copper, and with the
+bitmaps off the corners it drops 1.72% on VDD and 1.75% on VSS at 93.79 mW. M1 to M7 are built as in release 1.2.
+The Cetus-URPF power grid note gives the bumps, straps, track shares over the west band and the drop maps.
+
+Clocks and scan
+---------------
+
+The clocks keep release 1.2's tree structure, with ``core_clk`` rooted at the middle of the west edge. The worst
+clock slew at a leaf is 30.0 ps at TT (limit 60 ps), and the project's clock check finds the pipe-port registers
+within 7.0 ps of their mean arrival at SS (limit 30 ps). Both modes hold ``scan_en`` constant, so on the square's
+longer rows the flow's design repair never saw the slew on its tree, and run W1 read 364 ps at 20 scan enable pins
+against sign-off's 320 ps. The placement stage now lifts that case analysis for each design repair and puts it back
+before timing repair, and the worst scan enable pin reads 234 ps.
+
+The ``core_clk`` flops are cut into 15 horizontal slices of equal count, ordered from north to south like the scan
+pins on the east edge, and form chains 0 to 14 (370 or 371 flops each). Each chain runs west along the north half of
+its slice and back east along the south half, so it starts and ends at the east end, nearest its pins. Chain 15
+holds the 299 ``apb_clk`` flops. The scan shift check passed through all 16 chains.
+
+Sign-off, make and CI
+---------------------
+
+``make signoff`` signs off releases 1.0 to 1.3 and then the derivative (``make signoff-square``), with the project's
+checks on its final stage and its hand-off views. The configuration has no frozen table, since nothing of release
+1.2's layout is kept, and its crossing, inserted and allow entries are release 1.2's. Power is taken from the
+workload's measured window. The project's checks take the square's own targets. The floorplan and pins check holds
+the 1:1 outline, the lanes by half, the roots, the column order, the band, keep-outs and channels of the table,
+upright macros with their address ends toward the middle band, the west and east pin order on M4 and the chains in
+horizontal slices. The grid check takes the west band as its band, and the area check a height over width of 1. The
+floorplan and grid checks were seen to fail on a copy with lane 0's L3 moved across the middle band (the Cetus-URPF
+project checks, Release 1.4). Release 1.0's
+targets stay as they were.
+
+Run W2 signed off the derivative with ``SIGNOFF PASS``: 28 checks passed, and the frozen, antenna, rebuilt, levels,
+faults and record checks did not apply. The project's checks passed on its final stage.
+
+.. list-table:: Sign-off of release 1.4 (run W2)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, hold at FF
+     - +45.9 ps, +6.7 ps
+   * - clock slew at TT, port register spread at SS
+     - 30.0 ps, 15.9 ps
+   * - power over the workload's window, TT
+     - 93.79 mW, of which 74.59 mW in the macros
+   * - worst drop VDD, VSS
+     - 1.72%, 1.75%
+   * - die
+     - 45,496.89 um2
+   * - router and DRC violations
+     - 0 and 0
+   * - throughput and latency
+     - 2.000 lookups per cycle, 24 cycles
+
+CI adds the derivative's lock check, its flow through global placement with the same failure rules, the floorplan
+and scan check with the square's targets, early sign-off on its placed design and the equivalence of its placed
+netlist. No run has yet recorded CI's time with these steps against the aim of 20 minutes.
