@@ -6,7 +6,8 @@ The architecture plan was reviewed before any design work by reviewers who had n
 only the statement of work and the plan. They worked concrete cases through it by hand and ran nothing. Each
 finding was checked against the plan and the kit's views, and the plan was changed as shown. Findings R1 to R11
 come from that review, and S1 and S2 from a second review of the specification. C1 to C3, under Review of change 1,
-come from the review of release 1.1.
+come from the review of release 1.1, and E1 to E3, G1 to G5 and F1 to F5, under the reviews of changes 2 to 4, from
+those of releases 1.2, 1.3 and 1.4.
 
 The last column says only what has been done. A row stays pending until its run has passed.
 
@@ -339,3 +340,90 @@ clock. Its findings and the fixes taken into the plan are below.
      - Sign-off's sdc and constrained checks in both modes on the grade.
      - Closed: ``scripts/grade_sources.py`` rewrites the clock and the six bounds of the functional constraints
        only, and sign-off's sdc and constrained checks pass in both modes in run K4.
+
+Review of change 4
+==================
+
+Change 4 is release 1.4: a square derivative of release 1.2 at 1.25 GHz for a second chip, with the pipe ports on
+the west edge and the APB, reset and scan pins on the east edge, built as a fresh run of the flow in its own
+outline and bumps. The plan of the change was reviewed independently. The review read the statement of work, the
+plan with its change 4 section, release 1.0's floorplan script, the project's floorplan, grid and scan stitching
+scripts, the grid note, the run records and the macros' LEF views, recomputed the widths, bumps, outline and
+budgets, and ran nothing. It found that a square sits on both the row and the site grid, that the middle band
+keeps about 39 um of rows, that the pin pitch and the quarter-turned pin order hold, that the clock root and the
+30 ps window of the pipe-port registers are sound, that the write-data bus and the verdict hop keep their cycles
+and the latency its spare stage, and that CI stays under its aim with about 2 minutes more. Its findings and the
+fixes taken into the plan are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 26 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - F1
+     - high
+     - A 213.3 um square holds 4 x 4 bumps at 50 um, 8 a rail against release 1.2's 9, so each bump carries 12.5%
+       more current at the same 93 mW. Release 1.0's grid then reads about 2.45% on VSS (run G3 read 2.44% at
+       11.7% more current), and the square's corners are 87.6 um from the nearest bump of one rail against
+       79.8 um.
+     - The derivative's grid starts from the grade's M8 and M9 (five M8 pairs a bump pitch and a third M9 pair),
+       and its drop is checked on the first routed build. As built, M8 pairs are 1.2 um apart at a 6.4 um pitch,
+       and the bitmaps stand a halo beyond the results, off the corners.
+     - Sign-off's power and ir checks on the derivative. Run W1's first routed build, on the grade's grid, dropped
+       2.45% on VDD and 2.56% on VSS at the bitmaps in the east corners, which called for the stronger M8.
+     - Covered: both checks pass in run W2, 1.72% on VDD and 1.75% on VSS at 93.79 mW against 2.4%, and the
+       power grid note gives both rails and their margin. The share of each of the two fixes was not measured.
+   * - F2
+     - high
+     - Lanes side by side, the plan's second arrangement, need eight macro columns (141 um), four channels and four
+       keep-outs, which leaves 62 um for the port band and the four channels. At release 1.2's 24 um channels the
+       band has no room, and with no band each channel is 16 um, carries 33% more pins per um than release 1.2's,
+       and leaves the port logic 115 to 170 um from pipe 0's pins.
+     - The arrangement is dropped. The lanes go by half, with the width table of the specification's Release 1.4
+       build.
+     - The floorplan check's column and channel targets, and run W1's floorplan.
+     - Covered: run W1's floorplan placed and routed with the table's widths, and the floorplan check passes on
+       run W2's final stage (column order, channels of 18.000, 18.000 and 17.980 um against 18, keep-outs of 2 um,
+       lanes by half).
+   * - F3
+     - medium
+     - In the arrangement by half as first drawn, the seven columns, keep-outs and three channels left 7 to 11 um
+       (1,450 to 2,300 um2) for the port band, against about 2,840 flops at window depth 48 (about 1,700 um2 at
+       placement density) with their muxes and buffers. Release 1.2 already spilled two windows out of its
+       1,835 um2 band, and a spill past the roots costs 23 to 35 ps on the block's worst path.
+     - A port band of about 24.9 um and 18 um channels. The windows may leave the band. If the first placement puts
+       them out and the pipe input group falls below 5% of the period (40 ps), the accept decode moves behind the
+       pin registers as the derivative's own RTL patch, with that report as its reason.
+     - Run W1's record: band density, the ``pipe_accept`` group at placement, and overflow.
+     - Covered: in run W1 the band's cell density was 9.6% and the windows' cells left it, the pipe input group
+       read +80.4 ps at placement and the global router reported no overflow, so the fallback was not taken. Run
+       W2's placement reads +82.8 ps.
+   * - F4
+     - medium
+     - The plan's 782 rows came from release 1.0's cells. Release 1.1's 3,532.6 um2 at 53% gives 782.7 rows, which
+       the floorplan rounds up to 783, a 213.57 um die and 45,612 um2, over the 45,600 um2 goal.
+     - The core is 782 rows, 211.140 x 211.140 um, given as a setting (53.09%).
+     - The floorplan log, and sign-off's goal on ``die_area_um2``.
+     - Covered: run W2's floorplan log sizes the core for the cells at 211.410 um and takes the setting's 782 rows,
+       a 213.300 um die at 53.09%, and sign-off's goal check passes at 45,497 um2 against 45,600 um2.
+   * - F5
+     - medium
+     - The project's checks assumed release 1.0's layout. On the square the floorplan check fails the lane halves,
+       pin edges, column order and channels, the grid check's south band stops with an error, so ``make signoff``
+       fails, and chains stitched in vertical slices from west to east would run about 205 um to their pins on the
+       east edge. The plan also quoted release 1.0's +48 to +59 ps for the address cycles, where release 1.2 has
+       +50.3 and +43.7 ps, so the back-to-back steps leave about +9 to +19 ps.
+     - The square's own check targets (lanes by half, column order, channels, keep-outs, address ends, pin edges
+       and order, and the west band for the grid figures), each seen to fail on a copy with a macro moved across
+       the middle band. Chains in horizontal slices from north to south. The timing baseline corrected, with SLVT
+       by query on the groups that need it.
+     - The floorplan and grid checks with the square's targets, the scan shift check through every chain, and the
+       group report at placement.
+     - Covered: both checks pass on run W2's final stage, and both failed on copies with lane 0's L3 moved across
+       the middle band. The scan shift check passes through all 16 chains, stitched in
+       horizontal slices. The node address cycles read +85.0 ps at run W2's placement (+91.2 ps in run W1).
