@@ -120,7 +120,7 @@ had no overflow and no gcell above 90%, and every group had at least +71 ps. Wid
 the port band and the middle band, and narrower ones would crowd the L1 pin column, the fullest place, so the plan's
 24.9 um band and 18 um channels were kept.
 
-Fallbacks. The pipe-input group read +80.4 ps at placement, ten times the trigger of about 5% of the period
+Fallbacks. The pipe-input group read +80.4 ps at placement, twice the trigger of about 5% of the period
 (40 ps), so the grade's pipe-input fallback (accept decode behind the pin registers) was not taken, although the
 windows left the port band. The node groups read +71.6 ps and more, so the L4 spare-stage fallback was not taken
 either. The derivative's RTL is release 1.1's patched copy.

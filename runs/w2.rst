@@ -38,6 +38,9 @@ of the final stage.
      - +6.7
      - SIGNOFF PASS, the build signed off
 
+The stages of build d were later run again by make at 3 and 4 threads, in place of 8, and gave the same final DEF,
+byte for byte.
+
 Electrical. Both modes hold ``scan_en`` by case analysis, so the flow's slew repair never saw its tree, and on the
 square's longer rows 20 scan enable pins reached 364 ps against 320 ps in run W1. Placement now lifts the case
 analysis around each design repair and puts it back before timing repair. Sign-off's worst slew is now 234 ps at a
@@ -55,6 +58,28 @@ project's floorplan check caught (``FAIL macro spacing: 2 pairs closer than the 
 script now steps the bitmap out by whole M4 track pitches and stops with an error if it stays inside, leaving gaps
 of 2.016 um. The area check took release 1.0's 1:2 outline as its target and failed the square's 1.0000. It now
 takes the outline ratio as a setting, 1 for the derivative.
+
+Placement of build d
+====================
+
+Build d placed the design differently from run W1. ``make square-regions GROUP_STAGE=place`` reads:
+
+.. code-block:: text
+
+   region       width_um area_um2     cells cell_um2  density window_cells
+   port_band       24.90     5257      7940   1411.2    26.8%      1688
+   under_root0     20.33      864      2117    399.8    46.3%       650
+   over_root1      20.33      864        49      8.1     0.9%         0
+   channel_1       18.00     3801      2089    385.6    10.1%         0
+   channel_2       18.00     3801      3694    607.1    16.0%         0
+   channel_3       17.98     3796      2218    344.7     9.1%         0
+   middle_band    123.58     4830      2943    548.1    11.3%         0
+
+The windows' cells now stand in the port band (1,688) and the pocket under lane 0's root (650), where run W1 had put
+them in channel 1 and the middle band. The groups at placement (``make square-groups GROUP_STAGE=place``, ideal
+clocks) read node read +75.0 ps, node address +85.0 ps, pipe inputs +82.8 ps, the verdict hop +190.4 ps and the
+rest +115.2 ps, and at the final stage, extracted, +80.6, +99.7, +62.7, +185.7 and +115.1 ps. The pipe-input group
+stays far above the fallback's trigger of 40 ps.
 
 Sign-off
 ========
