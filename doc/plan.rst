@@ -1349,4 +1349,5 @@ faults and record checks did not apply. The project's checks passed on its final
 
 CI adds the derivative's lock check, its flow through global placement with the same failure rules, the floorplan
 and scan check with the square's targets, early sign-off on its placed design and the equivalence of its placed
-netlist. No run has yet recorded CI's time with these steps against the aim of 20 minutes.
+netlist. On a fresh clone CI passed its 20 steps in 15.9 minutes against the aim of 20, the derivative's five in
+103 s, with another run sharing the machine (the Cetus-URPF runs, S14's record).

@@ -158,13 +158,14 @@ Closed and open
 ---------------
 
 Release 1.4 meets every target of the specification, with its outline, pins and bumps as the derivative's own
-targets, and the review findings F1 to F5 are covered. Nothing of it stands in ``signoff/pending``. These points
+targets, and the review findings F1 to F5 are covered. ``signoff run --release`` passed on it (run S14), and
+``make signoff`` from a fresh clone signed off releases 1.0 to 1.3 and the derivative, rebuilding the earlier
+releases byte for byte as release 1.3's commit builds them (run S15). Nothing of it stands in ``signoff/pending``. These points
 are open or weak:
 
 - Hold at FF is +6.7 ps, 2.5 ps below release 1.2's, on an APB write datum and on scan-in paths.
 - The drop has two fixes, more M8 copper and the bitmaps off the corners, and the share of each was not measured,
   since the sign-off report of the build with the M8 copper alone was never read.
-- The fresh-clone run of release 1.4 is to be recorded, and ``signoff run --release`` has not been run on it.
 - Every path that starts or ends at a macro rests on the macros' typical-only timing views, and the power and
   drop on their estimated read power. DRC ran on 97 of the die's 484 windows, the kit has no antenna rules, LVS
   traces metal without extracting devices, and glitch power is not counted. 51 of 19,175 compare points of the
@@ -176,7 +177,8 @@ Continuous integration
 CI adds five steps for the derivative: its lock check, its synthesis and flow through global placement, the
 floorplan and scan check with the square's targets, early sign-off on its placed database, and its placed
 netlist's equivalence with its RTL. Its bench, coverage and mutants are those of release 1.1's patched copy, which
-CI runs already. No CI run with these steps is on record yet.
+CI runs already. CI on a fresh clone passed its 20 steps in 15.9 minutes, the derivative's five in 103 s, while
+another run shared the machine (run S14's record).
 
 Release 1.3, the 1.4 GHz grade
 ==============================

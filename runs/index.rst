@@ -407,20 +407,46 @@ Layout runs
      - 0, and 0 at sign-off
      - 24,416 (55%)
      - SIGNOFF PASS, 28 checks; drop 1.72% and 1.75%, 93.79 mW, SLVT 5.1%
+   * - S14
+     - 2026-12-21
+     - ``1a077ff``
+     - 48
+     - ``signoff run --release`` on the derivative's configuration, main build (W2's layout)
+     - +45.9
+     - 0
+     - +6.7
+     - as W2
+     - 0, and 0 at sign-off
+     - 24,416 (55%)
+     - Release 1.4: SIGNOFF PASS, 29 checks
+   * - S15
+     - 2026-12-21
+     - ``51de721``
+     - 48
+     - ``make signoff`` from a fresh clone with an empty build: releases 1.0 to 1.3 and the square derivative, each
+       SIGNOFF PASS
+     - +45.9
+     - 0
+     - +6.7
+     - as W2
+     - 0, and 0 at sign-off
+     - 24,416 (55%)
+     - The five releases built in 121.2 minutes; 1.0 to 1.3 byte for byte as release 1.3's commit builds them;
+       release 1.2's lane 0 address aim pending
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
 the flow's timing of the extracted layout, and R1p, S1 to S11, X1, D1, D2, K1, K3, K4, S12 and S13 sign-off's slack
-check on it (G2's, K2's and G3's from the flow), as are W1 and W2 for the square derivative. K1 to K4, G3, S12 and
-S13 are timed at the grade's 714 ps. Overflow
+check on it (G2's, K2's and G3's from the flow), as are W1, W2, S14 and S15 for the square derivative. K1 to K4,
+G3, S12 and S13 are timed at the grade's 714 ps. Overflow
 is what the global router logged last, and P2's final congestion report shows none. The DRC count is the router's
-violations after detailed routing, and for S1 to S13, X1, D1, D2, K1, K3 and K4 also the violations of sign-off's
+violations after detailed routing, and for S1 to S15, X1, D1, D2, K1, K3, K4, W1 and W2 also the violations of sign-off's
 routing and DRC checks, the latter leaving out the markers in rules that stock blocks break too. The design area
 counts cells and macros over the core, taps and fill left out. Each run that decided something has a record under its
 id in lower case (G2 and S4 share ``g2.rst``, S6 and S7 share ``s6.rst``, S8 and S9 share ``s8.rst``, S10 and S11
 share ``s10.rst``, K1 and K2 share ``k1.rst``, K3, K4, G3, H5 and Q2 share ``k4.rst``, and S12 and S13 share
-``s12.rst`` with the grade's CI run, and W1 and W2 have ``w1.rst`` and ``w2.rst``; S3 changed nothing and has
-none).
+``s12.rst`` with the grade's CI run, W1 and W2 have ``w1.rst`` and ``w2.rst``, and S14 and S15 share ``s14.rst``
+with the derivative's CI run; S3 changed nothing and has none).
 
 Verification runs
 =================
