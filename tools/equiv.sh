@@ -42,10 +42,14 @@ EQUIV_DEF=$def EQUIV_NETLIST=in/placed.v laypnr -threads "$threads" -no_splash -
   || { tail -20 netlist.log; exit 1; }
 python3 "$tools/equiv_netlist.py" in/placed.v in/net.v cetus_urpf scan_out
 
+# Inputs that the proof holds at 0
+held_low=scan_en
+
 # Copies of registers and clock gates that a timing ECO adds (EQUIV_COPIES, a pattern of their names) are merged
-# into the cells they copy, since eqcheck finds no partner for them
+# into the cells they copy, since eqcheck finds no partner for them. The merge ignores the scan inputs of flops whose
+# scan enable comes from a held net, because the copies may sit elsewhere in the chains.
 if [[ -n ${EQUIV_COPIES:-} ]]; then
-  python3 "$tools/merge_copies.py" in/net.v in/merged.v "$EQUIV_COPIES"
+  python3 "$tools/merge_copies.py" in/net.v in/merged.v "$EQUIV_COPIES" "$held_low"
   mv in/merged.v in/net.v
 fi
 
@@ -88,7 +92,7 @@ grep '^x ' in/findings.txt || true
   echo "coarse_cells: true"
   echo "clock: ['core_clk', 'apb_clk']"
   echo "control_rule: off"
-  echo "constants: {scan_en: 0}"
+  echo "constants: {$held_low: 0}"
   echo "hints: ['in/stages']"
   echo "threads: $threads"
   echo "budget_wall_s: 3600"
