@@ -60,6 +60,7 @@ PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 # release 1.2, as a fresh run of the flow
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include grade/grade.mk
 include square/square.mk
 

@@ -7,7 +7,7 @@
 ECO1_DIR := build/$(DESIGN)_eco1
 
 # The ECOs' and the grade's own stages run this make file again with their folder as BUILD, where these rules stay out
-ifeq ($(filter $(BUILD),$(ECO1_DIR) build/$(DESIGN)_eco2 build/$(DESIGN)_1400 build/$(DESIGN)_square),)
+ifeq ($(filter $(BUILD),$(ECO1_DIR) build/$(DESIGN)_eco2 build/$(DESIGN)_eco3 build/$(DESIGN)_1400 build/$(DESIGN)_square),)
 
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml

@@ -7,7 +7,7 @@
 
 ECO2_DIR := build/$(DESIGN)_eco2
 
-ifeq ($(filter $(BUILD),$(ECO1_DIR) $(ECO2_DIR) build/$(DESIGN)_1400 build/$(DESIGN)_square),)
+ifeq ($(filter $(BUILD),$(ECO1_DIR) $(ECO2_DIR) build/$(DESIGN)_eco3 build/$(DESIGN)_1400 build/$(DESIGN)_square),)
 
 ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
 ECO1_FINAL_DB := $(ECO1_DIR)/final/$(DESIGN).odb

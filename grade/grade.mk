@@ -7,7 +7,7 @@
 
 GRADE_DIR := build/$(DESIGN)_1400
 
-ifeq ($(filter $(BUILD),$(ECO1_DIR) $(ECO2_DIR) $(GRADE_DIR) build/$(DESIGN)_square),)
+ifeq ($(filter $(BUILD),$(ECO1_DIR) $(ECO2_DIR) build/$(DESIGN)_eco3 $(GRADE_DIR) build/$(DESIGN)_square),)
 
 GRADE_CONFIG := signoff/$(DESIGN)_1400.toml
 GRADE_PERIOD_PS := 714

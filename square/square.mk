@@ -2,7 +2,7 @@
 
 SQUARE_DIR := build/$(DESIGN)_square
 
-ifeq ($(filter $(BUILD),$(ECO1_DIR) $(ECO2_DIR) $(GRADE_DIR) $(SQUARE_DIR)),)
+ifeq ($(filter $(BUILD),$(ECO1_DIR) $(ECO2_DIR) build/$(DESIGN)_eco3 $(GRADE_DIR) $(SQUARE_DIR)),)
 
 SQUARE_CONFIG := signoff/$(DESIGN)_square.toml
 
