@@ -33,7 +33,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=rates", "+test=update", "+test=staging", "+test=apb_reset_fill", "+test=core_reset_command", "+test=first_access", "+test=ready_reset", "+test=reset_alone", "+test=apb_map"]
+    "plusargs": ["+test=workload", "+test=rates", "+test=update", "+test=staging", "+test=apb_reset_fill", "+test=core_reset_command", "+test=first_access", "+test=ready_reset", "+test=reset_alone", "+test=apb_map,core_reset_twice"]
   },
   "spec": "doc/plan.rst",
   "model": "model/urpf_model.py",

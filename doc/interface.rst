@@ -489,13 +489,31 @@ would have fallen after the reset. The tables and the default-route register kee
 A command in progress ends as aborted, and core_reset is set. This holds for a core reset of any length that the
 core sees, even one so short that no ``apb_clk`` edge falls inside it, because the core raises an event level that
 stays up until the APB side has acknowledged it. The busy bit is 1 from the moment the APB side sees the event until
-that handshake has finished, so COMMAND writes are refused from then on, for as long as the core is in reset and
-until the handshake ends after it. A command accepted before the APB side has seen the event, whether it started
-before the reset or between the reset and the event's arrival, ends as aborted too. A write or fill ended this way
-may have landed in part, in full or not at all. A command that the core had completed before the reset, but whose
-acknowledge the APB side had not yet seen, also ends as aborted. If the acknowledge and the event are seen at the
-same edge, the command ends as done. A core reset that begins while the event of an earlier one is still high is
-reported together with it.
+that handshake has finished, so COMMAND writes are refused from then on. The core lowers the event only once it has
+left reset, so for a single reset the handshake ends after the reset. A command accepted before the APB side has
+seen the event, whether it started before the reset or between the reset and the event's arrival, ends as aborted
+too. A write or fill ended this way may have landed in part, in full or not at all. A command that the core had
+completed before the reset, but whose acknowledge the APB side had not yet seen, also ends as aborted. If the
+acknowledge and the event are seen at the same edge, the command ends as done. A core reset that begins while the
+event of an earlier one is still high is reported together with it.
+
+A second core reset can also begin after the core has lowered the first event but before the APB side has lowered
+its acknowledge. The core raises the second event only once it sees that acknowledge low, so busy reads 0 for a
+short time while the core is already in reset again. A COMMAND write that passes the checks under Commands is
+accepted in that time. Like any command accepted before the APB side has seen the event, it ends as aborted when the
+second event arrives, which also sets core_reset again. It writes nothing, since the core takes no command before
+the second event's handshake, and the APB side has withdrawn the command by then. The next command after busy has
+returned to 0 completes.
+
+The length of that time follows from the handshake. The core lowers the first event at its first ``core_clk`` edge
+out of reset, the fourth after the reset ends at the pin. The APB side lowers its acknowledge at the third
+``apb_clk`` edge after that, and busy reads 0 from there. The core raises the second event at the third ``core_clk``
+edge after the acknowledge falls, and busy reads 1 again from the second ``apb_clk`` edge after the event rises. At
+0.8 ns and 10 ns, with the first event falling before the next ``apb_clk`` edge, busy reads 0 from the third to the
+fifth ``apb_clk`` edge after the end of the first reset. A COMMAND write whose access edge is the fourth or the
+fifth is then accepted, and STATUS reads 0xD (busy, aborted and core_reset) once the second event has arrived and
+0xC after its handshake. Software that follows the steps under Commands reads busy 0 at the fourth edge at the
+earliest, so its COMMAND write ends at the sixth edge or later and is refused.
 
 After a core reset the core takes no command request that was already high when the reset ended until that request
 has been low. This rule protects the command handshake and applies to nothing else. In particular it does not apply

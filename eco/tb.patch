@@ -1,26 +1,20 @@
 diff --git a/design.json b/design.json
-index 2122983..437035a 100644
+index 82a1169..437035a 100644
 --- a/design.json
 +++ b/design.json
 @@ -33,7 +33,7 @@
      "data": [],
      "seconds": 40,
      "timescale": "1ns/1ps",
--    "plusargs": ["+test=workload", "+test=rates", "+test=update", "+test=staging", "+test=apb_reset_fill", "+test=core_reset_command", "+test=first_access", "+test=ready_reset", "+test=reset_alone", "+test=apb_map"]
+-    "plusargs": ["+test=workload", "+test=rates", "+test=update", "+test=staging", "+test=apb_reset_fill", "+test=core_reset_command", "+test=first_access", "+test=ready_reset", "+test=reset_alone", "+test=apb_map,core_reset_twice"]
 +    "plusargs": ["+test=workload", "+test=rates", "+test=update", "+test=staging", "+test=apb_reset_fill", "+test=core_reset_command", "+test=first_access", "+test=ready_reset", "+test=reset_alone", "+test=apb_map,read_strobes,core_reset_twice", "+test=default_route", "+test=default_order,default_reset"]
    },
    "spec": "doc/plan.rst",
    "model": "model/urpf_model.py",
 diff --git a/tb/cetus_urpf_tb.sv b/tb/cetus_urpf_tb.sv
-index fcd7388..55081ce 100644
+index 7c5bf70..69a2e1a 100644
 --- a/tb/cetus_urpf_tb.sv
 +++ b/tb/cetus_urpf_tb.sv
-@@ -1,4 +1,4 @@
--// Self-checking top-level testbench of cetus_urpf, one test per +test=NAME
-+// Self-checking top-level testbench of cetus_urpf, one test or a comma-separated list of tests per +test=NAME
- `timescale 1ns/1ps
- 
- module cetus_urpf_tb;
 @@ -176,6 +176,10 @@ module cetus_urpf_tb;
    logic [63:0]  shadow_result [256];
    logic [63:0]  shadow_bitmap [128];
@@ -568,62 +562,7 @@ index fcd7388..55081ce 100644
    endtask
  
    // Staging writes while a command is pending or a fill runs
-@@ -2033,6 +2213,54 @@ module cetus_urpf_tb;
-     drain();
-   endtask
- 
-+  // A second core reset that starts after the first event has fallen but before its acknowledge has, with STATUS
-+  // cleared between the two events. The second event may only rise once that acknowledge has fallen, and the APB
-+  // side must then see it and set core_reset again.
-+  task automatic test_core_reset_twice();
-+    logic [31:0] status;
-+    int polls;
-+
-+    power_on();
-+
-+    // First reset, held until the APB side has seen its event and the core the acknowledge
-+    apb_align();
-+    #(0.6);
-+    core_rst_n = 0;
-+    polls = 0;
-+    do begin
-+      status_read(status);
-+      polls++;
-+    end while (status[3] !== 1'b1 && polls < 20);
-+    if (status !== 32'h9)
-+      fail($sformatf("STATUS during a held core reset is %h, expected 9 (busy, core_reset)", status));
-+    reg_write(STATUS, 32'h8, 4'h1, 0, "STATUS clear during core reset");
-+    reg_expect(STATUS, 32'h1, "STATUS after the clear, first event still up");
-+
-+    // Release for two core edges, just after an APB edge. The first event falls at the fourth core edge after
-+    // the release and the second reset acts from the sixth, both within 5 ns of that APB edge, so no APB edge
-+    // would sample the event low if it rose again at once. The acknowledge falls two or three APB edges later.
-+    @(posedge apb_clk);
-+    @(negedge core_clk);
-+    #(0.13);
-+    core_rst_n = 1;
-+    #(2.0 * core_period);
-+    core_rst_n = 0;
-+
-+    // By now the first acknowledge has fallen and the second event has been seen
-+    #(100.0);
-+    status_read(status);
-+    if (status !== 32'h9)
-+      fail($sformatf("STATUS %h in a second core reset that began before the first acknowledge fell, expected 9 (busy, core_reset)",
-+                     status));
-+    core_rst_n = 1;
-+    wait_idle(2000.0, "second core-reset event", status);
-+    if (status !== 32'h8)
-+      fail($sformatf("STATUS after the second core-reset event is %h, expected 8 (core_reset)", status));
-+    reg_write(STATUS, 32'h8, 4'h1, 0, "STATUS clear");
-+    table_write(5, 3, random_word(5));
-+    table_check(5, 3, "write after the two core resets");
-+  endtask
-+
-   // Register map, byte strobes and command refusals
-   task automatic test_apb_map();
-     logic [31:0] status;
-@@ -2040,7 +2268,7 @@ module cetus_urpf_tb;
+@@ -2124,7 +2304,7 @@ module cetus_urpf_tb;
      logic [127:0] word;
      logic [11:0] unmapped [8];
      logic [31:0] command_before;
@@ -632,7 +571,7 @@ index fcd7388..55081ce 100644
  
      power_on();
  
-@@ -2077,12 +2305,14 @@ module cetus_urpf_tb;
+@@ -2161,12 +2341,14 @@ module cetus_urpf_tb;
      // refused commands leave STATUS and COMMAND alone
      bad[0] = '{1, 0, 0, 32'h0};     // pstrb[0] low
      bad[1] = '{0, 0, 0, 32'hF};     // op 0
@@ -648,7 +587,7 @@ index fcd7388..55081ce 100644
      reg_write(STATUS, 32'h8, 4'h1, 0, "STATUS clear");
      foreach (bad[i]) begin
        reg_write(TARGET, 32'(bad[i][1]), 4'hF, 0, "TARGET");
-@@ -2095,9 +2325,9 @@ module cetus_urpf_tb;
+@@ -2179,9 +2361,9 @@ module cetus_urpf_tb;
      end
  
      // every target read back from both lanes, each read after one of another word
@@ -660,7 +599,7 @@ index fcd7388..55081ce 100644
        table_write(t, index, rnd128());
        table_read(t, index, 0, word);
        if (word !== shadow_word(t, index))
-@@ -2141,6 +2371,387 @@ module cetus_urpf_tb;
+@@ -2225,6 +2407,387 @@ module cetus_urpf_tb;
      reg_expect(STATUS, 32'h2, "STATUS after clearing core_reset");
    endtask
  
@@ -1048,7 +987,7 @@ index fcd7388..55081ce 100644
    // The specification's worked example: 10.1.2.3 from port 12, strict
    function automatic void walk_example();
      logic [4:0] result;
-@@ -2226,6 +2837,8 @@ module cetus_urpf_tb;
+@@ -2310,6 +2873,8 @@ module cetus_urpf_tb;
      end
      for (int d = 0; d < 5; d++)
        depth_count[d] = 0;
@@ -1057,53 +996,15 @@ index fcd7388..55081ce 100644
      model_reset();
  
      walk_example();
-@@ -2237,19 +2850,36 @@ module cetus_urpf_tb;
-       test_name = "workload";
-     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
- 
--    case (test_name)
--      "workload": test_workload();
--      "staging": test_staging();
--      "apb_reset_fill": test_apb_reset_fill();
--      "core_reset_command": test_core_reset_command();
--      "rates": test_rates();
--      "update": test_update();
--      "first_access": test_first_access();
--      "ready_reset": test_ready_reset();
--      "reset_alone": test_reset_alone();
--      "apb_map": test_apb_map();
--      default: fail($sformatf("unknown test %s", test_name));
--    endcase
-+    // A comma-separated list runs its tests one after another, each from its own power-on
-+    begin
-+      string tests [$];
-+      int    first;
-+      first = 0;
-+      for (int i = 0; i <= test_name.len(); i++)
-+        if (i == test_name.len() || test_name[i] == ",") begin
-+          tests.push_back(test_name.substr(first, i - 1));
-+          first = i + 1;
-+        end
-+      foreach (tests[i])
-+        case (tests[i])
-+          "workload": test_workload();
-+          "staging": test_staging();
-+          "apb_reset_fill": test_apb_reset_fill();
-+          "core_reset_command": test_core_reset_command();
-+          "rates": test_rates();
-+          "update": test_update();
-+          "first_access": test_first_access();
-+          "ready_reset": test_ready_reset();
-+          "reset_alone": test_reset_alone();
-+          "apb_map": test_apb_map();
+@@ -2343,7 +2908,11 @@ module cetus_urpf_tb;
+           "ready_reset": test_ready_reset();
+           "reset_alone": test_reset_alone();
+           "apb_map": test_apb_map();
 +          "read_strobes": test_read_strobes();
-+          "core_reset_twice": test_core_reset_twice();
+           "core_reset_twice": test_core_reset_twice();
 +          "default_route": test_default_route();
 +          "default_order": test_default_order();
 +          "default_reset": test_default_reset();
-+          default: fail($sformatf("unknown test %s", tests[i]));
-+        endcase
-+    end
- 
-     $display("test %s: %0d lookups answered, %0d core resets, finished at %0.1f us",
-              test_name, responses, reset_count, $realtime / 1000.0);
+           default: fail($sformatf("unknown test %s", tests[i]));
+         endcase
+     end

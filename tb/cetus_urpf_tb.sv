@@ -1,4 +1,4 @@
-// Self-checking top-level testbench of cetus_urpf, one test per +test=NAME
+// Self-checking top-level testbench of cetus_urpf, one test or a comma-separated list of tests per +test=NAME
 `timescale 1ns/1ps
 
 module cetus_urpf_tb;
@@ -2033,6 +2033,90 @@ module cetus_urpf_tb;
     drain();
   endtask
 
+  // A second core reset that starts after the first event has fallen but before its acknowledge has, with STATUS
+  // cleared between the two events. The second event may only rise once that acknowledge has fallen, and the APB
+  // side must then see it and set core_reset again. Between the two handshakes busy reads 0 for two APB cycles
+  // while the core is in reset, and a write command accepted there must end as aborted without writing.
+  task automatic test_core_reset_twice();
+    logic [31:0]  status;
+    logic [127:0] old_word;
+    logic [127:0] new_word;
+    logic [127:0] word;
+    int           polls;
+    int           release_edge;
+
+    power_on();
+
+    // Old word, and the write that the gap will carry, staged while staging is still allowed
+    old_word = random_word(5);
+    new_word = {64'd0, ~old_word[63:0]};
+    table_write(5, 3, old_word);
+    stage(5, 0, 3, int'(model_last), new_word);
+
+    // First reset, held until the APB side has seen its event and the core the acknowledge
+    apb_align();
+    #(0.6);
+    core_rst_n = 0;
+    polls = 0;
+    do begin
+      status_read(status);
+      polls++;
+    end while (status[3] !== 1'b1 && polls < 20);
+    if (status !== 32'hb)
+      fail($sformatf("STATUS during a held core reset is %h, expected b (busy, done kept, core_reset)", status));
+    reg_write(STATUS, 32'h8, 4'h1, 0, "STATUS clear during core reset");
+    reg_expect(STATUS, 32'h3, "STATUS after the clear, first event still up");
+
+    // Release for two core edges, just after an APB edge. The first event falls at the fourth core edge after
+    // the release and the second reset acts from the sixth, both within 5 ns of that APB edge, so no APB edge
+    // would sample the event low if it rose again at once. The acknowledge falls at the third APB edge after the
+    // release.
+    @(posedge apb_clk);
+    @(negedge core_clk);
+    #(0.13);
+    core_rst_n = 1;
+    release_edge = apb_edges;
+    #(2.0 * core_period);
+    core_rst_n = 0;
+
+    // Write in the gap
+    // busy reads 0 from the third APB edge after the release until the second event is seen at the fifth, so
+    // only an access edge at the fourth or fifth is accepted. The access phase is placed to end at the fourth,
+    // counted from the release as the bench sees it. Polling STATUS for busy 0 first would put the access edge
+    // at the sixth at the earliest, where the write is refused.
+    wait (apb_edges == release_edge + 2);
+    @(negedge apb_clk);
+    apb_aligned_at = $realtime;
+    start_command(OP_WRITE, 0, "write while busy reads 0 between two core-reset events");
+    if (apb_edges != release_edge + 4)
+      fail($sformatf("bench: the write's access edge is APB edge %0d after the release, expected 4",
+                     apb_edges - release_edge));
+    status_read(status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("STATUS %h in the transfer right after the write in the gap, busy low", status));
+
+    // By now the first acknowledge has fallen and the second event has been seen and has ended the write
+    wait (apb_edges == release_edge + 10);
+    status_read(status);
+    if (status !== 32'hd)
+      fail($sformatf("STATUS %h in a second core reset that began before the first acknowledge fell, with a write accepted between the events, expected d (busy, aborted, core_reset)",
+                     status));
+    core_rst_n = 1;
+    wait_idle(2000.0, "second core-reset event", status);
+    if (status !== 32'hc)
+      fail($sformatf("STATUS after the second core-reset event is %h, expected c (aborted, core_reset)", status));
+    reg_write(STATUS, 32'h8, 4'h1, 0, "STATUS clear");
+    reg_expect(STATUS, 32'h4, "STATUS after clearing core_reset");
+
+    // The aborted write left the old word, and the same write then completes
+    table_read(5, 3, rnd(2) == 1, word);
+    if (word !== old_word)
+      fail($sformatf("result[3] after the write aborted by the second event reads %h, expected the old word %h",
+                     word, old_word));
+    table_write(5, 3, new_word);
+    table_check(5, 3, "write after the two core resets");
+  endtask
+
   // Register map, byte strobes and command refusals
   task automatic test_apb_map();
     logic [31:0] status;
@@ -2237,19 +2321,32 @@ module cetus_urpf_tb;
       test_name = "workload";
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
 
-    case (test_name)
-      "workload": test_workload();
-      "staging": test_staging();
-      "apb_reset_fill": test_apb_reset_fill();
-      "core_reset_command": test_core_reset_command();
-      "rates": test_rates();
-      "update": test_update();
-      "first_access": test_first_access();
-      "ready_reset": test_ready_reset();
-      "reset_alone": test_reset_alone();
-      "apb_map": test_apb_map();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A comma-separated list runs its tests one after another, each from its own power-on
+    begin
+      string tests [$];
+      int    first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      foreach (tests[i])
+        case (tests[i])
+          "workload": test_workload();
+          "staging": test_staging();
+          "apb_reset_fill": test_apb_reset_fill();
+          "core_reset_command": test_core_reset_command();
+          "rates": test_rates();
+          "update": test_update();
+          "first_access": test_first_access();
+          "ready_reset": test_ready_reset();
+          "reset_alone": test_reset_alone();
+          "apb_map": test_apb_map();
+          "core_reset_twice": test_core_reset_twice();
+          default: fail($sformatf("unknown test %s", tests[i]));
+        endcase
+    end
 
     $display("test %s: %0d lookups answered, %0d core resets, finished at %0.1f us",
              test_name, responses, reset_count, $realtime / 1000.0);
