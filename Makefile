@@ -56,8 +56,9 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 -include flow/layout.mk
 PLACED_DEF ?= $(BUILD)/place/$(DESIGN).def
 
-# Release 1.1 as a functional ECO, release 1.2 as a timing ECO on it, and release 1.3, the 1.4 GHz grade of
-# release 1.2, as a fresh run of the flow
+# Release 1.1 as a functional ECO, release 1.2 as a timing ECO on it, release 1.5 as a metal-only ECO on release
+# 1.2, and release 1.3, the 1.4 GHz grade of release 1.2, and release 1.4, its square derivative, as fresh runs of
+# the flow
 include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco3.mk
@@ -104,12 +105,14 @@ signoff_verdict = last=$$(tail -n 1 $1 2>/dev/null); failed=; pending=; \
 	if [ -n "$$pending" ]; then echo "project checks missed and pending, so their aims are NOT met:$$pending"; fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Release 1.0, then the ECO of release 1.1 on its routed database, then the ECO of release 1.2 on release 1.1's,
-# then the 1.4 GHz grade of release 1.2 and its square derivative
+# Release 1.0, then the ECO of release 1.1 on its routed database, then the ECO of release 1.2 on release 1.1's
+# and the metal-only ECO of release 1.5 on release 1.2's, then the 1.4 GHz grade of release 1.2 and its square
+# derivative
 signoff:
 	+$(MAKE) --no-print-directory signoff-base
 	+$(MAKE) --no-print-directory signoff-eco1
 	+$(MAKE) --no-print-directory signoff-eco2
+	+$(MAKE) --no-print-directory signoff-eco3
 	+$(MAKE) --no-print-directory signoff-grade
 	+$(MAKE) --no-print-directory signoff-square
 

@@ -62,11 +62,14 @@ CHECK_grid = python3 scripts/grid_figures.py --pnr "$(PNR)" --db $(GRID_DB) --wo
 
 # Floorplan and pins of the placed design (outline, starting utilization, macros, pin edges and order, taps, chains),
 # for the builds that place their own design: release 1.0 and the 1.4 GHz grade. The ECOs keep release 1.0's,
-# as their frozen checks prove. Release 1.5, whose chains change, traces them in its final DEF (FLOORPLAN_CHECK_DEF).
-FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
-
-CHECK_floorplan_pins = python3 scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
+# as their frozen checks prove.
+CHECK_floorplan_pins = python3 scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
   --chains $(LAYOUT_DIR)/place/scan_chains.txt --flow flow $(FLOORPLAN_TARGETS) && echo "PASS floorplan_pins"
+
+# Chains traced in the final DEF against the chain list, for release 1.5, which stitches more flops into release
+# 1.2's chains on its final layout
+CHECK_scan_chains = python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
+  --chains $(LAYOUT_DIR)/place/scan_chains.txt --flow flow --chains-only && echo "PASS scan_chains"
 
 # Release 1.2's aims on the L4 stage: address setup per lane, the L4 output leaves' slew and the block's hold
 CHECK_l4_aims = python3 scripts/l4_aims.py --pnr "$(PNR)" --db $(SKEW_DB) --spef $(SKEW_SPEF) --func-sdc $(FUNC_SDC) \

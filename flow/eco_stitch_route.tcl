@@ -52,7 +52,7 @@ dict for {name rule} $routed {
 }
 # The stitched nets are short, and at normal spacing they routed on M5 and below. They stay there, so that M6 and
 # M7, whose masks are costlier, keep release 1.2's wiring.
-set_routing_layers -signal M2-M5
+set_routing_layers -signal M2-M5 -clock M4-M5
 global_route -verbose
 set_thread_count 4
 detailed_route -output_drc $out_dir/drc.rpt -verbose 1

@@ -919,6 +919,8 @@ def main():
     parser.add_argument("--flow", required=True, type=Path)
     parser.add_argument("--square", type=Path, metavar="SCRIPT",
                         help="the square derivative's targets, with the settings of its floorplan script")
+    parser.add_argument("--chains-only", action="store_true",
+                        help="trace the chains and the flow's routing layers only, for a release on another's floorplan")
     args = parser.parse_args()
     square = args.square is not None
 
@@ -929,7 +931,8 @@ def main():
             read_lef(path, macros)
         settings = check_flow(args.flow, report, args.square)
         layout = parse_def(args.def_path)
-        check_layout(layout, macros, settings, report, square)
+        if not args.chains_only:
+            check_layout(layout, macros, settings, report, square)
         check_scan(layout, macros, args.chains, report, square)
     except (CheckError, OSError, ValueError, IndexError, KeyError, StopIteration) as error:
         print(f"FAIL cannot check: {type(error).__name__}: {error}")
