@@ -54,8 +54,8 @@ while {$m8_offset >= $m8_pitch} {
 # VSS, most of it along the M9 and M8 straps, so M6 is wider, M7 has M6's pitch, and M8 and M9 are at their
 # widest (2 um) with twice as many straps, which gave 1.75% and 2.37%. The worst point was then in the south-west
 # corner, below the lowest M8 pair, so the M8 lattice now starts one pitch lower (1.64% and 2.18% in a trial).
-# M8 and M9 carry power alone. Straps of 2 um on
-# M9 need more than 2 um between them, or the grid generator drops one of each pair.
+# M8 and M9 carry power alone. Straps of 2 um on M9 need more than 2 um between them, or the grid generator drops
+# one of each pair.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
