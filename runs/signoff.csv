@@ -75,6 +75,25 @@ cetus_urpf_eco2,setup_slack_ns,0.040293
 cetus_urpf_eco2,synth_cells,19796
 cetus_urpf_eco2,timed_endpoints,27200
 cetus_urpf_eco2,wire_length_um,411542
+cetus_urpf_eco3,bench_latency_cycles,24
+cetus_urpf_eco3,bench_lookups_per_cycle,2
+cetus_urpf_eco3,bench_window_end_ns,112862
+cetus_urpf_eco3,bench_window_start_ns,106308
+cetus_urpf_eco3,bench_writes_per_reserved_cycle,0.996
+cetus_urpf_eco3,cell_area_um2,4297.8
+cetus_urpf_eco3,core_area_um2,44602.6
+cetus_urpf_eco3,die_area_um2,45576
+cetus_urpf_eco3,excepted_endpoints,3928
+cetus_urpf_eco3,exceptions,30
+cetus_urpf_eco3,hold_slack_ns,0.009199
+cetus_urpf_eco3,max_delays_ns,10.8
+cetus_urpf_eco3,multicycles,3
+cetus_urpf_eco3,period_ns,0.8
+cetus_urpf_eco3,power_mw,93.5324
+cetus_urpf_eco3,setup_slack_ns,0.040291
+cetus_urpf_eco3,synth_cells,19796
+cetus_urpf_eco3,timed_endpoints,27200
+cetus_urpf_eco3,wire_length_um,411555
 cetus_urpf_square,bench_latency_cycles,24
 cetus_urpf_square,bench_lookups_per_cycle,2
 cetus_urpf_square,bench_window_end_ns,112862
