@@ -433,20 +433,34 @@ Layout runs
      - 24,416 (55%)
      - The five releases built in 121.2 minutes; 1.0 to 1.3 byte for byte as release 1.3's commit builds them;
        release 1.2's lane 0 address aim pending
+   * - S16
+     - 2026-12-21
+     - ``0b5551e``
+     - 48
+     - release 1.5, the scan stitch on release 1.2's final layout: three builds of the stage, ``signoff run
+       --record`` on the last
+     - +40.3
+     - 0
+     - +9.2
+     - 0 (the ten stitched nets alone)
+     - 0, and 0 at sign-off
+     - 24,625 (55%), as D2
+     - SIGNOFF PASS, 29 checks; 0 cells changed, 10 nets rerouted on M1 to M5; lane 0's L4 address +50.4 ps
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
 the flow's timing of the extracted layout, and R1p, S1 to S11, X1, D1, D2, K1, K3, K4, S12 and S13 sign-off's slack
-check on it (G2's, K2's and G3's from the flow), as are W1, W2, S14 and S15 for the square derivative. K1 to K4,
+check on it (G2's, K2's and G3's from the flow), as are W1, W2, S14 and S15 for the square derivative and S16 for
+release 1.5. K1 to K4,
 G3, S12 and S13 are timed at the grade's 714 ps. Overflow
 is what the global router logged last, and P2's final congestion report shows none. The DRC count is the router's
-violations after detailed routing, and for S1 to S15, X1, D1, D2, K1, K3, K4, W1 and W2 also the violations of sign-off's
+violations after detailed routing, and for S1 to S16, X1, D1, D2, K1, K3, K4, W1 and W2 also the violations of sign-off's
 routing and DRC checks, the latter leaving out the markers in rules that stock blocks break too. The design area
 counts cells and macros over the core, taps and fill left out. Each run that decided something has a record under its
 id in lower case (G2 and S4 share ``g2.rst``, S6 and S7 share ``s6.rst``, S8 and S9 share ``s8.rst``, S10 and S11
 share ``s10.rst``, K1 and K2 share ``k1.rst``, K3, K4, G3, H5 and Q2 share ``k4.rst``, and S12 and S13 share
-``s12.rst`` with the grade's CI run, W1 and W2 have ``w1.rst`` and ``w2.rst``, and S14 and S15 share ``s14.rst``
-with the derivative's CI run; S3 changed nothing and has none).
+``s12.rst`` with the grade's CI run, W1 and W2 have ``w1.rst`` and ``w2.rst``, S14 and S15 share ``s14.rst``
+with the derivative's CI run, and S16 has ``s16.rst``; S3 changed nothing and has none).
 
 Verification runs
 =================
@@ -593,3 +607,34 @@ These runs changed nothing in the design and have no record of their own.
      - ``make square-equiv``: the square derivative's placed netlist (run W2) against its RTL, release 1.1's
        patched copy
      - ``EQUIVALENT (exit 0)`` in 24 s.
+   * - B3
+     - 2026-12-21
+     - ``12e8af7``
+     - ``signoff run --only lock,design,bench`` on release 1.0 (``cetus_urpf.toml``), release 1.1's patched copy
+       (``cetus_urpf_eco1.toml``) and the grade (``cetus_urpf_1400.toml``), with ``core_reset_twice`` writing
+       COMMAND between the two core-reset handshakes; the same with coverage and mutants on releases 1.0 and 1.1;
+       and the benches of releases 1.0 and 1.1 on a scratch copy of the RTL in which a command started one
+       ``apb_clk`` edge after the event acknowledge falls is exempt from the abort
+     - Bench 14 of 14 (release 1.0, runs ``apb_map,core_reset_twice``), 16 of 16 (release 1.1 and the grade).
+       Coverage and mutants as before the change: lines 417 of 417 and 426 of 426, branches 154 of 155 and 158 of
+       159, mutants 30 of 30 and 20 of 20 on each. On the scratch copy only the new run failed, 13 of 14 and 15 of
+       16, with ``STATUS 00000009 in a second core reset that began before the first acknowledge fell, with a write
+       accepted between the events, expected d (busy, aborted, core_reset)``.
+   * - Q4
+     - 2026-12-21
+     - ``6753fbc``
+     - ``make eco3-equiv``: release 1.5's final netlist (run S16) against release 1.1's patched RTL, the copies
+       merged with the scan input left out under ``scan_en`` held at 0; ``make merge-refusal``
+     - ``EQUIVALENT (exit 0)``; each copy merged with the note ``scan inputs ... differ, scan enable held at 0``,
+       and both second L4 gates merged. The merge refused the four bad small netlists (nothing held, another data
+       net, another scan enable net, an inverted scan enable) and was seen to take each in when the rule it tests
+       was left out of a scratch copy of the merge. Before the change it refused the stitched netlist (``copies 0
+       cells, not one``).
+   * - H7
+     - 2026-12-21
+     - ``1a74f8a``
+     - ``make eco3-handoff-timing``: release 1.5's hand-off views from its final stage (run S16), each mode timed at
+       SS, TT and FF from the hand-off netlist, SPEF and the SDC of its corner alone
+     - Every mode and corner equals S16's sign-off to 0.001 ps, setup and hold: functional SS +40.291 and +27.006,
+       TT +132.450 and +15.754, FF +177.899 and +9.199; scan shift SS +1,353.544 and +27.006, TT +1,529.972 and
+       +15.754, FF +1,628.524 and +9.199.
