@@ -538,3 +538,47 @@ Release 1.0's and the grade's targets stay as they were. Seen to fail (run W2's 
      - ``FAIL macro spacing: 2 pairs closer than the 2.0 um halo``
 
 Both checks pass on the unchanged placed DEF and power grid database.
+
+Release 1.5, full scan in metal
+===============================
+
+The checks run on release 1.5's final stage with ``build/cetus_urpf_eco3`` as the build folder, after its sign-off
+run in ``make signoff``, and ``make eco3-checks`` runs them alone. The stitch stage writes the new chain list, so
+the scan shift check shifts through all 5,864 flops. Release 1.5 keeps release 1.2's floorplan and grid, as its
+frozen check proves, and adds three checks to release 1.2's:
+
+- ``check-l4-aims``, release 1.2's aims, where lane 0's miss stays pending.
+- ``check-l4-floor`` holds lane 0's L4 address setup at SS at release 1.2's +50.3 ps or better (``L4_FLOOR``), as
+  sign-off prints it. It runs the L4 aims script with ``--floor`` in one slow-corner session.
+- ``check-scan-chains`` traces the chains through the final DEF, fill and hold buffers included, and compares them
+  with the chain list, with the flow's routing layers. It is the floorplan and scan check with ``--chains-only``,
+  since the floorplan targets do not apply to a final DEF with fill.
+
+The stitch stage's splice script refuses a patched DEF that differs from the start layout outside the stitched
+nets, and the merge before equivalence has a refusal test of its own in CI (``make merge-refusal``). Seen to fail
+(run S16's layout, bad copies under ``build/checks_eco3_bad/``):
+
+.. list-table:: Bad inputs of release 1.5's checks
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - report
+   * - chain trace
+     - chain list with ``eco2_launch_2`` and its register swapped
+     - ``FAIL chain list: chains_swapped.txt against the traced chains``
+   * - L4 floor
+     - a floor of 60 ps
+     - ``FAIL l4_floor: u_lane0 address setup 50.39 ps < 60.0 ps``
+   * - splice
+     - patched DEF with one pin taken off another net (``_00001_``)
+     - ``eco_splice.py: nets changed but not stitched: _00001_``
+   * - splice
+     - net list without ``net2879``
+     - ``eco_splice.py: nets changed but not stitched: net2879``
+   * - merge before equivalence
+     - four small netlists: the stitched copy with nothing held, the copy's data on another net, its scan enable on
+       another buffered copy of ``scan_en``, and its scan enable through one inverter
+     - ``merge_copies.py: eco2_launch_1 copies 0 cells, not one`` for each
+
+Each passes on the unchanged input.

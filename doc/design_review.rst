@@ -427,3 +427,72 @@ fixes taken into the plan are below.
      - Covered: both checks pass on run W2's final stage, and both failed on copies with lane 0's L3 moved across
        the middle band. The scan shift check passes through all 16 chains, stitched in
        horizontal slices. The node address cycles read +85.0 ps at run W2's placement (+91.2 ps in run W1).
+
+Review of change 5
+==================
+
+Change 5 is release 1.5: release 1.2 made full scan by a metal-only ECO that stitches its five launch-register
+copies into the chains, and one outcome specified and tested for a COMMAND write in the gap between two core-reset
+handshakes. The plan of the change was reviewed independently. The review read the statement of work, the plan with
+its change 5 section, release 1.2's timing ECO stage, its sign-off and frozen tables, the copies' merge before
+equivalence, the update engine's RTL and the testbench's core-reset tests, worked the change through by reading,
+and ran nothing. It found that the RTL gives the plan's outcome in the gap (the core takes nothing while the event
+is pending), that the scan shift check takes each flop's polarity from the netlist, that the new shift hop holds
+at FF with about +24 ps and no new cell, and that releases 1.0 to 1.4 still rebuild byte for byte. Its findings
+and the fixes taken into the plan are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 26 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - H1
+     - high
+     - The plan rerouted the ten touched nets on release 1.2's database. The router also moves neighbours and
+       clock trunks whatever their wire type (run D2 asked for 299 nets and sign-off counted 401), so the frozen
+       layers, the rerouted-nets goal and lane 0's floor would fail. The stitch at ``leaf_high_q[1]``'s scan input
+       sits beside lane 0's worst path (+50.34 ps), where 0.1 fF is about 1 ps.
+     - The ten nets are routed in a scratch session from release 1.2's final DEF with every other net special, and
+       their wiring is spliced into the patched DEF. The stitch into ``leaf_high_q[1]`` keeps the double spacing
+       (``eco2_spaced``), the frozen layers come from the routes, at most ten nets are rerouted, and lane 0's
+       floor is set from the coupling measured on the first build.
+     - Sign-off's frozen check and goals on release 1.5, and the L4 aims and floor checks on its first build.
+     - Covered: in run S16 the ten nets were routed with the other 28,698 held as special wiring, and sign-off's
+       frozen check found no change on V0 and V5 to Pad and in placement, base layers and clock tree, with 10 nets
+       rerouted and no cell changed. The first build lost 0.4 ps on lane 0 to another stitch beside the path, so
+       lane 0's four nets took the double spacing, held to M2 to M5. Lane 0 reads +50.4 ps and the floor check
+       keeps release 1.2's +50.3 ps.
+   * - H2
+     - medium
+     - The project's merge of the copies before equivalence keys a copy on every input net, scan input included.
+       After the stitch each register's scan input differs from its copy's, so the merge refuses every copy
+       ("copies 0 cells, not one") and equivalence cannot run.
+     - The key leaves out the scan input only while ``scan_en`` is held at 0 and still needs equal data, clock and
+       scan enable. The merge still refuses a copy whose data pin differs.
+     - The merge seen to refuse a bad copy, and the stitched netlist's equivalence under ``make signoff``.
+     - Covered: the stitched final netlist is ``EQUIVALENT (exit 0)`` (run Q4), and ``make merge-refusal`` (in CI)
+       refuses a copy with another data net, another scan enable net, an inverted scan enable, or nothing held.
+   * - H3
+     - low
+     - The plan put the copy's new scan-input load on the L4 address paths at about 1 ps. The copy's ``QN`` feeds
+       the cones into ``out_best[10:3]``, and about 1 fF there costs 5 to 9 ps by run D2's figure for this cell.
+     - The plan's text corrected.
+     - The copies' worst paths at SS before and after, in the ECO's run record.
+     - Covered: the copies' worst paths lost 4.0 to 9.9 ps at SS and keep +158.5 ps or more (run S16's record).
+   * - H4
+     - low
+     - busy reads 0 only from A3 to A5 after the first reset's release, so a test that polls STATUS and then writes
+       COMMAND reaches A6 and is refused, which would list a false RTL miss. The bench already has sign-off's
+       maximum of twelve runs.
+     - The test writes COMMAND without polling, its access phase ending at A4, and expects no error response,
+       STATUS 0xD then 0xC and the old word kept, then a write that completes. It joins the
+       ``apb_map,read_strobes,core_reset_twice`` run.
+     - That bench run on every release's RTL.
+     - Covered: the test passes on releases 1.0 and 1.1 and the grade (run B3) and in run S16's bench, and failed
+       on a copy of the RTL whose event does not abort a command accepted in the gap. Only the fourth edge is
+       tested, not the fifth.

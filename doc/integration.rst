@@ -10,9 +10,10 @@ grid note, and ``make handoff`` builds these views and the others that integrati
 
 Release 1.0 (commit ``42fdc3c``, run S7) has the netlist and final DEF of run S4 of the Cetus-URPF runs (``make
 signoff`` at commit ``ffae3d1``), rebuilt from an empty build, and its sign-off figures equal those of run S5 on
-S4's layout. Release 1.1 is built on that layout, and release 1.2 on release 1.1's. Release 1.4 is a square
-derivative of release 1.2 for a second chip, with its own outline, pins and bumps (see Release 1.4, the square
-derivative). What the ports do is specified in the Cetus-URPF interface.
+S4's layout. Release 1.1 is built on that layout, release 1.2 on release 1.1's, and release 1.5, which replaces
+release 1.2 as the 1.25 GHz product, on release 1.2's (see Release 1.5). Release 1.4 is a square derivative of
+release 1.2 for a second chip, with its own outline, pins and bumps (see Release 1.4, the square derivative). What
+the ports do is specified in the Cetus-URPF interface.
 
 Release 1.1
 ===========
@@ -46,6 +47,51 @@ accept as copies. The bring-up rule of release 1.1 stands. Its hand-off views co
 Unless another run is named, the figures in these notes are those of release 1.2 from run D2, which signed off the
 ECO at commit ``e377f24``, and from the project's checks on its final stage. Where a figure is release 1.1's, from
 run D1, the notes say so.
+
+Release 1.5
+===========
+
+Release 1.5 replaces release 1.2 as the 1.25 GHz product. It changes no function, port, pin, outline, bump or
+timing budget, and release 1.3 stays a drop-in for it. It is a metal-only ECO on release 1.2's final layout (the
+Cetus-URPF specification, Release 1.5 build) that stitches release 1.2's five copies of launch registers into the
+scan chains, so that every flop is in a chain again. No cell was added, removed, moved or resized, fill included,
+and ten nets were routed again. Its hand-off views come from its own final stage (``make eco3-handoff``).
+
+The equivalence rule for the copies changes. Each copy (``eco2_launch_1`` to ``_5``) has its register's data,
+clock and scan enable, and now sits just ahead of its register in the chain, so the two differ in their scan
+input. With ``scan_en`` held at 0 they load the same value at every edge, and the chip's equivalence check must
+accept each as a copy of its register under that constant.
+
+Masks. The base layers and every layer from V5 up (V5, M6, V6, M7, V7, M8, V8, M9, V9 and Pad) are release 1.2's,
+as sign-off's frozen check on run S16 confirms. The ten routes use M1 to M5 and the cuts V1 to V4, so only the masks
+of M1, V1, M2, V2, M3, V3, M4, V4 and M5 change. V0 and the device layers do not change.
+
+.. list-table:: Chains of release 1.5 that differ from release 1.2's (run S16)
+   :header-rows: 1
+
+   * - chain
+     - copies stitched in
+     - flops, release 1.2
+     - flops, release 1.5
+     - ``scan_out`` against ``scan_in``, release 1.5
+   * - 2
+     - ``eco2_launch_1``, ``eco2_launch_2``
+     - 370
+     - 372
+     - true, as in release 1.2
+   * - 12
+     - ``eco2_launch_3``, ``eco2_launch_5``
+     - 370
+     - 372
+     - true, as in release 1.2
+   * - 13
+     - ``eco2_launch_4``
+     - 376
+     - 377
+     - inverted, where release 1.2's was true
+
+The other 13 chains are release 1.2's, and the chains now hold all 5,864 flops. The figures in these notes are
+release 1.2's unless this section gives release 1.5's. Run S16's sign-off figures are in the Cetus-URPF runs.
 
 Release 1.3, the 1.4 GHz grade
 ==============================
@@ -359,9 +405,11 @@ views of release 1.1 into ``build/cetus_urpf_eco1/handoff/`` from the ECO's fina
 (``build/cetus_urpf_eco1/final/``), and ``make eco1-handoff-timing`` times them alone. ``make eco2-handoff`` and
 ``make eco2-handoff-timing`` do the same for release 1.2 in ``build/cetus_urpf_eco2/handoff/``, and ``make
 grade-handoff`` and ``make grade-handoff-timing`` for release 1.3 in ``build/cetus_urpf_1400/handoff/``, and ``make
-square-handoff`` and ``make square-handoff-timing`` for release 1.4 in ``build/cetus_urpf_square/handoff/``. The
-folders hold the same files, named as below. ``make signoff`` writes the five sets, each after the sign-off of its
-release.
+square-handoff`` and ``make square-handoff-timing`` for release 1.4 in ``build/cetus_urpf_square/handoff/``, and
+``make eco3-handoff`` and ``make eco3-handoff-timing`` for release 1.5 in ``build/cetus_urpf_eco3/handoff/``. The
+folders hold the same files, named as below. ``make signoff`` writes the six sets, each after the sign-off of its
+release. Release 1.5's views replace release 1.2's as the 1.25 GHz product's, and run H7 timed them alone: every
+mode and corner equals run S16's sign-off to 0.001 ps.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +435,7 @@ release.
      - the final DEF, extracted in OpenROAD
    * - ``cetus_urpf_scan_chains.txt``
      - each scan chain's flops in shift order
-     - the placement stage's stitching, and for release 1.1 the ECO stage's
+     - the placement stage's stitching, and for releases 1.1 and 1.5 the ECO stage's
    * - ``cetus_urpf_func_slow.sdc``, ``_typical.sdc``, ``_fast.sdc`` and ``cetus_urpf_shift_slow.sdc``,
        ``_typical.sdc``, ``_fast.sdc``
      - constraints of the functional and scan shift modes, one file for each corner
@@ -847,7 +895,9 @@ length delivers at ``scan_out`` the inverse of the bit shifted in that many cycl
      - 299
      - inverted
 
-The chains hold all 5,859 flops. Release 1.1 adds 46 flops to the ``core_clk`` chains, 23 in the chains of each
+The table gives release 1.2's chains, in which release 1.2's five register copies stand in no chain. Release 1.5
+stitches them in and its chains hold all 5,864 flops (see Release 1.5 for the three chains that change). In release
+1.1 the chains hold all 5,859 flops. Release 1.1 adds 46 flops to the ``core_clk`` chains, 23 in the chains of each
 lane, and the ECO stage stitches them in and writes the list of every chain's flops in shift order, which ``make
 eco1-handoff`` copies as ``cetus_urpf_scan_chains.txt``. In release 1.0 each ``core_clk`` chain had 367 or 368
 flops, 5,813 flops in all (run S4), and ``make handoff`` copies the placement stage's list.

@@ -758,8 +758,11 @@ patched sources, checks mode 3 by its new rule in every run and adds the runs fr
      - passed in the bench check of run D2, on the patched copy
    * - ``+test=core_reset_twice``
      - A second core reset inside the first core-reset event's acknowledge window, with STATUS cleared between
-       the two events. The second event reaches STATUS, and a table write afterwards completes.
-     - passed in run D2 as above
+       the two events. A COMMAND write between the two handshakes, at the fourth ``apb_clk`` edge after the first
+       reset ends, is accepted and ends as aborted, the old word stays in the table, and a table write afterwards
+       completes.
+     - passed in run D2 as above, without the write between the handshakes. With it, passed in release 1.0's
+       bench run ``+test=apb_map,core_reset_twice`` and release 1.1's (run B3), and in run S16
    * - ``+test=default_route``
      - In each lane, mode-3 lookups whose best leaf is *D* and is not, with the enable on and off and the result
        valid and not, and modes 0 to 2 on the same table. Target 7 write, fill and read-back of each lane with no
@@ -830,11 +833,24 @@ core_reset, clears the flag while the reset is still held, and then releases the
 just after an ``apb_clk`` edge before asserting it again. The first event falls at the fourth ``core_clk`` edge
 after the release and the second reset acts from the sixth, both within 5 ns of that ``apb_clk`` edge. By
 Core-reset event above, the second event rises only after the acknowledge has fallen and the APB side then sees
-it, so STATUS reads 9 (busy, core_reset) late in the second reset and 8 once it has been handled, and a table write
-afterwards completes. With the mutant the level rises again at the sixth edge, before any ``apb_clk`` edge has
-sampled it low. The APB side then sees no second event and core_reset stays clear. Note that busy reads 0 for
-about two ``apb_clk`` cycles between the two handshakes while the core is still in reset, so the test reads STATUS
-only after the second event has had time to arrive.
+it, and a table write afterwards completes. With the mutant the level rises again at the sixth edge, before any
+``apb_clk`` edge has sampled it low. The APB side then sees no second event and core_reset stays clear.
+
+Between the two handshakes busy reads 0 while the core is already in reset again, from the third to the fifth
+``apb_clk`` edge after the first reset ends. Reading the RTL, a COMMAND write accepted then is held by the APB side
+with its request up, the core takes nothing while the second event is pending, and the second event, once seen,
+drops the request and sets aborted, as for any command accepted before the APB side sees an event. The Cetus-URPF
+interface, Core reset, gives that outcome. The same test therefore writes a table word first, stages a write of
+its inverse, and writes COMMAND without polling, so that its access edge is the fourth ``apb_clk`` edge after the
+first release (the bench fails itself if it is not). It expects no error response, STATUS 0xD (busy, aborted,
+core_reset) once the second event has arrived and 0xC after its handshake, the old word still in the table, and
+then a write that completes. A test that polls STATUS for busy 0 first reaches the sixth edge at the earliest and
+is refused, which would list a false miss (design review, finding H4). Release 1.0's bench gains the test in its
+``+test=apb_map,core_reset_twice`` run, so neither bench gains a run (release 1.1's already has sign-off's
+maximum of twelve). On a copy of the
+RTL in which a command started one edge after the acknowledge falls is exempt from the abort, only that run fails
+(``STATUS 00000009 ... expected d``). Only the access edge A4 is tested, not A5 (also accepted) nor A3 and A6
+(refused), and other clock phases were not simulated.
 
 Release 1.1 build
 =================
@@ -1351,3 +1367,119 @@ CI adds the derivative's lock check, its flow through global placement with the 
 and scan check with the square's targets, early sign-off on its placed design and the equivalence of its placed
 netlist. On a fresh clone CI passed its 20 steps in 15.9 minutes against the aim of 20, the derivative's five in
 103 s, with another run sharing the machine (the Cetus-URPF runs, S14's record).
+
+Release 1.5 build: full scan in metal
+=====================================
+
+Release 1.5 is release 1.2 with two open items of its hand-off closed, and it replaces release 1.2 as the 1.25 GHz
+product. Release 1.2's timing ECO added five copies of launch registers (``eco2_launch_1`` to ``eco2_launch_5``),
+each beside its register with the same data, clock, scan input and scan enable, so they load their register's
+value in every mode, but no chain observed them. Release 1.2 was therefore not full scan. Release 1.5 stitches them
+in as a metal-only ECO on release 1.2's final layout. No cell is added, removed, moved or resized, filler included,
+and only wiring changes. RTL, testbench, model and constraints are release 1.1's patched copy, as for release 1.2,
+and release 1.3 stays a drop-in for it, since no port, pin, outline or bump changes.
+
+Stitch
+------
+
+Each copy goes into its register's chain just ahead of the register. The copy's scan input already sits on the net
+that fed the register's, so only the register's scan input moves, onto the copy's ``QN``. That is five moved pins
+and ten touched nets: the five old scan-in nets lose a pin and the five copy outputs gain one. Copy and register
+share one clock net, so the new shift hop has no skew.
+
+.. list-table:: Stitches (``build/cetus_urpf_eco3/stitch/changes.txt``)
+   :header-rows: 1
+
+   * - register
+     - copy
+     - chain
+     - scan input before
+     - scan input after
+   * - ``u_lane0.u_l4.leaf_base_q[1]``
+     - ``eco2_launch_1``
+     - 2
+     - ``_03389_``
+     - ``eco2_net_35``
+   * - ``u_lane0.u_l4.leaf_high_q[1]``
+     - ``eco2_launch_2``
+     - 2
+     - ``net2879``
+     - ``eco2_net_36``
+   * - ``u_lane1.u_l4.leaf_low_q[1]``
+     - ``eco2_launch_3``
+     - 12
+     - ``_03239_``
+     - ``eco2_net_101``
+   * - ``u_lane1.u_l4.leaf_base_q[1]``
+     - ``eco2_launch_4``
+     - 13
+     - ``_03228_``
+     - ``eco2_net_102``
+   * - ``u_lane1.u_l4.leaf_high_q[1]``
+     - ``eco2_launch_5``
+     - 12
+     - ``_03246_``
+     - ``eco2_net_103``
+
+The stitch stage (``flow/eco_stitch.tcl``, ``make eco3-stitch``) finds the copies by query. A copy is a scan flop
+in no chain whose data, clock and scan input nets are those of exactly one chain register, and the stage stops
+unless it finds five. It moves the five pins, writes the new chain list and a patched DEF of release 1.2's final
+layout with the ten nets' wires removed.
+
+The router moves neighbours and clock trunks when it reroutes on a routed database, whatever their wire type, so
+the ten nets are routed in a scratch session of their own (design review, finding H1). ``flow/eco_stitch_route.tcl``
+reads the patched DEF, makes every other net special with its wires and vias as special shapes, which the router
+routes around and never moves, and routes the ten nets alone. ``scripts/eco_splice.py`` then puts their wiring into
+the patched DEF. It stops unless every other net and every other section is release 1.2's, text for text, and each
+routed net keeps its patched pins. The result is the final DEF, from which the database, netlist, parasitics and GDS
+are made as for the other releases.
+
+Lane 0's four nets run beside its worst L4 address path (``leaf_high_q[1]`` to the result memory, +50.34 ps in
+release 1.2), where 0.1 fF is about 1 ps. They are routed with release 1.2's double spacing (``eco2_spaced``). The
+first build routed only the stitch into ``leaf_high_q[1]`` that way, and there the copy output into
+``leaf_base_q[1]`` coupled 0.066 fF onto ``leaf_high_q[1]``'s output net, which took the path to +49.9 ps. With all
+four spaced, the router took one of them up to M7, so the ten nets are held to M2 to M5, where their first routes
+lay, and M6 and above keep release 1.2's masks. The build so made reads +50.4 ps on that path.
+
+Timing of the copies and the new hops
+-------------------------------------
+
+The copy's ``QN`` feeds the clones and cones into ``out_best[10:3]``, and its new load is the register's scan input
+and a few um of wire. Those paths lose 4 to 11 ps at SS, from 162 to 177 ps of slack in release 1.2 (design review,
+finding H3). Each new shift hop runs from the copy to its register on one clock net, and holds at FF with 20 to
+25 ps in scan shift with no new cell, so no stitch had to move elsewhere in its chain. The figures are in run S16's
+record (``make eco3-paths``).
+
+Sign-off
+--------
+
+The configuration ``signoff/cetus_urpf_eco3.toml`` includes the same locked limits and release 1.2's bump array, and
+its design and synthesized netlist are release 1.1's patched copy. Its frozen table against release 1.2's final DEF
+keeps base layers, placement, clock tree, ports, pins, pin order, outline and logic. The frozen logic check allows
+no rewired input, so the five registers stand under except with the reason. Every metal and via layer that the ten
+routes do not use is kept too (V0, V5 to V9, M6 to M9 and Pad), and ``make eco3-frozen`` generates the table from
+the stage's list of moved pins and the layers of the spliced routes. Its own goals allow no cell added, removed,
+moved or resized, and at most ten nets rerouted.
+
+Release 1.2's L4 aims carry over, and so does lane 0's miss of its +54.2 ps aim (pending). The project's L4 floor
+check (``l4_floor``) also holds lane 0 at release 1.2's +50.3 ps or better, as sign-off prints it. The floor was set
+after the first build measured the stitch's coupling, and stays at release 1.2's figure, since the spaced routes
+keep it.
+
+Equivalence
+-----------
+
+The project's merge of release 1.2's copies before the equivalence proof keyed a copy on every input net, so after
+the stitch it found no cell to merge any copy into (design review, finding H2). Its key now leaves out the scan
+input of a scan flop whose scan enable, traced through buffers and inverter pairs, comes from ``scan_en``, which the
+proof holds at 0. Cell family, data, clock and scan enable must still be equal, and a copy whose data pin is on
+another net is still refused (``make merge-refusal``, in CI). The stitched final netlist's equivalence needs release
+1.2's final layout, so it runs under ``make signoff`` (``make eco3-equiv``), and CI runs release 1.5's lock and the
+merge's refusal test.
+
+Scan
+----
+
+The chain list and the scan shift check cover all 5,864 flops. Chains 2 and 12 gain two flops and chain 13 gains
+one, which makes its length odd, so its ``scan_out`` is inverted against release 1.2's. The floorplan and scan
+check traces the chains in the final DEF.
