@@ -1461,6 +1461,11 @@ routes do not use is kept too (V0, V5 to V9, M6 to M9 and Pad), and ``make eco3-
 the stage's list of moved pins and the layers of the spliced routes. Its own goals allow no cell added, removed,
 moved or resized, and at most ten nets rerouted.
 
+Run S16 signed release 1.5 off with ``SIGNOFF PASS`` (29 checks), every figure equal to release 1.2's but the
+paths named below, ``signoff run --release`` passed in run S17, and ``make signoff`` from a fresh clone signed off
+the six releases in run S18, release 1.5 after release 1.2. CI adds release 1.5's lock check and the merge's refusal
+test, 1 s and 2 s, and passed its 22 steps in 14.7 minutes on a fresh clone.
+
 Release 1.2's L4 aims carry over, and so does lane 0's miss of its +54.2 ps aim (pending). The project's L4 floor
 check (``l4_floor``) also holds lane 0 at release 1.2's +50.3 ps or better, as sign-off prints it. The floor was set
 after the first build measured the stitch's coupling, and stays at release 1.2's figure, since the spaced routes

@@ -3,12 +3,83 @@ Cetus-URPF release notes
 =========================
 
 Cetus-URPF is the shared unicast reverse-path-forwarding check unit of a four-pipe edge router, a flat ASAP7
-block. Each release is fixed by the design files of one commit. Releases 1.2 and 1.3 are drop-ins for each other
-in the same outline, pins and bumps, and release 1.4 is a square derivative of release 1.2 with its own. ``make``
-rebuilds releases 1.0, 1.1 and 1.2 byte for byte before releases 1.3 and 1.4. Every measured figure of releases
-1.0 to 1.2 comes from run S10, of release 1.3 from run S13, each ``make signoff`` from a fresh clone, and of
-release 1.4 from run W2, unless another run is named. The `Cetus-URPF runs <../runs/index.rst>`_ give each run's
+block. Each release is fixed by the design files of one commit. Release 1.5 replaces release 1.2 as the 1.25 GHz
+product in the same outline, pins and bumps, release 1.3 is a drop-in for both, and release 1.4 is a square
+derivative of release 1.2 with its own. ``make`` rebuilds releases 1.0, 1.1 and 1.2 before releases 1.5, 1.3 and
+1.4. Every measured figure of releases 1.0 to 1.2 comes from run S10, of release 1.3 from run S13, each ``make
+signoff`` from a fresh clone, of release 1.4 from run W2 and of release 1.5 from run S16, unless another run is
+named. The `Cetus-URPF runs <../runs/index.rst>`_ give each run's
 record.
+
+Release 1.5, full scan in metal
+===============================
+
+The design files of release 1.5 are those of commit ``0b5551e``, and its sign-off figures those of commit
+``59236d4``. Release 1.5 is release 1.2 with two open items of its hand-off closed, and it replaces release 1.2 as
+the 1.25 GHz product. Release 1.3 stays a drop-in for it, since no port, pin, outline or bump changes. Releases 1.0
+to 1.4 stay as they are, and ``make`` still rebuilds each of them.
+
+Changes
+-------
+
+Scan. Release 1.2's five copies of launch registers (``eco2_launch_1`` to ``_5``) were in no chain, so release 1.2
+was not full scan. Release 1.5 stitches each copy into its register's chain just ahead of the register, as a
+metal-only ECO on release 1.2's final layout (``make eco3-stitch``). No cell was added, removed, moved or resized,
+fill included. Five scan-input pins moved and ten nets were routed again on M1 to M5, in a scratch session that held
+every other net as special wiring, and their wiring was spliced into release 1.2's final DEF. Lane 0's four nets
+keep release 1.2's double spacing beside its worst L4 address path. The base layers and every layer from V5 up are
+release 1.2's, so only the masks of M1 to M5 and V1 to V4 change. Chains 2 and 12 gain two flops and chain 13 one,
+which inverts chain 13's ``scan_out`` against release 1.2's. The chain list and the hand-off views come from the
+ECO's own final stage.
+
+Interface. In a second core reset inside the first reset's handshake, busy reads 0 for about two ``apb_clk`` cycles
+while the core is in reset again. The Cetus-URPF interface now gives one outcome for a COMMAND write then: it is
+accepted and ends as aborted when the second event arrives, nothing is written, and the next command completes.
+This is what the RTL does, so no RTL changed. The testbench's ``core_reset_twice`` test writes COMMAND in that gap
+without polling and checks the outcome on every release's RTL, in release 1.0's ``apb_map,core_reset_twice`` run
+and release 1.1's ``apb_map,read_strobes,core_reset_twice`` run.
+
+Equivalence. The project's merge of the copies before the equivalence proof now leaves a copy's scan input out of
+its key while ``scan_en`` is held at 0, and still needs equal data, clock and scan enable. The stitched final
+netlist is proved equal to release 1.1's patched RTL under ``make signoff`` (run Q4).
+
+Sign-off
+--------
+
+Release 1.5 is signed off under the specification's limits. In run S16, ``signoff run
+signoff/cetus_urpf_eco3.toml --record`` passed 29 checks (``SIGNOFF PASS``), and wrote release 1.5's figures to
+``runs/signoff.csv``. Its frozen check against release 1.2's final DEF found no change in logic (the five moved
+scan inputs excepted), placement, base layers, clock tree, ports, pins, pin order, outline or the kept layers, and
+its goals read 0 cells added, removed, moved and resized and 10 nets rerouted. Setup is +40.3 ps at SS, hold
++9.2 ps at FF, the clock slew 57.7 ps at TT, power 93.53 mW over the peak workload and the drop 1.65% on VDD and
+2.20% on VSS, each equal to release 1.2's. The copies' paths into ``out_best[10:3]`` lost 4 to 10 ps and keep over
+158 ps, each new shift hop holds with 20.5 to 24.7 ps at FF, and lane 0's L4 address paths read +50.4 ps against
+release 1.2's +50.3 ps (run S16's record). Its hand-off views, timed alone, equal sign-off in every mode and corner
+(run H7). ``signoff run --release`` passed with 30 checks (run S17), and ``make signoff`` from a fresh clone signed
+off releases 1.0, 1.1, 1.2, 1.5, 1.3 and 1.4 in 135.9 minutes, each build equal to the main build's (run S18).
+
+Closed and open
+---------------
+
+Both open items of release 1.2's hand-off named above are closed, and the review findings H1 to H4 are covered.
+These points are open or weak:
+
+- Lane 0's L4 address aim of release 1.2 (+54.2 ps) is still missed, at +50.4 ps, and stays in
+  ``signoff/pending``. The L4 floor check holds it at release 1.2's +50.3 ps.
+- The gap test writes COMMAND at the fourth ``apb_clk`` edge after the first reset ends only. The fifth edge, also
+  accepted, and the third and sixth, refused, are not simulated, nor are other phases of the two clocks.
+- Margins are release 1.2's: the drop on VSS is 2.20% against 2.4%, hold at FF +9.2 ps, and the clock slew of the
+  default-route registers' leaf 57.7 ps against 60 ps.
+- The estimates and unchecked items of release 1.2 hold: typical-only macro timing views, estimated macro power,
+  DRC on 100 of the die's 496 windows, no antenna rules, LVS without device extraction and no glitch power. 57 of
+  19,190 compare points of the final netlist against the RTL rest on random simulation.
+
+Continuous integration
+----------------------
+
+CI adds two steps for release 1.5, its lock check (1 s) and the merge's refusal test on small netlists (2 s). The
+stitched netlist needs release 1.2's final layout, so its equivalence runs under ``make signoff``. CI on a fresh
+clone passed its 22 steps in 14.7 minutes while another run shared the machine (run S17's record).
 
 Release 1.4, the square derivative
 ==================================
@@ -328,8 +399,8 @@ does not fail on it.
 
 Margins are small in three places in release 1.2. The drop on VSS is 2.20% against 2.4%, hold at the fast corner
 is +9.2 ps, and the clock slew on the default-route registers' leaf, which release 1.1 put there, is 57.7 ps
-against 60 ps. The `Cetus-URPF power grid <grid.rst>`_ note gives the bumps, straps and drop maps of release 1.0's
-grid, which both ECOs keep.
+against 60 ps. The `Cetus-URPF power grid <grid.rst>`_ note gives the bumps and straps of release 1.0's grid, which
+the ECOs keep, with release 1.5's drop maps on it.
 
 Every path that starts or ends at a macro rests on the macros' typical-only timing views, and the power and static
 drop rest on the specification's estimate of the macros' read power, so those figures are estimates. These items
@@ -343,10 +414,10 @@ are unchecked for releases 1.0 to 1.2:
 - The equivalence job in CI merges release 1.2's register and clock gate copies into the cells they copy before
   its proof, since the checker finds no partner for them. Sign-off's equiv and rtl checks compare them in place.
 - The five register copies are in no scan chain and follow their registers in every mode, so the scan shift check
-  does not see them.
+  does not see them. Release 1.5 stitches them in.
 - In a second core reset that falls inside the first event's handshake, busy reads 0 for about two APB cycles
-  while the core is still in reset. The specification does not yet say whether a command written then counts as
-  refused.
+  while the core is still in reset. The specification did not say whether a command written then counts as
+  refused. Release 1.5's specification gives the outcome, which release 1.2's RTL already has.
 
 The block has about 20,000 instances, the planned size, against the first estimate of about 50,000, with
 ``WINDOW_DEPTH`` at its largest legal value.
