@@ -431,7 +431,8 @@ Two pipes and one lane
 ----------------------
 
 When more than two queue heads wait, the round robin in the request crossbar decides which go first. The choice
-changes only the wait inside the block. Every response still leaves at *c* + 24.
+changes the wait inside the block, and so the cycles in which ``req<p>_ready`` is low, but never the response
+cycle: every response still leaves at *c* + 24. The rule is in the Cetus-URPF specification, Queue wait.
 
 Lookups and table writes
 ------------------------
@@ -523,11 +524,13 @@ APB reset
 ---------
 
 An APB reset has no effect on lookups. It holds ``apb_pready`` low in every cycle in which the APB logic is in
-reset, and no transfer takes effect then. It returns every APB register to its reset value and leaves the tables
-and the default-route register as they are. A command that the core had already taken runs to its end there, but
-its outcome is not reported. The done and aborted bits stay 0, and READ0 to READ3 stay 0. The busy bit stays 1
-after the APB reset until the core's acknowledge and busy are both low. A command written just before the APB reset
-takes effect may or may not run, and software should stage it again.
+reset, and no transfer takes effect then. It returns every APB register to its reset value and leaves the tables and
+the default-route register as they are. A command that the core had already taken runs to its end there, but its
+outcome is not reported. The done and aborted bits stay 0, and READ0 to READ3 stay 0. The busy bit stays 1 after the
+APB reset until the core's acknowledge and busy are both low. It also lowers the acknowledge of a core-reset event,
+so an event that the APB side still sees high after the APB reset is acknowledged again, with busy 1 until that
+handshake ends. A command written just before the APB reset takes effect may or may not run, and software should
+stage it again.
 
 First cycle after each reset
 ----------------------------

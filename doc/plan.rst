@@ -323,11 +323,13 @@ while a command is busy, which keeps the payload stable until the core has copie
 Tokens
 ------
 
-A 5-bit slot counter in the core, reset to 0 and advancing every cycle, marks the reserved cycle when it reads
-31. The crossbar grants no lookup then. If the command register holds a token that is ready, the token enters the
-entry registers of both lanes at the end of the reserved cycle, in place of a lookup, and walks each lane in step
-with the lookups. A write or read command sends one token. A fill sends one token for each index from INDEX to
-LAST, one per reserved cycle. A token is only sent from a command register that is at least two cycles old.
+A 5-bit slot counter in the core, reset to 0 and advancing every cycle, marks the reserved cycle when it reads 31,
+and the crossbar grants no lookup then. The counter reads 0 in the first ``core_clk`` cycle after a core reset, so
+the first reserved cycle is the 32nd cycle after the reset. If the command register holds a token that is ready, the
+token enters the entry registers of both lanes at the end of the reserved cycle, in place of a lookup, and walks
+each lane in step with the lookups. A write or read command sends one token. A fill sends one token for each index
+from INDEX to LAST, one per reserved cycle. A token is only sent from a command register that is at least two cycles
+old.
 
 Every macro is accessed at a fixed offset from lane entry: root at +1, L1 at +3, L2 at +5, L3 at +7, L4 at +9,
 result at +11 and bitmap at +13 edges. At its target's offset the token writes the macro (chip enable and write
@@ -449,14 +451,14 @@ this cycle) and ``rst_next`` (it will be in reset in the next). Registers that d
 high again in the first cycle after it.
 
 A core reset clears the queues, the lane valid bits, the accepted bits of the windows, the command state, the slot
-counter and the tokens, so every lookup in flight is dropped. It keeps the tables and the default-route registers.
-The core's ``armed`` flag is reset to 0, is set in every cycle in which the synchronized request is low and is
-cleared when a command is taken. A command is only taken while it is set, so a request that was already high when
-the core reset ended is not taken until it has been low.
+counter, the tokens and the crossbar pointer (to 0), so every lookup in flight is dropped. It keeps the tables and
+the default-route registers. The core's ``armed`` flag is reset to 0, is set in every cycle in which the
+synchronized request is low and is cleared when a command is taken. A command is only taken while it is set, so a
+request that was already high when the core reset ended is not taken until it has been low.
 
-An APB reset clears the staging registers, the request, the status and READ0..READ3. It does not reach the core, so
-a command that the core has taken finishes there. The APB side reads busy until the core's acknowledge and busy
-have both returned low, and the next command cannot meet the acknowledge of the last one.
+An APB reset clears the staging registers, the request, the status, READ0..READ3 and the event acknowledge. It does
+not reach the core, so a command that the core has taken finishes there. The APB side reads busy until the core's
+acknowledge and busy have both returned low, and the next command cannot meet the acknowledge of the last one.
 
 The default-route registers have no reset, like the macros, so neither reset changes them. After power-up they
 are unknown until written, as the tables are, and bring-up writes target 7 with the rest of the table. Clearing
@@ -697,6 +699,12 @@ it finds the ``apb_clk`` edge that sets done, by the completion time in the Cetu
 requires done in every STATUS read whose access edge comes after that edge and in none before. The finer rule by
 lane entry is not checked by the bench. It rests on the fixed macro offsets and on the ``urpf_lane`` assertion that
 a token and a lookup never enter together.
+
+From the first core reset of a run on, the bench checks ``req<p>_ready`` in every cycle against its own model of the
+queues, the crossbar and the slot counter, which starts the pointer and the counter at 0 in the first cycle after
+each core reset, as Resets and Tokens above give them. No bench run places an APB reset inside a core-reset event's
+handshake, so the second acknowledge of an event after an APB reset, which the Cetus-URPF interface, APB reset,
+describes, is read from the RTL and not simulated.
 
 The statuses below are those of release 1.0 unless another run is named. From release 1.1 the bench runs on the
 patched sources, checks mode 3 by its new rule in every run and adds the runs from ``+test=read_strobes`` on.
