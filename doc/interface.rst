@@ -404,7 +404,8 @@ the ``core_clk`` period and *Ta* the ``apb_clk`` period. Each bound is on the ac
 
 For example, a single write returns done in a STATUS read whose access edge lies between 46.8 ns and 72.4 ns after
 the COMMAND write's, depending on where the reserved cycle falls. The bounds hold as well for the first command
-after a core reset, once the reset has been reported and busy has returned to 0.
+after a core reset, once the reset has been reported and busy has returned to 0. Where the reserved cycles fall
+after a core reset is given in the Cetus-URPF specification, Tokens.
 
 Error responses
 ---------------
