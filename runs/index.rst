@@ -472,21 +472,36 @@ Layout runs
      - 24,625 (55%)
      - The six releases built in 135.9 minutes, equal to the main build's; release 1.5's stitched netlist proved
        equal; lane 0's L4 address aim pending in releases 1.2 and 1.5
+   * - S19
+     - 2026-12-22
+     - ``6754e22``
+     - 48
+     - ``make signoff`` in the main build from an empty folder, beside the lock folder: the six releases, each
+       SIGNOFF PASS
+     - +40.3
+     - 0
+     - +9.2
+     - as S16
+     - 0, and 0 at sign-off
+     - 24,625 (55%)
+     - The six releases built in 102.2 minutes with S18's design files and figures; lane 0's L4 address aim
+       pending in releases 1.2 and 1.5
 
 Depth is ``WINDOW_DEPTH``. WNS and TNS are for ``core_clk`` setup. P1 and P2 give the timing of placement with ideal
 clocks, T1 and R1 the timing of the flow's own stage reports with propagated clocks and estimated wires, U1 and G1
 the flow's timing of the extracted layout, and R1p, S1 to S11, X1, D1, D2, K1, K3, K4, S12 and S13 sign-off's slack
 check on it (G2's, K2's and G3's from the flow), as are W1, W2, S14 and S15 for the square derivative and S16 to
-S18 for release 1.5. K1 to K4,
+S19 for release 1.5. K1 to K4,
 G3, S12 and S13 are timed at the grade's 714 ps. Overflow
 is what the global router logged last, and P2's final congestion report shows none. The DRC count is the router's
-violations after detailed routing, and for S1 to S18, X1, D1, D2, K1, K3, K4, W1 and W2 also the violations of sign-off's
+violations after detailed routing, and for S1 to S19, X1, D1, D2, K1, K3, K4, W1 and W2 also the violations of sign-off's
 routing and DRC checks, the latter leaving out the markers in rules that stock blocks break too. The design area
 counts cells and macros over the core, taps and fill left out. Each run that decided something has a record under its
 id in lower case (G2 and S4 share ``g2.rst``, S6 and S7 share ``s6.rst``, S8 and S9 share ``s8.rst``, S10 and S11
 share ``s10.rst``, K1 and K2 share ``k1.rst``, K3, K4, G3, H5 and Q2 share ``k4.rst``, and S12 and S13 share
 ``s12.rst`` with the grade's CI run, W1 and W2 have ``w1.rst`` and ``w2.rst``, S14 and S15 share ``s14.rst``
-with the derivative's CI run, S16 has ``s16.rst``, and S17 and S18 share ``s17.rst`` with release 1.5's CI run; S3
+with the derivative's CI run, S16 has ``s16.rst``, S17 and S18 share ``s17.rst`` with release 1.5's CI run, and S19 has ``s19.rst``
+with the CI run of the same commit; S3
 changed nothing and has none).
 
 Verification runs

@@ -59,9 +59,10 @@ Byte for byte. The clone's synthesized netlists of releases 1.0 and 1.1, and the
 hand-off LEF, slow and fast Liberty and chain list of releases 1.0, 1.1, 1.2 and 1.5, equal those of the main build,
 in which releases 1.0 to 1.2 came from an earlier fresh clone of release 1.4's commit (run S15) and release 1.5
 from S16. The SPEFs differ only in their date line, and the hand-off SDCs only in the comment that names the SPEF's
-hash.The grade's and the derivative's synthesized netlists, final DEFs, final netlists, hand-off LEF, slow and fast
-Liberty and chain lists equal the main build's too (the grade's from run S15's clone, the derivative's from run W2). Of the 109 figures of release
-1.5's sign-off report, only the RTL simulation's run time differs from S17's.
+hash. The grade's and the derivative's synthesized netlists, final DEFs, final netlists, hand-off LEF, slow and
+fast Liberty and chain lists equal the main build's too (the grade's from run S15's clone, the derivative's from
+run W2). Of the 109 figures of release 1.5's sign-off report, only the RTL simulation's run time differs from
+S17's.
 
 Continuous integration
 ======================
