@@ -68,6 +68,9 @@ These points are open or weak:
   ``signoff/pending``. The L4 floor check holds it at release 1.2's +50.3 ps.
 - The gap test writes COMMAND at the fourth ``apb_clk`` edge after the first reset ends only. The fifth edge, also
   accepted, and the third and sixth, refused, are not simulated, nor are other phases of the two clocks.
+- No bench run places an APB reset inside a core-reset event's handshake. What the Cetus-URPF interface, APB reset,
+  says of it (the event acknowledged again, busy 1 until that handshake ends) is read from the RTL. This holds for
+  every release, since none changes that logic.
 - Margins are release 1.2's: the drop on VSS is 2.20% against 2.4%, hold at FF +9.2 ps, and the clock slew of the
   default-route registers' leaf 57.7 ps against 60 ps.
 - The estimates and unchecked items of release 1.2 hold: typical-only macro timing views, estimated macro power,
